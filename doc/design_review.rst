@@ -1,0 +1,141 @@
+LAIWU-IVE design review
+=======================
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and
+recomputing its budgets. Rows R1 to R10 are the faults found there. Rows S1 to S5 are later failing cases
+that also held for the plan. Every fix is part of the specification. The test column names testbench runs by
+their plusargs and flow runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or the reason for none
+     - Test or run
+   * - R1
+     - serious
+     - A core reset alone arrives while a ring write to a loop table waits for its bubble. The core's
+       acknowledge toggle resets to 0, the ring side sees request equal to acknowledge and reports the
+       lost write as done. After a ring reset alone with an odd number of finished accesses, the core
+       sees a request that was never made and writes word 0 of CTX0 from a cleared bus.
+     - Each half of the handshake is reset by its own reset and by a synchronized copy of the other
+       domain's reset. An access open at either reset ends as dropped and is never performed. Both
+       resets last at least 3 ring_clk periods.
+     - ``+test=resets`` (each reset alone in mid-handshake, in each cycle of a transfer between the
+       clocks, both together, an access in the first cycle after each reset), ``+test=ring``. No table
+       word may change without a reported done.
+   * - R2
+     - serious
+     - A forward update that closely follows a quote reads RCPI in the same cycle as that quote's
+       initial guess. The quote's bracket then uses 1/F of another forward, or FWD stores a wrong 1/F
+       and every later quote on that forward converges to a wrong σ. A ring access placed in a link
+       hold meets an update in FWD or RCPI the same way.
+     - Every link message and every ring access to an intake memory travels down the intake pipeline,
+       and each intake memory is used at one fixed stage. A forward update holds the link until its FWD
+       write. The specification states the forward-update rate at which the throughput target holds.
+     - ``+test=forwards`` (updates at every offset from 0 to 24 cycles after a quote, ring accesses to
+       FWD and RCPI during updates), ``+test=workload`` with updates at the stated rate.
+   * - R3
+     - serious
+     - The stage budget was taken as 960 ps. The scan flop's clock-to-output at SS (about 126 ps with
+       derate), its setup (32 ps) and clock OCV (about 15 ps) leave about 860 ps, and every one-cycle
+       stage was sized on the larger figure.
+     - The stages, the decision stage and the slot file's read are sized on 860 ps.
+     - First placement (timing at SS with scan flops, clock gates, OCV and uncertainty, the decision
+       stage's path reported), signoff timing, SS and FF, ``+test=latency``.
+   * - R4
+     - serious
+     - In the final revision a same-cycle supersede match puts the 48-way compare and the pick of the
+       exiting slot's flag into the decision stage, about 1,120 ps of cells before wire against a
+       1,111 ps period.
+     - The match is registered in the slot's flag, and the decision stage reads one registered bit
+       picked a cycle early. The specification states the window in which an older token leaves before
+       it is judged.
+     - ``+test=edges`` on the final revision (a newer quote at every offset around an older token's
+       exit), the comparison of final against base on every quote not superseded, signoff timing of
+       the final revision, SS and FF.
+   * - R5
+     - serious
+     - Soft-blocked pin channels 10 um wide, counted as placeable, made the logic rows about 70% dense at
+       50% utilization, and rows under 14 um beside a macro get no taps. The sketched north row of
+       seven macros with channels needed more than the outline's 190 um.
+     - Macros stand in pairs with their pin edges facing a shared pocket of about 20 um, which holds
+       each memory's registers, interpolation and hold buffers. Six pairs take about 320 um of the
+       north and south edges. If the band does not route, the floorplan changes, not the utilization.
+     - First placement (congestion map and layout picture, no global-route overflow) and the floorplan
+       check (utilization, keep-out, pin sides, macro orientation).
+   * - R6
+     - minor
+     - A synchronous reset does not reach slot-state flops behind a closed clock gate. Slots left in
+       loop after a reset in mid-traffic are never freed, and after enough resets q_ready stays low. At
+       power-up those flops are unknown and r_valid can be X.
+     - The clock-gate wrapper's enable includes the synchronized reset.
+     - Four-state reset simulation from a random state with traffic in flight, ``+test=resets``
+       (repeated core resets in mid-traffic, then full throughput), ``+test=backpressure``.
+   * - R7
+     - minor
+     - CDFA and CDFB were written by two ring frames about 180 cycles apart. A quote converging in
+       between computes N_new(d1) − r N_old(d2) and returns a σ that no table set gives.
+     - CDFA and CDFB are one ring target written in one bubble. The interface states what a quote in
+       flight during a table write can see.
+     - ``+test=tables`` (a CDF write during traffic, results checked against the model for the old and
+       the new table).
+   * - R8
+     - minor
+     - The estimate of 350 cells a slot was low. The slot's fields need about 214 flops and three
+       48-way read ports, about 440 cells, so 48 slots take about 21,000 cells.
+     - The size estimate uses 440 cells a slot. SLOTS is set within 40 to 64 to come nearest the
+       planned size. If 40 slots still miss it, the planned size is corrected and no function is cut.
+     - First synthesis and first placement, with the cell count and the chosen SLOTS recorded.
+   * - R9
+     - minor
+     - An SRAM clock advance of 50 ps built from buffers at SS shrinks to about 28 ps at FF. With the
+       55 ps derated hold and 8 ps uncertainty, the SRAM inputs have no hold margin at FF on about
+       2,000 pins.
+     - The advance is set and checked at FF, and hold buffers on SRAM inputs are counted in the
+       estimates.
+     - Signoff timing, SS and FF (hold at FF after the clock tree and after routing, worst slack of
+       the SRAM input pins reported).
+   * - R10
+     - serious
+     - Found while applying the fixes. A returning token always took the loop head, so with the loop
+       full of unconverged tokens a ring access to a loop table never got its bubble.
+     - A returning token waits in its slot when the head is reserved for a bubble.
+     - ``+test=tables`` (ring writes to each loop table while the loop is full).
+   * - S1
+     - serious
+     - A ring access to FWD collides with a forward update on the FWD port, or is overwritten by the
+       update's later write.
+     - Ring accesses enter the intake like link messages, and a forward update holds both the link and
+       ring accesses until its write. Messages take effect in the order in which they enter.
+     - ``+test=forwards``, ``+test=ring``.
+   * - S2
+     - serious
+     - A ring write cut by a core reset had already been reported accepted in its own frame, and the
+       ring master took it as performed.
+     - The outcome register on the ring side, kept through a core reset, reports done or dropped in a
+       status or fetch frame.
+     - ``+test=resets``, ``+test=ring``.
+   * - S3
+     - serious
+     - A convergence test on the price difference reports a low-vega quote converged while its
+       volatility is still wrong.
+     - Convergence is tested on the move of v only.
+     - ``+test=edges`` (deep in and out of the money, short expiries), the accuracy run
+       ``python3 model/ive_accuracy.py --quotes 2000 --spread 1``.
+   * - S4
+     - serious
+     - After a ring reset, the rest of a cut frame could be decoded as an access.
+     - ring_in_valid is high through every frame, a node ignores its input after reset until it has seen
+       ring_in_valid low, and a truncated frame is discarded.
+     - ``+test=resets`` (a ring reset in each byte of a frame), ``+test=ring``.
+   * - S5
+     - minor
+     - Found while writing the reference model. A Newton step that rounds to zero at a bracket end sent
+       the quote into bisection and on to the pass limit.
+     - A zero step keeps v and counts as converged.
+     - The accuracy run ``python3 model/ive_accuracy.py --quotes 2000 --spread 1`` (every quote
+       converged), ``+test=edges``.

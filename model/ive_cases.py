@@ -1,0 +1,1316 @@
+#!/usr/bin/env python3
+"""Testbench cases for LAIWU-IVE."""
+
+import argparse
+import collections
+import math
+import os
+import random
+import sys
+
+import ive_encode
+import ive_model
+import ive_tables
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+MASK16 = (1 << 16) - 1
+MASK32 = (1 << 32) - 1
+MASK64 = (1 << 64) - 1
+MASK128 = (1 << 128) - 1
+
+# bench operations, as tb/laiwu_ive_tb.sv reads them
+OP_END = 0x00
+OP_MESSAGE = 0x01
+OP_SYNC = 0x02
+OP_WAIT = 0x03
+OP_WRITE = 0x04
+OP_READ = 0x05
+OP_CANDIDATE = 0x06
+OP_FRAME = 0x07
+OP_RESET = 0x08
+OP_SWEEP = 0x09
+OP_READY = 0x0A
+OP_FILL = 0x0B
+OP_FIGURES = 0x0C
+OP_SHADOW = 0x0D
+OP_CUT = 0x0E
+OP_PHASE = 0x0F
+OP_COUNT = 0x10
+OP_BUSY = 0x11
+OP_STATUS = 0x12
+OP_VERIFY = 0x13
+OP_HEADER = 0x20
+
+# message flags
+MESSAGE_MONOTONIC = 0x01
+MESSAGE_SELECT = 0x02
+MESSAGE_MEASURE = 0x04
+MESSAGE_GATED = 0x08
+MESSAGE_FIRST = 0x10
+MESSAGE_STEP = 0x20
+MESSAGE_INFO = 0x40
+
+# sync conditions
+SYNC_LINK = 1
+SYNC_RESULTS = 2
+
+# write flags
+WRITE_RETRY = 0x01
+WRITE_REWRITE = 0x02
+WRITE_NO_POLL = 0x04
+WRITE_GATE = 0x08
+WRITE_SHADOW = 0x10
+WRITE_NOW = 0x20
+
+# read flags
+READ_COMPARE = 0x01
+READ_SELECT = 0x02
+READ_SHADOW = 0x04
+READ_SET_SHADOW = 0x08
+READ_RETRY = 0x10
+
+# frame flags
+FRAME_ANY = 0x01
+FRAME_NOW = 0x02
+
+# ready modes
+READY_HIGH = 0
+READY_LOW = 1
+READY_RANDOM = 2
+READY_PULSE = 3
+READY_BURST = 4
+
+# reset kinds
+RESET_CORE = 1
+RESET_RING = 2
+RESET_BOTH = 3
+RESET_ALIGN = 0x100
+
+# bench counters
+COUNT_DONE = 0
+COUNT_DROPPED = 1
+COUNT_REFUSED = 2
+COUNT_BUSY = 3
+COUNT_RING_OLD = 4
+COUNT_RING_NEW = 5
+COUNT_LATE_ALTERNATIVE = 6
+COUNT_CUT = 7
+
+# ring operations and status codes
+RING_STATUS = 0
+RING_WRITE = 1
+RING_READ = 2
+RING_FETCH = 3
+STATUS_NONE = 0x00
+STATUS_ACCEPTED = 0x01
+STATUS_BUSY = 0x02
+STATUS_IN_RESET = 0x03
+STATUS_BAD_TARGET = 0x04
+STATUS_OPEN = 0x10
+STATUS_DONE = 0x11
+STATUS_DROPPED = 0x12
+STATUS_IDLE = 0x13
+
+# ring targets
+CTX, FWD, LOG, RCPI, RCPV, CDF, CDFB, DENS, RCPG, LIMITS = range(10)
+TARGET_TABLES = {LOG: ("log",), RCPI: ("rcpi",), RCPV: ("rcpv",), CDF: ("cdfa", "cdfb"), DENS: ("dens",),
+                 RCPG: ("rcpg",)}
+TABLE_TARGET = {"log": LOG, "rcpi": RCPI, "rcpv": RCPV, "cdfa": CDF, "dens": DENS, "rcpg": RCPG}
+TABLE_NAMES = ("log", "rcpi", "rcpv", "cdfa", "cdfb", "dens", "rcpg")
+LIMIT_NAMES = ("step_tol", "pass_limit", "sigma_min", "sigma_max", "k_limit")
+LIMIT_MASKS = (0xFFFFFF, 0x1F, 0xFFFFFF, 0xFFFFFF, 0xFFFFFF)
+
+# contexts at and above this number are kept for scratch words
+SCRATCH_CONTEXT = 2000
+
+
+class ScratchConflict(Exception):
+    """Scratch words that quotes read, to be moved on the next try."""
+
+    def __init__(self, target, addresses):
+        super().__init__(f"target {target} words {addresses}")
+        self.target = target
+        self.addresses = addresses
+
+
+class Recorder(list):
+    """A table that counts the reads of each word."""
+
+    enabled = True
+
+    def __init__(self, items, counts):
+        super().__init__(items)
+        self.counts = counts
+
+    def __getitem__(self, index):
+        if Recorder.enabled:
+            self.counts[index] += 1
+        return super().__getitem__(index)
+
+
+def clone_tables(tables):
+    copy = ive_model.Tables.__new__(ive_model.Tables)
+    for name in TABLE_NAMES:
+        original = getattr(tables, name)
+        setattr(copy, name, Recorder(list.__iter__(original), original.counts))
+    return copy
+
+
+def quote_fields(word):
+    return word >> 62 & MASK32, word >> 51 & 0x7FF, word >> 50 & 1, word & MASK32
+
+
+def solve_switched(engine, word, old_tables, new_tables, switch):
+    """Result of a quote whose passes up to switch read the old tables and the rest the new."""
+    sequence, context_number, side, price = quote_fields(word)
+    context = engine.contexts[context_number]
+    forward = engine.forwards[ive_model.context_fields(context)["forward"]]
+    intake_tables = old_tables if switch > 0 else new_tables
+    quote = ive_model.intake(intake_tables, engine.limits, price, side, context, forward)
+    start = ive_model.guess(intake_tables, engine.limits, quote)
+    token = {"v": start["v"], "lo": start["lo"], "hi": start["hi"], "k": quote["k"], "ratio": quote["ratio"],
+             "cstar": quote["cstar"], "pass": 0, "bounds": start["bounds"]}
+    while True:
+        tables = old_tables if token["pass"] < switch else new_tables
+        token, status = ive_model.loop_pass(tables, engine.limits, token)
+        if status is not None:
+            break
+    volatility = ive_model.sigma(token["v"], quote["rsqrt_t"], status)
+    return ive_model.result_word(sequence, volatility, status, token["pass"], context_number, side)
+
+
+def ascii_field(text):
+    value = 0
+    for character in text[:16].ljust(16):
+        value = value << 8 | ord(character)
+    return value
+
+
+class Case:
+    """One run of the bench: its program, its expected results and the model beside them."""
+
+    def __init__(self, name, seed, ring_ns, avoid=None):
+        self.avoid = avoid if avoid is not None else collections.defaultdict(set)
+        self.name = name
+        self.random = random.Random(seed)
+        self.ring_ns = ring_ns
+        self.engine = ive_model.Engine()
+        self.counts = {name: collections.Counter() for name in TABLE_NAMES}
+        for table in TABLE_NAMES:
+            setattr(self.engine.tables, table, Recorder(getattr(self.engine.tables, table), self.counts[table]))
+        self.initial_tables = {table: list(list.__iter__(getattr(self.engine.tables, table))) for table in TABLE_NAMES}
+        self.ops = []
+        self.expects = []
+        self.quotes = 0
+        self.setup_contexts = set()
+        self.quoted_contexts = set()
+        self.forward_values = {}
+        self.written_forwards = set()
+        self.read_forwards = set()
+        self.meta = {}
+        self.shadows = {}
+        self.scratch_words = []
+        self.scratch_tables = collections.defaultdict(set)
+        self.setup_writes = []
+        self.watchdog_us = 2000
+
+    # program entries
+
+    def op(self, code, a=0, b=0, d=0):
+        self.ops.append((code, a & 0xFFFFFF, b & MASK32, d & MASK128))
+
+    def phase(self, text):
+        print(f"  {self.name}: {text}")
+        self.op(OP_PHASE, d=ascii_field(text))
+
+    def sync(self, what=SYNC_LINK | SYNC_RESULTS, timeout=200000):
+        self.op(OP_SYNC, what, timeout)
+
+    def wait(self, cycles, ring=False):
+        self.op(OP_WAIT, cycles, 1 if ring else 0)
+
+    def ready(self, mode, parameter=0):
+        self.op(OP_READY, mode, parameter)
+
+    @staticmethod
+    def header(target, address, operation, hop=0):
+        return hop << 24 | (operation << 6 | target) << 16 | address
+
+    # model of the memories
+
+    def apply_write(self, target, address, data):
+        if target == CTX:
+            self.engine.contexts[2 * address] = data & MASK64
+            self.engine.contexts[2 * address + 1] = data >> 64 & MASK64
+        elif target == FWD:
+            self.engine.forwards[address] = data & MASK64
+            self.written_forwards.add(address)
+        elif target in TARGET_TABLES:
+            for table in TARGET_TABLES[target]:
+                getattr(self.engine.tables, table)[address] = ive_tables.split_word(data & MASK64)
+        elif target == LIMITS:
+            self.engine.limits[LIMIT_NAMES[address]] = data & LIMIT_MASKS[address]
+
+    def word_of(self, target, address):
+        if target == CTX:
+            return self.engine.contexts[2 * address + 1] << 64 | self.engine.contexts[2 * address]
+        if target == FWD:
+            return self.engine.forwards[address]
+        if target in (CDF, CDFB):
+            return ive_tables.word_bits(*list.__getitem__(self.engine.tables.cdfa if target == CDF else
+                                                          self.engine.tables.cdfb, address))
+        if target in TARGET_TABLES:
+            return ive_tables.word_bits(*list.__getitem__(getattr(self.engine.tables, TARGET_TABLES[target][0]),
+                                                          address))
+        return self.engine.limits[LIMIT_NAMES[address]]
+
+    # ring operations
+
+    def write(self, target, address, data, flags=0, shadow=0, poll_limit=0, gate_byte=0, apply=True):
+        if flags & WRITE_GATE:
+            shadow = gate_byte
+        self.op(OP_WRITE, flags | shadow << 8 | poll_limit << 16, self.header(target, address, RING_WRITE), data)
+        if apply:
+            self.apply_write(target, address, data)
+
+    def read(self, target, address, expected=None, flags=READ_COMPARE, index=0, candidates=()):
+        if expected is None:
+            expected = self.word_of(target, address)
+        self.op(OP_READ, flags | index << 8 | len(candidates) << 16, self.header(target, address, RING_READ), expected)
+        for candidate in candidates:
+            self.op(OP_CANDIDATE, d=candidate)
+
+    def frame(self, hop, command, address, data, length=21, status=0, flags=0):
+        self.op(OP_FRAME, length | status << 8 | flags << 16, hop << 24 | command << 16 | address, data)
+
+    def status(self, expected, poll=False):
+        self.op(OP_STATUS, expected | (0x100 if poll else 0))
+
+    def count(self, counter, low, high=MASK32):
+        self.op(OP_COUNT, counter, low, high)
+
+    def free_address(self, target, preferred):
+        """The first of preferred table words that no earlier try found read."""
+        for address in list(preferred) + list(range(255, -1, -1)):
+            if address not in self.avoid[target] and address not in self.scratch_tables[target]:
+                return address
+        raise ValueError(f"{self.name}: no free word in target {target}")
+
+    def scratch(self, target, address, value):
+        """A ring word that no quote reads, written at setup and followed by the bench."""
+        index = len(self.shadows) + 1
+        self.shadows[index] = (target, address)
+        self.scratch_words.append((target, address, value))
+        if target == CTX:
+            assert 2 * address >= SCRATCH_CONTEXT or address == 0
+        elif target in TARGET_TABLES:
+            self.scratch_tables[target].add(address)
+        return index
+
+    def reset(self, kind, low_ns, delay_ns=0.0, ring_skew_ns=0.0, ring_low_ns=0.0, align=False):
+        data = (round(delay_ns * 1000) & MASK32) | (round(ring_skew_ns * 1000) & MASK32) << 32
+        data |= (round(ring_low_ns * 1000) & MASK32) << 64
+        self.op(OP_RESET, kind | (RESET_ALIGN if align else 0), round(low_ns * 1000), data)
+        if kind & RESET_CORE:
+            self.engine.limits = dict(ive_model.LIMIT_DEFAULTS)
+
+    def sweep(self, kind, shadow, target, address, new, offset_ns, low_ns, start_byte=16):
+        self.op(OP_SWEEP, kind | shadow << 8, self.header(target, address, RING_WRITE), new)
+        self.op(OP_CANDIDATE, d=(round(offset_ns * 1000) & MASK32) | round(low_ns * 1000) << 32 | start_byte << 64)
+        if kind & RESET_CORE:
+            self.engine.limits = dict(ive_model.LIMIT_DEFAULTS)
+
+    # link messages
+
+    def message(self, word, gap=0, flags=0, group=0, alternatives=()):
+        first = len(self.expects)
+        self.expects.extend(alternatives)
+        data = word | len(alternatives) << 96 | group << 104 | flags << 112
+        self.op(OP_MESSAGE, gap, first, data)
+
+    def next_sequence(self):
+        index = self.quotes
+        self.quotes += 1
+        assert index <= MASK16
+        return self.random.getrandbits(16) << 16 | index
+
+    def quote_word(self, context, side, price):
+        word = ive_model.quote_word(self.next_sequence(), context, side, price)
+        return word | self.random.getrandbits(10) << 40
+
+    def note_quote(self, context):
+        self.quoted_contexts.add(context)
+        forward = ive_model.context_fields(self.engine.contexts[context])["forward"]
+        if forward not in self.written_forwards:
+            raise ValueError(f"{self.name}: context {context} reads forward {forward} before it is written")
+        self.read_forwards.add(forward)
+
+    def quote(self, context, side, price, gap=0, flags=0, group=0):
+        """A quote whose result the model gives in link order."""
+        self.note_quote(context)
+        word = self.quote_word(context, side, price)
+        result = self.engine.message(word)
+        self.message(word, gap, flags, group, [result])
+        return word, result
+
+    def quote_alternatives(self, context, side, price, results_of, gap=0, flags=0, group=0):
+        """A quote that may see one of several memory states; results_of(word) lists their results."""
+        self.note_quote(context)
+        word = self.quote_word(context, side, price)
+        alternatives = []
+        for result in results_of(word):
+            if flags & (MESSAGE_MONOTONIC | MESSAGE_SELECT) or result not in alternatives:
+                alternatives.append(result)
+        assert len(alternatives) < 256
+        self.message(word, gap, flags, group, alternatives)
+        return word, alternatives
+
+    def forward_update(self, number, value, gap=0, flags=0):
+        forward = ive_encode.money(value) if isinstance(value, float) else value
+        word = ive_model.forward_update_word(number, forward)
+        word |= self.random.getrandbits(54) << 40
+        self.engine.message(word)
+        self.written_forwards.add(number)
+        if isinstance(value, float):
+            self.forward_values[number] = value
+        self.message(word, gap, flags)
+
+    def reserved_message(self, gap=0):
+        word = (2 + self.random.getrandbits(1)) << 94 | self.random.getrandbits(94)
+        self.message(word, gap)
+
+    # quotes drawn like the accuracy script's, around a forward
+
+    def add_context(self, number, forward_number, years, strike, meta=None):
+        exponent, fraction = ive_encode.strike(strike)
+        sqrt_t, rsqrt_t = ive_encode.expiry(years)
+        self.engine.contexts[number] = ive_model.context_word(forward_number, exponent, fraction, sqrt_t, rsqrt_t)
+        self.setup_contexts.add(number)
+        self.meta[number] = dict(meta or {}, forward=forward_number, years=years,
+                                 strike=ive_encode.strike_value(exponent, fraction))
+
+    def draw_context(self, number, forward_number, spread=1.0):
+        forward = self.forward_values[forward_number]
+        years = self.random.uniform(0.05, 2.0)
+        volatility = self.random.uniform(0.08, 1.0)
+        total = volatility * math.sqrt(years)
+        moneyness = self.random.uniform(-1.0, 1.0) * min(1.0, spread * total)
+        self.add_context(number, forward_number, years, forward * math.exp(moneyness), {"volatility": volatility})
+
+    def price(self, context, volatility, side):
+        meta = self.meta[context]
+        forward = self.forward_values[meta["forward"]]
+        total = volatility * math.sqrt(meta["years"])
+        pricer = ive_encode.black_put if side else ive_encode.black_call
+        return ive_encode.money(pricer(forward, meta["strike"], total))
+
+    def drawn_quote(self, context, gap=0, flags=0, spread=0.15):
+        volatility = self.meta[context]["volatility"] * self.random.uniform(1.0 - spread, 1.0 + spread)
+        side = self.random.getrandbits(1)
+        return self.quote(context, side, self.price(context, volatility, side), gap, flags)
+
+    def context_pairs(self, count, forwards, low=2, high=SCRATCH_CONTEXT):
+        """Context numbers in even pairs, spread over the four context memories."""
+        pairs = self.random.sample(range(low // 2, high // 2), count // 2)
+        numbers = []
+        for pair in pairs:
+            for number in (2 * pair, 2 * pair + 1):
+                self.draw_context(number, self.random.choice(forwards))
+                numbers.append(number)
+        return numbers
+
+    def setup_forwards(self, count, first=0):
+        for number in range(first, first + count):
+            value = math.exp(self.random.uniform(math.log(5.0), math.log(4000.0)))
+            self.forward_values[number] = value
+            self.written_forwards.add(number)
+        return list(range(first, first + count))
+
+    def send_forwards(self, numbers, gap=0):
+        for number in numbers:
+            self.forward_update(number, self.forward_values[number], gap)
+
+    def move_forward(self, number, gap=0, flags=0):
+        self.forward_values[number] *= 1.0 + self.random.uniform(-0.01, 0.01)
+        self.forward_update(number, self.forward_values[number], gap, flags)
+
+    # searches for quotes of a given behaviour
+
+    def find_quote(self, predicate, contexts, tries=4000, volatility_range=(0.05, 1.5)):
+        """A context, side and price whose model result satisfies predicate, without sending it."""
+        Recorder.enabled = False
+        try:
+            return self.search(predicate, contexts, tries, volatility_range)
+        finally:
+            Recorder.enabled = True
+
+    def search(self, predicate, contexts, tries, volatility_range):
+        for _ in range(tries):
+            context = self.random.choice(contexts)
+            side = self.random.getrandbits(1)
+            volatility = self.random.uniform(*volatility_range)
+            price = self.price(context, volatility, side)
+            status, _, passes, _ = self.engine.solve(price, side, context)
+            if predicate(status, passes):
+                return context, side, price
+        raise ValueError(f"{self.name}: no quote found")
+
+    # files
+
+    def finish(self):
+        """Prepend the table and context loads that the body needs, check the scratch words, write the files."""
+        self.op(OP_END)
+        body = self.ops
+        self.ops = []
+        self.op(OP_HEADER, self.quotes, self.watchdog_us, len(self.expects))
+        self.phase("setup")
+        self.status(STATUS_IDLE)
+
+        # check that scratch words stay unread
+        for target, addresses in self.scratch_tables.items():
+            for table in TARGET_TABLES[target]:
+                read = addresses & set(self.counts[table])
+                if read:
+                    raise ScratchConflict(target, sorted(self.counts[table]))
+        for number in self.quoted_contexts:
+            if number >= SCRATCH_CONTEXT or number < 2:
+                raise ValueError(f"{self.name}: quote on scratch context {number}")
+
+        # load the table words that quotes read
+        loads = 0
+        for table in ("log", "rcpi", "rcpv", "cdfa", "dens", "rcpg"):
+            target = TABLE_TARGET[table]
+            used = set(self.counts[table])
+            if table == "cdfa":
+                used |= set(self.counts["cdfb"])
+            for address in sorted(used - self.scratch_tables.get(target, set())):
+                value, slope = self.initial_tables[table][address]
+                self.op(OP_WRITE, 0, self.header(target, address, RING_WRITE), ive_tables.word_bits(value, slope))
+                loads += 1
+
+        # load the contexts, two to a word
+        for address in sorted({number // 2 for number in self.setup_contexts}):
+            word = self.setup_context_words[address]
+            self.op(OP_WRITE, 0, self.header(CTX, address, RING_WRITE), word)
+            loads += 1
+
+        # write the scratch words and let the bench follow them
+        for index, (target, address, value) in enumerate(self.scratch_words, start=1):
+            self.op(OP_WRITE, 0, self.header(target, address, RING_WRITE), value)
+            self.op(OP_SHADOW, index, self.header(target, address, RING_READ), value)
+            loads += 1
+        self.ops.extend(body)
+        print(f"  {self.name}: {loads} ring loads, {self.quotes} quotes, {len(self.expects)} expected words, "
+              f"{len(self.ops)} entries")
+
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "program.hex"), "w") as handle:
+            handle.write(f"// Generated by model/ive_cases.py: bench program of run {self.name}\n")
+            for code, a, b, d in self.ops:
+                handle.write(f"{code:02x}{a:06x}{b:08x}{d:032x}\n")
+        with open(os.path.join(folder, "expect.hex"), "w") as handle:
+            handle.write(f"// Generated by model/ive_cases.py: expected result words of run {self.name}\n")
+            for word in self.expects or [0]:
+                handle.write(f"{word:024x}\n")
+
+    def freeze_setup(self):
+        """Keep the context words as they stand now for the setup load."""
+        self.setup_context_words = {}
+        for number in self.setup_contexts:
+            address = number // 2
+            self.setup_context_words[address] = (self.engine.contexts[2 * address + 1] << 64 |
+                                                 self.engine.contexts[2 * address])
+
+
+# runs
+
+def pattern(generator, bits=128):
+    return generator.getrandbits(bits) | 1 << (bits - 1) | 1
+
+
+def workload(case):
+    forwards = case.setup_forwards(8)
+    contexts = case.context_pairs(256, forwards)
+    case.freeze_setup()
+    case.phase("forwards")
+    case.send_forwards(forwards)
+    case.sync()
+
+    # stream quotes back to back with a forward update every 64
+    case.phase("stream")
+    total = 3072
+    for number in range(total):
+        if number % 64 == 63:
+            case.move_forward(case.random.choice(forwards))
+        case.drawn_quote(case.random.choice(contexts), flags=MESSAGE_MEASURE)
+    case.sync()
+    case.op(OP_FIGURES, 1)
+    case.watchdog_us = 3000
+
+
+def latency(case):
+    forwards = case.setup_forwards(2)
+    contexts = case.context_pairs(16, forwards)
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.sync()
+
+    # one-pass bounds quotes, alone
+    case.phase("first pass")
+    for _ in range(3):
+        context = case.random.choice(contexts)
+        forward = case.forward_values[case.meta[context]["forward"]]
+        case.quote(context, 0, ive_encode.money(forward * 1.5), gap=10, flags=MESSAGE_FIRST)
+        case.sync()
+
+    # quotes of several pass counts, alone
+    case.phase("further passes")
+    for passes in (2, 3, 4, 5, 6, 8, 12):
+        status_wanted = ive_model.STATUS_PASS_LIMIT if passes == 12 else ive_model.STATUS_CONVERGED
+        context, side, price = case.find_quote(lambda s, p: s == status_wanted and p == passes, contexts,
+                                               volatility_range=(0.02, 2.5))
+        case.quote(context, side, price, gap=10, flags=MESSAGE_STEP)
+        case.sync()
+
+    # a quote whose guess is within a wide step tolerance
+    case.phase("wide tolerance")
+    case.write(LIMITS, 0, 0xFFFFFF)
+    context, side, price = case.find_quote(lambda s, p: s == ive_model.STATUS_CONVERGED and p == 1, contexts)
+    case.quote(context, side, price, gap=10, flags=MESSAGE_INFO)
+    case.sync()
+    case.write(LIMITS, 0, ive_model.LIMIT_DEFAULTS["step_tol"])
+    case.op(OP_FIGURES, 2)
+
+
+def ring(case):
+    forwards = case.setup_forwards(2)
+    contexts = case.context_pairs(8, forwards)
+    generator = case.random
+    spare = [case.scratch(CTX, address, pattern(generator)) for address in range(1000, 1008)]
+    spare_dens = case.scratch(DENS, 252, ive_tables.word_bits(*case.initial_tables["dens"][252]))
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.sync()
+
+    # every target read back
+    case.phase("read targets")
+    for target in (CTX, FWD, LOG, RCPI, RCPV, CDF, CDFB, DENS, RCPG):
+        address = 0 if target == CTX else 0
+        if target == CTX:
+            address = min(contexts) // 2
+        elif target == FWD:
+            address = forwards[0]
+        else:
+            table = "cdfa" if target in (CDF, CDFB) else TARGET_TABLES[target][0]
+            address = min(case.counts[table]) if case.counts[table] else None
+        if address is not None:
+            case.read(target, address)
+    for address in range(5):
+        case.read(LIMITS, address)
+
+    # frames for other nodes pass with the hop count reduced
+    case.phase("pass frames")
+    for hop in (1, 2, 3, 127, 128, 255):
+        for operation in (RING_STATUS, RING_WRITE, RING_READ, RING_FETCH):
+            case.frame(hop, operation << 6 | CTX, 1000, pattern(generator))
+    case.read(CTX, 1000, flags=READ_SHADOW, index=spare[0])
+    case.status(STATUS_DONE)
+
+    # short frames are dropped
+    case.phase("short frames")
+    for length in (1, 2, 3, 4, 5, 12, 19, 20):
+        case.frame(0, RING_WRITE << 6 | CTX, 1001, pattern(generator), length=length, flags=FRAME_ANY)
+    case.status(STATUS_DONE)
+    case.read(CTX, 1001, flags=READ_SHADOW, index=spare[1])
+
+    # refused targets and addresses
+    case.phase("bad targets")
+    refused = [(CDFB, 5, RING_WRITE), (LIMITS, 5, RING_WRITE), (LIMITS, 255, RING_READ), (CTX, 1024, RING_WRITE),
+               (CTX, 0xFFFF, RING_READ), (FWD, 256, RING_WRITE), (LOG, 0x100, RING_READ), (RCPG, 0x8000, RING_WRITE)]
+    for target in range(10, 16):
+        refused.append((target, 0, RING_WRITE))
+        refused.append((target, 3, RING_READ))
+    for target, address, operation in refused:
+        case.frame(0, operation << 6 | target, address, pattern(generator), status=STATUS_BAD_TARGET)
+    case.status(STATUS_DONE)
+    case.read(CTX, 1002, flags=READ_SHADOW, index=spare[2])
+
+    # limit registers keep their own bits
+    case.phase("limits")
+    for address, mask in enumerate(LIMIT_MASKS):
+        value = generator.getrandbits(32) | ~mask & MASK32
+        case.write(LIMITS, address, value)
+        case.read(LIMITS, address, expected=value & mask)
+    case.write(LIMITS, 1, 0)
+    case.read(LIMITS, 1, expected=1, flags=READ_SET_SHADOW, index=0, candidates=[0])
+    case.reset(RESET_CORE, 3 * case.ring_ns, delay_ns=3.3)
+    case.status(STATUS_DONE)
+    for address in range(5):
+        case.read(LIMITS, address, flags=READ_COMPARE | READ_RETRY)
+
+    # a CDF write reaches both copies
+    case.phase("cdf copies")
+    address = 251
+    value = ive_tables.word_bits(*case.initial_tables["cdfa"][address])
+    case.scratch_tables[CDF].add(address)
+    case.write(CDF, address, value ^ 0x00F0F0F0_0000F0F0)
+    case.read(CDF, address)
+    case.read(CDFB, address)
+    case.write(CDF, address, value)
+    case.read(CDFB, address)
+
+    # a second access while the first may still be open
+    case.phase("busy")
+    for index in spare[3:6]:
+        case.op(OP_BUSY, index << 8, case.header(CTX, 1000 + spare.index(index), RING_WRITE), pattern(generator))
+        case.op(OP_CANDIDATE, d=pattern(generator))
+    case.op(OP_BUSY, spare_dens << 8, case.header(DENS, 252, RING_WRITE),
+            ive_tables.word_bits(*case.initial_tables["dens"][252]) ^ 0x3000)
+    case.op(OP_CANDIDATE, d=ive_tables.word_bits(*case.initial_tables["dens"][252]))
+
+    # ring resets cut frames
+    case.phase("cut frames")
+    for index, mode, byte in ((spare[6], 1, 5), (spare[6], 1, 12), (spare[7], 1, 17), (spare[7], 0, 0)):
+        target, address = case.shadows[index]
+        case.op(OP_CUT, mode | byte << 8, case.header(target, address, RING_WRITE), pattern(generator))
+        case.status(STATUS_IDLE)
+        case.frame(0, RING_FETCH << 6, 0, 0, status=STATUS_IDLE)
+        case.read(target, address, flags=READ_SHADOW, index=index)
+
+    # quotes while frames pass
+    case.phase("quotes")
+    traffic(case, contexts, 40, gap_high=3)
+    for hop in (1, 5):
+        case.frame(hop, RING_WRITE << 6 | LOG, 3, pattern(generator))
+    case.sync()
+    case.op(OP_VERIFY)
+
+
+def sweep_offsets(ring_ns, period_ns=1.111):
+    """Reset starts from the driving of byte 16 through the handshake, one core cycle apart near it."""
+    early = [step * 4 * period_ns for step in range(int(4 * ring_ns / (4 * period_ns)))]
+    late = [4 * ring_ns + step * period_ns for step in range(56)]
+    return [offset + 0.37 for offset in early + late]
+
+
+def reset_setup(case, forwards_count=2, contexts_count=24):
+    forwards = case.setup_forwards(forwards_count)
+    contexts = case.context_pairs(contexts_count, forwards)
+    return forwards, contexts
+
+
+def traffic(case, contexts, count, gap_high=2, pool_size=8):
+    """Quotes drawn from a small pool, so that few table words need loading."""
+    if not hasattr(case, "pool"):
+        case.pool = []
+        for _ in range(pool_size):
+            context = case.random.choice(contexts)
+            volatility = case.meta[context]["volatility"] * case.random.uniform(0.85, 1.15)
+            side = case.random.getrandbits(1)
+            case.pool.append((context, side, case.price(context, volatility, side)))
+    for _ in range(count):
+        context, side, price = case.random.choice(case.pool)
+        case.quote(context, side, price, gap=case.random.randrange(gap_high + 1))
+
+
+def run_sweep(case, kind, target, addresses, contexts, low_ns):
+    generator = case.random
+    offsets = sweep_offsets(case.ring_ns)
+    for step, offset in enumerate(offsets):
+        address = addresses[step % len(addresses)]
+        index = [key for key, value in case.shadows.items() if value == (target, address)][0]
+        if step % 4 == 0:
+            traffic(case, contexts, 24)
+        new = pattern(generator) if target == CTX else generator.getrandbits(64)
+        case.sweep(kind, index, target, address, new, offset, low_ns)
+        if step % 8 == 7:
+            case.read(CTX, 0, flags=READ_SHADOW | READ_RETRY, index=1)
+    case.sync()
+
+
+def reset_core(case):
+    forwards, contexts = reset_setup(case)
+    generator = case.random
+    case.scratch(CTX, 0, pattern(generator))
+    for address in range(1000, 1004):
+        case.scratch(CTX, address, pattern(generator))
+    for address in (250, 251, 252, 253):
+        case.scratch(DENS, address, ive_tables.word_bits(*case.initial_tables["dens"][address]))
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.sync()
+    low = 3 * case.ring_ns
+
+    # count the slots
+    case.phase("slots")
+    case.ready(READY_LOW)
+    traffic(case, contexts, 80, gap_high=0)
+    case.op(OP_FILL, 0, 300)
+    case.ready(READY_HIGH)
+    case.sync()
+
+    # a done write keeps its outcome through a core reset
+    case.phase("outcome kept")
+    case.write(CTX, 1000, pattern(generator), flags=WRITE_SHADOW, shadow=2)
+    case.reset(RESET_CORE, low, delay_ns=1.7)
+    case.status(STATUS_DONE)
+
+    # limits return to their reset values
+    case.write(LIMITS, 0, 0x123456)
+    case.write(LIMITS, 4, 0x080000)
+    case.reset(RESET_CORE, low, delay_ns=0.9)
+    for address in range(5):
+        case.read(LIMITS, address, flags=READ_COMPARE | READ_RETRY)
+
+    # core reset across the handshake of a context write and of a loop table write
+    case.phase("sweep context")
+    run_sweep(case, RESET_CORE, CTX, [1000, 1001, 1002, 1003], contexts, low)
+    case.phase("sweep loop table")
+    run_sweep(case, RESET_CORE, DENS, [250, 251, 252, 253], contexts, low)
+    case.count(COUNT_DROPPED, 1)
+    case.count(COUNT_DONE, 1)
+    case.count(COUNT_REFUSED, 1)
+
+    # repeated resets in mid-traffic, with a quote and a frame in the first cycle after each
+    case.phase("repeated resets")
+    for step in range(6):
+        traffic(case, contexts, 200, gap_high=0)
+        case.wait(60 + 37 * step)
+        case.reset(RESET_CORE, low, delay_ns=0.13 * step, align=True)
+        case.write(CTX, 1000 + step % 4, pattern(generator), flags=WRITE_RETRY | WRITE_NOW | WRITE_SHADOW,
+                   shadow=2 + step % 4)
+    case.sync()
+    case.read(CTX, 0, flags=READ_SHADOW | READ_RETRY, index=1)
+
+    # every slot comes back and the stream runs at full rate
+    case.phase("after resets")
+    case.ready(READY_LOW)
+    traffic(case, contexts, 80, gap_high=0)
+    case.op(OP_FILL, 1, 300)
+    case.ready(READY_HIGH)
+    case.sync()
+    for _ in range(400):
+        context, side, price = generator.choice(case.pool)
+        case.quote(context, side, price, flags=MESSAGE_MEASURE)
+    case.sync()
+    case.op(OP_FIGURES, 3)
+    case.op(OP_VERIFY)
+    case.watchdog_us = 4000
+
+
+def reset_ring(case):
+    forwards, contexts = reset_setup(case)
+    generator = case.random
+    case.scratch(CTX, 0, pattern(generator))
+    for address in range(1000, 1004):
+        case.scratch(CTX, address, pattern(generator))
+    loop_words = []
+    for preferred in (0xA5, 0x17, 0xE3, 0x5C):
+        address = case.free_address(RCPG, [preferred])
+        loop_words.append(address)
+        case.scratch(RCPG, address, ive_tables.word_bits(*case.initial_tables["rcpg"][address]))
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.sync()
+    low = 3 * case.ring_ns
+
+    # an odd and an even number of finished accesses before a ring reset
+    case.phase("parity")
+    for accesses in (1, 2, 3):
+        for step in range(accesses):
+            case.write(CTX, 1000 + step, pattern(generator), flags=WRITE_SHADOW, shadow=2 + step)
+        traffic(case, contexts, 30)
+        case.reset(RESET_RING, low, delay_ns=2.1)
+        case.status(STATUS_IDLE)
+        case.wait(300)
+        case.read(CTX, 0, flags=READ_SHADOW, index=1)
+        for step in range(accesses):
+            case.read(CTX, 1000 + step, flags=READ_SHADOW, index=2 + step)
+    case.sync()
+
+    # ring reset across the handshake, quotes unaffected
+    case.phase("sweep context")
+    run_sweep(case, RESET_RING, CTX, [1000, 1001, 1002, 1003], contexts, low)
+    case.phase("sweep loop table")
+    run_sweep(case, RESET_RING, RCPG, loop_words, contexts, low)
+    case.count(COUNT_RING_OLD, 1)
+    case.count(COUNT_RING_NEW, 1)
+
+    # cut frames, and a frame and a quote in the first cycle after the reset
+    case.phase("cut frames")
+    for mode, byte in ((1, 3), (1, 11), (0, 0), (1, 17), (0, 0)):
+        traffic(case, contexts, 20)
+        case.op(OP_CUT, mode | byte << 8, case.header(CTX, 1001, RING_WRITE), pattern(generator))
+        case.status(STATUS_IDLE)
+        case.read(CTX, 1001, flags=READ_SHADOW, index=3)
+    case.sync()
+    case.op(OP_VERIFY)
+    case.watchdog_us = 4000
+
+
+def reset_both(case):
+    forwards, contexts = reset_setup(case)
+    generator = case.random
+    case.scratch(CTX, 0, pattern(generator))
+    for address in range(1000, 1004):
+        case.scratch(CTX, address, pattern(generator))
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.sync()
+    low = 3 * case.ring_ns
+
+    # slots after a start from random state
+    case.phase("slots")
+    case.ready(READY_LOW)
+    traffic(case, contexts, 80, gap_high=0)
+    case.op(OP_FILL, 0, 300)
+    case.ready(READY_HIGH)
+    case.sync()
+
+    # both resets across the handshake
+    case.phase("sweep both")
+    run_sweep(case, RESET_BOTH, CTX, [1000, 1001, 1002, 1003], contexts, low)
+
+    # both resets with either one first, in mid-traffic
+    case.phase("skewed resets")
+    for skew in (-25.0, -7.3, -1.1, 0.0, 0.6, 4.4, 19.0):
+        traffic(case, contexts, 100, gap_high=0)
+        case.wait(90)
+        case.reset(RESET_BOTH, low, delay_ns=0.3, ring_skew_ns=skew, ring_low_ns=low)
+        case.write(CTX, 1002, pattern(generator), flags=WRITE_RETRY | WRITE_SHADOW, shadow=4)
+        case.status(STATUS_DONE)
+    case.sync()
+    case.read(CTX, 0, flags=READ_SHADOW | READ_RETRY, index=1)
+
+    # every slot after the resets
+    case.phase("slots again")
+    case.ready(READY_LOW)
+    traffic(case, contexts, 80, gap_high=0)
+    case.op(OP_FILL, 1, 300)
+    case.ready(READY_HIGH)
+    case.sync()
+    case.op(OP_VERIFY)
+    case.watchdog_us = 4000
+
+
+def forward(case):
+    forwards = case.setup_forwards(6)
+    generator = case.random
+    contexts = case.context_pairs(24, forwards)
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.sync()
+    by_forward = collections.defaultdict(list)
+    for number in contexts:
+        by_forward[case.meta[number]["forward"]].append(number)
+
+    # an update at every offset after a quote, and before one
+    case.phase("update offsets")
+    for offset in range(25):
+        number = forwards[offset % 3]
+        context = generator.choice(by_forward[number])
+        case.drawn_quote(context, gap=3)
+        case.move_forward(number, gap=offset)
+        case.drawn_quote(context)
+        case.drawn_quote(generator.choice(by_forward[number]), gap=offset)
+        case.move_forward(number, gap=offset)
+        case.drawn_quote(context, gap=offset)
+    case.sync()
+
+    # updates back to back with quotes between
+    case.phase("update stream")
+    for step in range(200):
+        number = generator.choice(forwards[:3])
+        if step % 3 == 0:
+            case.move_forward(number, gap=generator.randrange(3))
+        else:
+            case.drawn_quote(generator.choice(by_forward[number]), gap=generator.randrange(2))
+    case.sync()
+
+    # ring reads and same-word writes of FWD and RCPI during updates
+    case.phase("ring in updates")
+    rcpi_used = sorted(case.counts["rcpi"])
+    for step in range(12):
+        for _ in range(30):
+            number = generator.choice(forwards[:3])
+            if generator.random() < 0.5:
+                case.move_forward(number)
+            else:
+                case.drawn_quote(generator.choice(by_forward[number]))
+        if step % 3 == 0:
+            case.read(FWD, forwards[5])
+        elif step % 3 == 1:
+            address = generator.choice(rcpi_used)
+            case.read(RCPI, address)
+        else:
+            address = generator.choice(rcpi_used)
+            case.write(RCPI, address, case.word_of(RCPI, address))
+    case.sync()
+
+    # a ring write to a forward against an update of the same forward
+    case.phase("write against update")
+    number = forwards[4]
+    quoted = by_forward[number]
+    for offset in range(0, 48, 2):
+        ring_value = case.forward_values[number] * (1.0 + generator.uniform(0.02, 0.05))
+        ring_word = ive_model.forward_word(case.engine.tables, ive_encode.money(ring_value))
+        case.forward_values[number] *= 1.0 + generator.uniform(-0.05, -0.02)
+        link_word = ive_model.forward_word(case.engine.tables, ive_encode.money(case.forward_values[number]))
+        # the update waits for the gate, the quotes behind it see either word
+        case.forward_update(number, case.forward_values[number], gap=offset, flags=MESSAGE_GATED)
+
+        def both(word):
+            results = []
+            for candidate in (ring_word, link_word):
+                case.engine.forwards[number] = candidate
+                results.append(case.engine.message(word))
+            case.engine.forwards[number] = link_word
+            return results
+
+        for _ in range(2):
+            context = generator.choice(quoted)
+            volatility = case.meta[context]["volatility"]
+            side = generator.getrandbits(1)
+            case.quote_alternatives(context, side, case.price(context, volatility, side), both)
+        case.write(FWD, number, ring_word, flags=WRITE_GATE, gate_byte=4, apply=False)
+        case.sync()
+
+        # read the word back and hold later quotes to it
+        group = 1 + offset // 2
+        case.read(FWD, number, expected=ring_word, flags=READ_SELECT, index=group, candidates=[link_word])
+        for _ in range(2):
+            context = generator.choice(quoted)
+            volatility = case.meta[context]["volatility"]
+            side = generator.getrandbits(1)
+            case.quote_alternatives(context, side, case.price(context, volatility, side), both,
+                                    flags=MESSAGE_SELECT, group=group)
+        case.sync()
+
+        # settle on the link's word so that the model knows it
+        case.write(FWD, number, link_word)
+    case.sync()
+
+    # a ring write to a context between quotes on it
+    case.phase("context write")
+    for step in range(4):
+        context = by_forward[forwards[step % 3]][0]
+        address = context // 2
+        old_word = case.word_of(CTX, address)
+        meta = case.meta[context]
+        fields = ive_model.context_fields(case.engine.contexts[context])
+        strike = meta["strike"] * (1.0 + generator.uniform(0.03, 0.08))
+        exponent, fraction = ive_encode.strike(strike)
+        new_context = ive_model.context_word(fields["forward"], exponent, fraction, fields["sqrt_t"], fields["rsqrt_t"])
+        shift = 64 * (context & 1)
+        new_word = old_word & ~(MASK64 << shift) | new_context << shift
+
+        def old_and_new(word):
+            results = []
+            for value in (old_word, new_word):
+                case.apply_write(CTX, address, value)
+                results.append(case.engine.message(word))
+            return results
+
+        for _ in range(90):
+            side = generator.getrandbits(1)
+            price = case.price(context, meta["volatility"], side)
+            case.quote_alternatives(context, side, price, old_and_new, gap=generator.randrange(3),
+                                    flags=MESSAGE_MONOTONIC, group=100 + step)
+        case.apply_write(CTX, address, old_word)
+        case.wait(40)
+        case.write(CTX, address, new_word)
+        case.sync()
+        meta["strike"] = strike
+        for _ in range(3):
+            case.drawn_quote(context)
+        case.sync()
+
+    # a zero forward puts its quotes out of bounds
+    case.phase("zero forward")
+    number = forwards[5]
+    case.forward_update(number, 0)
+    for context in by_forward[number][:6]:
+        case.quote(context, generator.getrandbits(1), ive_encode.money(1.0))
+    case.forward_values[number] = 150.0
+    case.forward_update(number, 150.0)
+    for context in by_forward[number][:6]:
+        case.drawn_quote(context)
+    case.sync()
+    case.watchdog_us = 3000
+
+
+def stress(case):
+    forwards = case.setup_forwards(4)
+    generator = case.random
+    contexts = case.context_pairs(64, forwards)
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.sync()
+
+    # random back-pressure with updates and reserved words mixed in
+    case.phase("back-pressure")
+    case.ready(READY_RANDOM, 0x5000)
+    for step in range(700):
+        choice = generator.random()
+        if choice < 0.03:
+            case.reserved_message(gap=generator.randrange(3))
+        elif choice < 0.06:
+            case.move_forward(generator.choice(forwards), gap=generator.randrange(3))
+        else:
+            traffic(case, contexts, 1, gap_high=2, pool_size=48)
+    case.sync()
+
+    # every slot taken, then one result at a time
+    case.phase("slots full")
+    case.ready(READY_LOW)
+    traffic(case, contexts, 90, gap_high=0)
+    case.op(OP_FILL, 0, 400)
+    for _ in range(4):
+        case.ready(READY_PULSE)
+        case.op(OP_FILL, 1, 200)
+    case.ready(READY_HIGH)
+    case.sync()
+
+    # bursts of back-pressure on a full stream
+    case.phase("bursts")
+    case.ready(READY_BURST, 120)
+    for step in range(700):
+        if step % 50 == 10:
+            case.reserved_message()
+        traffic(case, contexts, 1, gap_high=0)
+    case.sync()
+    case.ready(READY_HIGH)
+    case.watchdog_us = 3000
+
+
+def limits(case):
+    forwards = case.setup_forwards(3)
+    generator = case.random
+    contexts = case.context_pairs(40, forwards)
+
+    # a context for the low-vega quote, k = 0.2 and total volatility 0.06
+    tiny = []
+    for step, years in enumerate((0.25, 1.0)):
+        number = 2 + step
+        while number in contexts:
+            number += 2
+        forward_value = case.forward_values[forwards[0]]
+        case.add_context(number, forwards[0], years, forward_value * math.exp(0.2),
+                         {"volatility": 0.06 / math.sqrt(years)})
+        tiny.append(number)
+    zero_forward = 5
+    case.written_forwards.add(zero_forward)
+    case.forward_values[zero_forward] = 0.0
+    zero_context = next(number for number in range(4, 100) if number not in contexts and number not in tiny)
+    case.add_context(zero_context, zero_forward, 0.5, 100.0, {"volatility": 0.3})
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.forward_update(zero_forward, 0)
+    case.sync()
+
+    # low vega: k = 0.2, total volatility 0.06 and near it
+    case.phase("low vega")
+    for number in tiny:
+        for factor in (1.0, 0.9, 0.8, 1.2, 0.7):
+            for side in (0, 1):
+                volatility = case.meta[number]["volatility"] * factor
+                case.quote(number, side, case.price(number, volatility, side))
+    case.sync()
+
+    # quotes out of bounds
+    case.phase("bounds")
+    for number in contexts[:8]:
+        meta = case.meta[number]
+        forward_value = case.forward_values[meta["forward"]]
+        intrinsic_call = max(forward_value - meta["strike"], 0.0)
+        intrinsic_put = max(meta["strike"] - forward_value, 0.0)
+        case.quote(number, 0, ive_encode.money(forward_value * 1.01))
+        case.quote(number, 0, ive_encode.money(intrinsic_call * 0.99))
+        case.quote(number, 1, ive_encode.money(intrinsic_put * 0.99))
+        case.quote(number, 1, ive_encode.money(meta["strike"] * 1.01))
+        case.quote(number, 0, 0)
+        case.quote(number, 1, 0xFFFFFFFF)
+    case.quote(zero_context, 0, ive_encode.money(10.0))
+    case.quote(zero_context, 1, ive_encode.money(10.0))
+    case.sync()
+
+    # quotes at the pass limit with the default limits
+    case.phase("pass limit")
+    for _ in range(6):
+        context, side, price = case.find_quote(lambda s, p: s == ive_model.STATUS_PASS_LIMIT, contexts,
+                                               volatility_range=(0.01, 3.0), tries=20000)
+        case.quote(context, side, price)
+    case.sync()
+
+    # quotes under changed limits, written while idle
+    settings = [
+        {"pass_limit": 3},
+        {"pass_limit": 0},
+        {"pass_limit": 1},
+        {"pass_limit": 31, "step_tol": 0},
+        {"step_tol": 0x3FFF},
+        {"sigma_min": 0x04CCCC, "sigma_max": 0x066666},
+        {"sigma_max": 0x00CCCC},
+        {"sigma_max": 0},
+        {"sigma_min": 0xFFFFFF},
+        {"k_limit": 0x00CCCC},
+        {"k_limit": 0},
+        {"k_limit": 0xFFFFFF, "sigma_max": 0xFFFFFF},
+    ]
+    for number, setting in enumerate(settings):
+        case.phase(f"limit set {number}")
+        for name, value in setting.items():
+            address = LIMIT_NAMES.index(name)
+            junk = generator.getrandbits(32) & ~LIMIT_MASKS[address] & MASK32
+            case.write(LIMITS, address, value | junk)
+
+            # the pass limit 0 may read back as 0 or as 1
+            if name == "pass_limit" and value == 0:
+                case.read(LIMITS, address, expected=1, flags=READ_SET_SHADOW, candidates=[0])
+            else:
+                case.read(LIMITS, address)
+        for _ in range(24):
+            case.drawn_quote(generator.choice(contexts), gap=generator.randrange(3), spread=0.6)
+        for number in tiny:
+            case.drawn_quote(number, spread=0.3)
+        case.sync()
+        for name in setting:
+            address = LIMIT_NAMES.index(name)
+            case.write(LIMITS, address, ive_model.LIMIT_DEFAULTS[name])
+    case.sync()
+    case.watchdog_us = 3000
+
+
+def table_writes(case):
+    forwards = case.setup_forwards(3)
+    generator = case.random
+    contexts = case.context_pairs(96, forwards)
+    spares = {}
+    for target, table, preferred in ((RCPV, "rcpv", 0x3C), (CDF, "cdfa", 253), (DENS, "dens", 254),
+                                     (RCPG, "rcpg", 0x9B)):
+        address = case.free_address(target, [preferred])
+        value = ive_tables.word_bits(*case.initial_tables[table][address])
+        spares[target] = (address, value, case.scratch(target, address, value))
+    case.freeze_setup()
+    case.send_forwards(forwards)
+    case.sync()
+
+    # find the loop table words that a stream reads most
+    probe = ive_model.Engine(clone_tables(case.engine.tables))
+    probe.contexts = list(case.engine.contexts)
+    probe.forwards = list(case.engine.forwards)
+
+    def hot_word(table, words):
+        counter = collections.Counter()
+        original = getattr(probe.tables, table)
+        setattr(probe.tables, table, Recorder(list.__iter__(original), counter))
+        for word in words:
+            probe.message(word)
+        setattr(probe.tables, table, original)
+        return counter.most_common(1)[0][0]
+
+    def switch_results(table, address, new_word):
+        old_tables = case.engine.tables
+        new_tables = clone_tables(old_tables)
+        names = ("cdfa", "cdfb") if table == "cdfa" else (table,)
+        for name in names:
+            list.__setitem__(getattr(new_tables, name), address, ive_tables.split_word(new_word))
+
+        def results(word):
+            return [solve_switched(case.engine, word, old_tables, new_tables, switch) for switch in range(33)]
+
+        return results, new_tables
+
+    # a table word written during a stream, each quote on the old or new word pass by pass
+    for table, target in (("cdfa", CDF), ("rcpv", RCPV), ("dens", DENS), ("rcpg", RCPG), ("log", LOG),
+                          ("rcpi", RCPI)):
+        case.phase(f"write {table} in stream")
+        pool = []
+        for _ in range(24):
+            context = generator.choice(contexts)
+            volatility = case.meta[context]["volatility"] * generator.uniform(0.85, 1.15)
+            side = generator.getrandbits(1)
+            pool.append((context, side, case.price(context, volatility, side)))
+        draws = [generator.choice(pool) for _ in range(160)]
+        address = hot_word(table, [ive_model.quote_word(0, *draw) for draw in draws])
+        value, slope = list.__getitem__(getattr(case.engine.tables, table), address)
+        new_word = ive_tables.word_bits(min(value + (3 << 22), MASK32), slope)
+        results, new_tables = switch_results(table, address, new_word)
+        for number, (context, side, price) in enumerate(draws):
+            case.quote_alternatives(context, side, price, results, gap=0 if number < 120 else 2)
+        case.wait(120)
+        case.write(target, address, new_word, apply=False)
+        case.engine.tables = new_tables
+        case.sync()
+        for _ in range(20):
+            context, side, price = generator.choice(pool)
+            case.quote(context, side, price)
+        case.sync()
+
+    # the loop full of slow quotes while each loop table is written
+    case.phase("loop full")
+    case.write(LIMITS, 1, 31)
+    case.write(LIMITS, 0, 0)
+    slow = []
+    while len(slow) < 16:
+        context, side, price = case.find_quote(lambda s, p: p >= 9, contexts, volatility_range=(0.08, 1.5))
+        slow.append((context, side, price))
+    for _ in range(120):
+        context, side, price = generator.choice(slow)
+        case.quote(context, side, price)
+    case.wait(150)
+    for target in (RCPV, CDF, DENS, RCPG):
+        address, value, index = spares[target]
+        case.write(target, address, value ^ 0x5A5A0000_00000A5A, flags=WRITE_SHADOW, shadow=index, poll_limit=4)
+    case.sync()
+    for target in (RCPV, CDF, DENS, RCPG):
+        address, value, index = spares[target]
+        case.read(target, address, flags=READ_SHADOW, index=index)
+    case.read(CDFB, spares[CDF][0], expected=spares[CDF][1] ^ 0x5A5A0000_00000A5A)
+    for name in ("pass_limit", "step_tol"):
+        case.write(LIMITS, LIMIT_NAMES.index(name), ive_model.LIMIT_DEFAULTS[name])
+    case.op(OP_VERIFY)
+    case.watchdog_us = 3000
+
+
+RUNS = {
+    "workload": (workload, 2.5),
+    "latency": (latency, 2.5),
+    "ring": (ring, 10.0),
+    "reset_core": (reset_core, 10.0),
+    "reset_ring": (reset_ring, 10.0),
+    "reset_both": (reset_both, 10.0),
+    "forward": (forward, 2.5),
+    "stress": (stress, 2.5),
+    "limits": (limits, 2.5),
+    "table_writes": (table_writes, 2.5),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--seed", type=int, default=7)
+    arguments = parser.parse_args()
+    for offset, name in enumerate(arguments.runs):
+        builder, ring_ns = RUNS[name]
+        print(f"run {name}")
+        avoid = collections.defaultdict(set)
+        for attempt in range(8):
+            case = Case(name, arguments.seed * 1000 + offset, ring_ns, avoid)
+            builder(case)
+            try:
+                case.finish()
+                break
+            except ScratchConflict as conflict:
+                print(f"  {name}: scratch {conflict}, moved")
+                avoid[conflict.target].update(conflict.addresses)
+        else:
+            raise ValueError(f"{name}: scratch words keep conflicting")
+
+
+if __name__ == "__main__":
+    main()
