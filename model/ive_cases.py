@@ -6,7 +6,6 @@ import collections
 import math
 import os
 import random
-import sys
 
 import ive_encode
 import ive_model
@@ -58,8 +57,6 @@ SYNC_RESULTS = 2
 
 # write flags
 WRITE_RETRY = 0x01
-WRITE_REWRITE = 0x02
-WRITE_NO_POLL = 0x04
 WRITE_GATE = 0x08
 WRITE_SHADOW = 0x10
 WRITE_NOW = 0x20
@@ -73,7 +70,6 @@ READ_RETRY = 0x10
 
 # frame flags
 FRAME_ANY = 0x01
-FRAME_NOW = 0x02
 
 # ready modes
 READY_HIGH = 0
@@ -92,25 +88,16 @@ RESET_ALIGN = 0x100
 COUNT_DONE = 0
 COUNT_DROPPED = 1
 COUNT_REFUSED = 2
-COUNT_BUSY = 3
 COUNT_RING_OLD = 4
 COUNT_RING_NEW = 5
-COUNT_LATE_ALTERNATIVE = 6
-COUNT_CUT = 7
 
 # ring operations and status codes
 RING_STATUS = 0
 RING_WRITE = 1
 RING_READ = 2
 RING_FETCH = 3
-STATUS_NONE = 0x00
-STATUS_ACCEPTED = 0x01
-STATUS_BUSY = 0x02
-STATUS_IN_RESET = 0x03
 STATUS_BAD_TARGET = 0x04
-STATUS_OPEN = 0x10
 STATUS_DONE = 0x11
-STATUS_DROPPED = 0x12
 STATUS_IDLE = 0x13
 
 # ring targets
@@ -213,8 +200,8 @@ class Case:
         self.shadows = {}
         self.scratch_words = []
         self.scratch_tables = collections.defaultdict(set)
-        self.setup_writes = []
-        self.watchdog_us = 2000
+        self.setup_forward_words = {}
+        self.watchdog_us = 250
 
     # program entries
 
@@ -225,7 +212,7 @@ class Case:
         print(f"  {self.name}: {text}")
         self.op(OP_PHASE, d=ascii_field(text))
 
-    def sync(self, what=SYNC_LINK | SYNC_RESULTS, timeout=200000):
+    def sync(self, what=SYNC_LINK | SYNC_RESULTS, timeout=50000):
         self.op(OP_SYNC, what, timeout)
 
     def wait(self, cycles, ring=False):
@@ -428,9 +415,14 @@ class Case:
             self.written_forwards.add(number)
         return list(range(first, first + count))
 
-    def send_forwards(self, numbers, gap=0):
+    def load_forwards(self, numbers):
+        """Forward words that the setup writes over the ring, in the form a forward update gives."""
+        Recorder.enabled = False
         for number in numbers:
-            self.forward_update(number, self.forward_values[number], gap)
+            self.engine.forwards[number] = ive_model.forward_word(self.engine.tables,
+                                                                  ive_encode.money(self.forward_values[number]))
+            self.setup_forward_words[number] = self.engine.forwards[number]
+        Recorder.enabled = True
 
     def move_forward(self, number, gap=0, flags=0):
         self.forward_values[number] *= 1.0 + self.random.uniform(-0.01, 0.01)
@@ -496,6 +488,11 @@ class Case:
             self.op(OP_WRITE, 0, self.header(CTX, address, RING_WRITE), word)
             loads += 1
 
+        # load the forwards
+        for address, word in sorted(self.setup_forward_words.items()):
+            self.op(OP_WRITE, 0, self.header(FWD, address, RING_WRITE), word)
+            loads += 1
+
         # write the scratch words and let the bench follow them
         for index, (target, address, value) in enumerate(self.scratch_words, start=1):
             self.op(OP_WRITE, 0, self.header(target, address, RING_WRITE), value)
@@ -533,11 +530,17 @@ def pattern(generator, bits=128):
 
 def workload(case):
     forwards = case.setup_forwards(8)
-    contexts = case.context_pairs(256, forwards)
+    contexts = case.context_pairs(128, forwards)
     case.freeze_setup()
     case.phase("forwards")
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
+
+    # draw from a pool, so that fewer table words need loading
+    pool = []
+    for _ in range(64):
+        context = case.random.choice(contexts)
+        pool.append((context, case.random.getrandbits(1), case.meta[context]["volatility"]))
 
     # stream quotes back to back with a forward update every 64
     case.phase("stream")
@@ -545,17 +548,17 @@ def workload(case):
     for number in range(total):
         if number % 64 == 63:
             case.move_forward(case.random.choice(forwards))
-        case.drawn_quote(case.random.choice(contexts), flags=MESSAGE_MEASURE)
+        context, side, volatility = case.random.choice(pool)
+        case.quote(context, side, case.price(context, volatility, side), flags=MESSAGE_MEASURE)
     case.sync()
     case.op(OP_FIGURES, 1)
-    case.watchdog_us = 3000
 
 
 def latency(case):
     forwards = case.setup_forwards(2)
     contexts = case.context_pairs(16, forwards)
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
 
     # one-pass bounds quotes, alone
@@ -589,25 +592,34 @@ def ring(case):
     forwards = case.setup_forwards(2)
     contexts = case.context_pairs(8, forwards)
     generator = case.random
+    case.scratch(CTX, 0, pattern(generator))
     spare = [case.scratch(CTX, address, pattern(generator)) for address in range(1000, 1008)]
     spare_dens = case.scratch(DENS, 252, ive_tables.word_bits(*case.initial_tables["dens"][252]))
+    sweep_contexts = list(range(1008, 1012))
+    for address in sweep_contexts:
+        case.scratch(CTX, address, pattern(generator))
+    sweep_dens = []
+    for preferred in (240, 241, 242, 243):
+        address = case.free_address(DENS, [preferred])
+        sweep_dens.append(address)
+        case.scratch(DENS, address, ive_tables.word_bits(*case.initial_tables["dens"][address]))
+    case.scratch_tables[CDF].add(251)
+    read_words = {}
+    for target in (LOG, RCPI, RCPV, CDF, DENS, RCPG):
+        table = TARGET_TABLES[target][0]
+        address = case.free_address(target, [generator.randrange(200)])
+        read_words[target] = case.scratch(target, address, ive_tables.word_bits(*case.initial_tables[table][address]))
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
 
     # every target read back
     case.phase("read targets")
-    for target in (CTX, FWD, LOG, RCPI, RCPV, CDF, CDFB, DENS, RCPG):
-        address = 0 if target == CTX else 0
-        if target == CTX:
-            address = min(contexts) // 2
-        elif target == FWD:
-            address = forwards[0]
-        else:
-            table = "cdfa" if target in (CDF, CDFB) else TARGET_TABLES[target][0]
-            address = min(case.counts[table]) if case.counts[table] else None
-        if address is not None:
-            case.read(target, address)
+    case.read(CTX, min(contexts) // 2)
+    case.read(FWD, forwards[0])
+    for target in (LOG, RCPI, RCPV, CDF, CDFB, DENS, RCPG):
+        index = read_words[CDF if target == CDFB else target]
+        case.read(target, case.shadows[index][1], flags=READ_SHADOW, index=index)
     for address in range(5):
         case.read(LIMITS, address)
 
@@ -646,7 +658,7 @@ def ring(case):
         case.read(LIMITS, address, expected=value & mask)
     case.write(LIMITS, 1, 0)
     case.read(LIMITS, 1, expected=1, flags=READ_SET_SHADOW, index=0, candidates=[0])
-    case.reset(RESET_CORE, 3 * case.ring_ns, delay_ns=3.3)
+    case.reset(RESET_CORE, 30.0, delay_ns=3.3)
     case.status(STATUS_DONE)
     for address in range(5):
         case.read(LIMITS, address, flags=READ_COMPARE | READ_RETRY)
@@ -655,7 +667,6 @@ def ring(case):
     case.phase("cdf copies")
     address = 251
     value = ive_tables.word_bits(*case.initial_tables["cdfa"][address])
-    case.scratch_tables[CDF].add(address)
     case.write(CDF, address, value ^ 0x00F0F0F0_0000F0F0)
     case.read(CDF, address)
     case.read(CDFB, address)
@@ -680,6 +691,16 @@ def ring(case):
         case.frame(0, RING_FETCH << 6, 0, 0, status=STATUS_IDLE)
         case.read(target, address, flags=READ_SHADOW, index=index)
 
+    # resets across the handshake on a ring faster than clk, a fraction of a core cycle apart
+    case.phase("fast sweeps")
+    offsets = [3.0 + 0.3 * step for step in range(30)]
+    for kind in (RESET_RING, RESET_CORE, RESET_BOTH):
+        run_sweep(case, kind, CTX, sweep_contexts, contexts, 30.0, offsets)
+        run_sweep(case, kind, DENS, sweep_dens, contexts, 30.0, offsets)
+
+    # a context write that waits behind forward updates
+    run_sweep(case, RESET_RING, CTX, sweep_contexts, contexts, 30.0, offsets, updates=forwards)
+
     # quotes while frames pass
     case.phase("quotes")
     traffic(case, contexts, 40, gap_high=3)
@@ -690,10 +711,16 @@ def ring(case):
 
 
 def sweep_offsets(ring_ns, period_ns=1.111):
-    """Reset starts from the driving of byte 16 through the handshake, one core cycle apart near it."""
-    early = [step * 4 * period_ns for step in range(int(4 * ring_ns / (4 * period_ns)))]
-    late = [4 * ring_ns + step * period_ns for step in range(56)]
-    return [offset + 0.37 for offset in early + late]
+    """Reset starts from the driving of byte 16 through the handshake.
+
+    Byte 20 is driven 4 ring cycles after byte 16 and taken one later. The starts step by a ring cycle over the
+    bytes before, by a core cycle from just before byte 20 until the core has finished, and by a ring cycle over
+    the acknowledge's return.
+    """
+    bytes_before = [step * ring_ns for step in range(4)]
+    core_part = [3.6 * ring_ns + step * period_ns for step in range(int(4.4 * ring_ns / period_ns))]
+    acknowledge = [8.0 * ring_ns + step * ring_ns for step in range(4)]
+    return [offset + 0.37 for offset in bytes_before + core_part + acknowledge]
 
 
 def reset_setup(case, forwards_count=2, contexts_count=24):
@@ -702,7 +729,7 @@ def reset_setup(case, forwards_count=2, contexts_count=24):
     return forwards, contexts
 
 
-def traffic(case, contexts, count, gap_high=2, pool_size=8):
+def traffic(case, contexts, count, gap_high=2, pool_size=4):
     """Quotes drawn from a small pool, so that few table words need loading."""
     if not hasattr(case, "pool"):
         case.pool = []
@@ -716,17 +743,20 @@ def traffic(case, contexts, count, gap_high=2, pool_size=8):
         case.quote(context, side, price, gap=case.random.randrange(gap_high + 1))
 
 
-def run_sweep(case, kind, target, addresses, contexts, low_ns):
+def run_sweep(case, kind, target, addresses, contexts, low_ns, offsets=None, updates=()):
     generator = case.random
-    offsets = sweep_offsets(case.ring_ns)
+    offsets = offsets or sweep_offsets(case.ring_ns)
     for step, offset in enumerate(offsets):
         address = addresses[step % len(addresses)]
         index = [key for key, value in case.shadows.items() if value == (target, address)][0]
-        if step % 4 == 0:
+        if updates:
+            for _ in range(3):
+                case.move_forward(generator.choice(updates))
+        elif step % 4 == 0:
             traffic(case, contexts, 24)
         new = pattern(generator) if target == CTX else generator.getrandbits(64)
         case.sweep(kind, index, target, address, new, offset, low_ns)
-        if step % 8 == 7:
+        if step % 8 == 7 and (CTX, 0) in case.shadows.values():
             case.read(CTX, 0, flags=READ_SHADOW | READ_RETRY, index=1)
     case.sync()
 
@@ -740,7 +770,7 @@ def reset_core(case):
     for address in (250, 251, 252, 253):
         case.scratch(DENS, address, ive_tables.word_bits(*case.initial_tables["dens"][address]))
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
     low = 3 * case.ring_ns
 
@@ -798,7 +828,6 @@ def reset_core(case):
     case.sync()
     case.op(OP_FIGURES, 3)
     case.op(OP_VERIFY)
-    case.watchdog_us = 4000
 
 
 def reset_ring(case):
@@ -813,7 +842,7 @@ def reset_ring(case):
         loop_words.append(address)
         case.scratch(RCPG, address, ive_tables.word_bits(*case.initial_tables["rcpg"][address]))
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
     low = 3 * case.ring_ns
 
@@ -834,8 +863,11 @@ def reset_ring(case):
     # ring reset across the handshake, quotes unaffected
     case.phase("sweep context")
     run_sweep(case, RESET_RING, CTX, [1000, 1001, 1002, 1003], contexts, low)
+
+    # A ring reset that the node sees just after it took a loop table write reaches the core in the bubble.
     case.phase("sweep loop table")
-    run_sweep(case, RESET_RING, RCPG, loop_words, contexts, low)
+    offsets = [3.5 * case.ring_ns + step * 1.111 + 0.37 for step in range(int(2.5 * case.ring_ns / 1.111))]
+    run_sweep(case, RESET_RING, RCPG, loop_words, contexts, low, offsets)
     case.count(COUNT_RING_OLD, 1)
     case.count(COUNT_RING_NEW, 1)
 
@@ -848,7 +880,6 @@ def reset_ring(case):
         case.read(CTX, 1001, flags=READ_SHADOW, index=3)
     case.sync()
     case.op(OP_VERIFY)
-    case.watchdog_us = 4000
 
 
 def reset_both(case):
@@ -858,7 +889,7 @@ def reset_both(case):
     for address in range(1000, 1004):
         case.scratch(CTX, address, pattern(generator))
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
     low = 3 * case.ring_ns
 
@@ -893,15 +924,14 @@ def reset_both(case):
     case.ready(READY_HIGH)
     case.sync()
     case.op(OP_VERIFY)
-    case.watchdog_us = 4000
 
 
 def forward(case):
     forwards = case.setup_forwards(6)
     generator = case.random
-    contexts = case.context_pairs(24, forwards)
+    contexts = case.context_pairs(12, forwards)
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
     by_forward = collections.defaultdict(list)
     for number in contexts:
@@ -1039,7 +1069,6 @@ def forward(case):
     for context in by_forward[number][:6]:
         case.drawn_quote(context)
     case.sync()
-    case.watchdog_us = 3000
 
 
 def stress(case):
@@ -1047,7 +1076,7 @@ def stress(case):
     generator = case.random
     contexts = case.context_pairs(64, forwards)
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
 
     # random back-pressure with updates and reserved words mixed in
@@ -1060,7 +1089,7 @@ def stress(case):
         elif choice < 0.06:
             case.move_forward(generator.choice(forwards), gap=generator.randrange(3))
         else:
-            traffic(case, contexts, 1, gap_high=2, pool_size=48)
+            traffic(case, contexts, 1, gap_high=2, pool_size=24)
     case.sync()
 
     # every slot taken, then one result at a time
@@ -1083,7 +1112,6 @@ def stress(case):
         traffic(case, contexts, 1, gap_high=0)
     case.sync()
     case.ready(READY_HIGH)
-    case.watchdog_us = 3000
 
 
 def limits(case):
@@ -1107,11 +1135,11 @@ def limits(case):
     zero_context = next(number for number in range(4, 100) if number not in contexts and number not in tiny)
     case.add_context(zero_context, zero_forward, 0.5, 100.0, {"volatility": 0.3})
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.forward_update(zero_forward, 0)
     case.sync()
 
-    # low vega: k = 0.2, total volatility 0.06 and near it
+    # low-vega quotes at and near k = 0.2 and total volatility 0.06
     case.phase("low vega")
     for number in tiny:
         for factor in (1.0, 0.9, 0.8, 1.2, 0.7):
@@ -1160,6 +1188,11 @@ def limits(case):
         {"k_limit": 0},
         {"k_limit": 0xFFFFFF, "sigma_max": 0xFFFFFF},
     ]
+    # the same quotes under every setting
+    draws = []
+    for _ in range(24):
+        context = generator.choice(contexts)
+        draws.append((context, generator.getrandbits(1), case.meta[context]["volatility"] * generator.uniform(0.4, 1.6)))
     for number, setting in enumerate(settings):
         case.phase(f"limit set {number}")
         for name, value in setting.items():
@@ -1172,8 +1205,8 @@ def limits(case):
                 case.read(LIMITS, address, expected=1, flags=READ_SET_SHADOW, candidates=[0])
             else:
                 case.read(LIMITS, address)
-        for _ in range(24):
-            case.drawn_quote(generator.choice(contexts), gap=generator.randrange(3), spread=0.6)
+        for context, side, volatility in draws:
+            case.quote(context, side, case.price(context, volatility, side), gap=generator.randrange(3))
         for number in tiny:
             case.drawn_quote(number, spread=0.3)
         case.sync()
@@ -1181,7 +1214,6 @@ def limits(case):
             address = LIMIT_NAMES.index(name)
             case.write(LIMITS, address, ive_model.LIMIT_DEFAULTS[name])
     case.sync()
-    case.watchdog_us = 3000
 
 
 def table_writes(case):
@@ -1195,7 +1227,7 @@ def table_writes(case):
         value = ive_tables.word_bits(*case.initial_tables[table][address])
         spares[target] = (address, value, case.scratch(target, address, value))
     case.freeze_setup()
-    case.send_forwards(forwards)
+    case.load_forwards(forwards)
     case.sync()
 
     # find the loop table words that a stream reads most
@@ -1273,34 +1305,39 @@ def table_writes(case):
     for name in ("pass_limit", "step_tol"):
         case.write(LIMITS, LIMIT_NAMES.index(name), ive_model.LIMIT_DEFAULTS[name])
     case.op(OP_VERIFY)
-    case.watchdog_us = 3000
 
 
+# builder, ring_clk period in ns, watchdog in us of simulated time
 RUNS = {
-    "workload": (workload, 2.5),
-    "latency": (latency, 2.5),
-    "ring": (ring, 10.0),
-    "reset_core": (reset_core, 10.0),
-    "reset_ring": (reset_ring, 10.0),
-    "reset_both": (reset_both, 10.0),
-    "forward": (forward, 2.5),
-    "stress": (stress, 2.5),
-    "limits": (limits, 2.5),
-    "table_writes": (table_writes, 2.5),
+    "workload": (workload, 1.25, 300),
+    "latency": (latency, 1.25, 100),
+    "ring": (ring, 1.25, 150),
+    "reset_core": (reset_core, 10.0, 400),
+    "reset_ring": (reset_ring, 10.0, 400),
+    "reset_both": (reset_both, 10.0, 300),
+    "forward": (forward, 1.25, 350),
+    "stress": (stress, 1.25, 250),
+    "limits": (limits, 1.25, 250),
+    "table_writes": (table_writes, 1.25, 250),
 }
 
 
 def main():
+    global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--out", default=CASES, help="folder that receives one folder a run")
     arguments = parser.parse_args()
-    for offset, name in enumerate(arguments.runs):
-        builder, ring_ns = RUNS[name]
+    CASES = arguments.out
+    for name in arguments.runs:
+        offset = list(RUNS).index(name)
+        builder, ring_ns, watchdog_us = RUNS[name]
         print(f"run {name}")
         avoid = collections.defaultdict(set)
         for attempt in range(8):
             case = Case(name, arguments.seed * 1000 + offset, ring_ns, avoid)
+            case.watchdog_us = watchdog_us
             builder(case)
             try:
                 case.finish()

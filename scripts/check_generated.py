@@ -9,8 +9,8 @@ import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GENERATORS = [
-    ("model/ive_tables.py", "tests/cases/tables"),
-    ("model/ive_cases.py", "tests/cases"),
+    ("model/ive_tables.py", [], "tests/cases/tables"),
+    ("model/ive_cases.py", ["--out"], "tests/cases"),
 ]
 
 
@@ -29,7 +29,7 @@ def compare(generated, committed):
 
 def main():
     failed = False
-    for generator, folder in GENERATORS:
+    for generator, options, folder in GENERATORS:
         script = os.path.join(ROOT, generator)
         if not os.path.exists(script):
             print(f"FAIL {generator}: generator missing")
@@ -38,7 +38,7 @@ def main():
 
         # regenerate into a scratch folder and compare
         with tempfile.TemporaryDirectory() as scratch:
-            run = subprocess.run([sys.executable, script, scratch], cwd=ROOT, capture_output=True, text=True)
+            run = subprocess.run([sys.executable, script, *options, scratch], cwd=ROOT, capture_output=True, text=True)
             if run.returncode:
                 print(f"FAIL {generator}: exit {run.returncode}\n{run.stderr[-2000:]}")
                 failed = True

@@ -1,0 +1,91 @@
+// Retire step
+
+module ive_retire (
+    input  wire        clk,
+    input  wire        reset,
+
+    input  wire        exit_valid,
+    input  wire        exit_done,
+    input  wire [23:0] exit_value,
+    input  wire [5:0]  exit_slot,
+    input  wire [4:0]  exit_passes,
+    input  wire [2:0]  exit_status,
+    input  wire [21:0] retire_rsqrt_t,
+
+    output reg         retire_valid,
+    output reg  [5:0]  retire_slot,
+    output reg  [31:0] retire_sigma,
+    output reg  [2:0]  retire_status,
+    output reg  [4:0]  retire_passes
+);
+
+    localparam [2:0] STATUS_BOUNDS = 3'd2;
+    localparam [2:0] STATUS_SUPERSEDED = 3'd3;
+
+    reg         capture_valid;
+    reg  [23:0] capture_value;
+    reg  [5:0]  capture_slot;
+    reg  [4:0]  capture_passes;
+    reg  [2:0]  capture_status;
+
+    reg         product_valid;
+    reg  [34:0] product_low;
+    reg  [34:0] product_high;
+    reg  [5:0]  product_slot;
+    reg  [4:0]  product_passes;
+    reg  [2:0]  product_status;
+    reg         product_zero;
+
+    wire [45:0] product;
+
+    // Capture the finished token
+    always @(posedge clk) begin
+        if (reset)
+            capture_valid <= 1'b0;
+        else
+            capture_valid <= exit_valid && exit_done;
+    end
+
+    always @(posedge clk) begin
+        capture_value <= exit_value;
+        capture_slot <= exit_slot;
+        capture_passes <= exit_passes;
+        capture_status <= exit_status;
+    end
+
+    // Multiply by the two halves of 1/sqrt T
+    always @(posedge clk) begin
+        if (reset)
+            product_valid <= 1'b0;
+        else
+            product_valid <= capture_valid;
+    end
+
+    always @(posedge clk) begin
+        product_low <= capture_value * retire_rsqrt_t[10:0];
+        product_high <= capture_value * retire_rsqrt_t[21:11];
+        product_slot <= capture_slot;
+        product_passes <= capture_passes;
+        product_status <= capture_status;
+        product_zero <= (capture_status == STATUS_BOUNDS) || (capture_status == STATUS_SUPERSEDED);
+    end
+
+    // Add the halves and keep Q8.24. The Q8.38 product fits in 46 bits, so after the
+    // shift it always fits the 32-bit field and saturation can never act.
+    assign product = {11'd0, product_low} + {product_high, 11'd0};
+
+    always @(posedge clk) begin
+        if (reset)
+            retire_valid <= 1'b0;
+        else
+            retire_valid <= product_valid;
+    end
+
+    always @(posedge clk) begin
+        retire_slot <= product_slot;
+        retire_passes <= product_passes;
+        retire_status <= product_status;
+        retire_sigma <= product_zero ? 32'd0 : product[45:14];
+    end
+
+endmodule

@@ -1,0 +1,31 @@
+// SRAM model, 256 words of 64 bits
+
+module fakeram_256x64 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [63:0] rd_out;
+    input      [7:0]  addr_in;
+    input             we_in;
+    input      [63:0] wd_in;
+    input             clk;
+    input             ce_in;
+
+    reg [63:0] memory [0:255];
+
+    // write the whole word, read the old one
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule

@@ -1,0 +1,21 @@
+// Clock gate cell model for unit benches
+
+module ICGx1_ASAP7_75t_R (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    reg enable_latched;
+
+    // latch the enable while the clock is low
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA || SE;
+        end
+    end
+
+    assign GCLK = CLK && enable_latched;
+
+endmodule
