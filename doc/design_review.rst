@@ -24,7 +24,7 @@ their plusargs and flow runs by their stage.
      - Each half of the handshake is reset by its own reset and by a synchronized copy of the other
        domain's reset. An access open at either reset ends as dropped and is never performed. Both
        resets last at least 3 ring_clk periods.
-     - ``+test=resets`` (each reset alone in mid-handshake, in each cycle of a transfer between the
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both`` (each reset alone in mid-handshake, in each cycle of a transfer between the
        clocks, both together, an access in the first cycle after each reset), ``+test=ring``. No table
        word may change without a reported done.
    * - R2
@@ -36,7 +36,7 @@ their plusargs and flow runs by their stage.
      - Every link message and every ring access to an intake memory travels down the intake pipeline,
        and each intake memory is used at one fixed stage. A forward update holds the link until its FWD
        write. The specification states the forward-update rate at which the throughput target holds.
-     - ``+test=forwards`` (updates at every offset from 0 to 24 cycles after a quote, ring accesses to
+     - ``+test=forward`` (updates at every offset from 0 to 24 cycles after a quote, ring accesses to
        FWD and RCPI during updates), ``+test=workload`` with updates at the stated rate.
    * - R3
      - serious
@@ -54,8 +54,8 @@ their plusargs and flow runs by their stage.
      - The match is registered in the slot's flag, and the decision stage reads one registered bit
        picked a cycle early. The specification states the window in which an older token leaves before
        it is judged.
-     - ``+test=edges`` on the final revision (a newer quote at every offset around an older token's
-       exit), the comparison of final against base on every quote not superseded, signoff timing of
+     - Not built yet. The final revision's bench will send a newer quote at every offset around an older
+       token's exit, the comparison of final against base on every quote not superseded, signoff timing of
        the final revision, SS and FF.
    * - R5
      - serious
@@ -73,15 +73,15 @@ their plusargs and flow runs by their stage.
        loop after a reset in mid-traffic are never freed, and after enough resets q_ready stays low. At
        power-up those flops are unknown and r_valid can be X.
      - The clock-gate wrapper's enable includes the synchronized reset.
-     - Four-state reset simulation from a random state with traffic in flight, ``+test=resets``
-       (repeated core resets in mid-traffic, then full throughput), ``+test=backpressure``.
+     - Four-state reset simulation from a random state with traffic in flight, ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+       (repeated core resets in mid-traffic, then full throughput), ``+test=stress``.
    * - R7
      - minor
      - CDFA and CDFB were written by two ring frames about 180 cycles apart. A quote converging in
        between computes N_new(d1) − r N_old(d2) and returns a σ that no table set gives.
      - CDFA and CDFB are one ring target written in one bubble. The interface states what a quote in
        flight during a table write can see.
-     - ``+test=tables`` (a CDF write during traffic, results checked against the model for the old and
+     - ``+test=table_writes`` (a CDF write during traffic, results checked against the model for the old and
        the new table).
    * - R8
      - minor
@@ -104,38 +104,38 @@ their plusargs and flow runs by their stage.
      - Found while applying the fixes. A returning token always took the loop head, so with the loop
        full of unconverged tokens a ring access to a loop table never got its bubble.
      - A returning token waits in its slot when the head is reserved for a bubble.
-     - ``+test=tables`` (ring writes to each loop table while the loop is full).
+     - ``+test=table_writes`` (ring writes to each loop table while the loop is full).
    * - S1
      - serious
      - A ring access to FWD collides with a forward update on the FWD port, or is overwritten by the
        update's later write.
      - Ring accesses enter the intake like link messages, and a forward update holds both the link and
        ring accesses until its write. Messages take effect in the order in which they enter.
-     - ``+test=forwards``, ``+test=ring``.
+     - ``+test=forward``, ``+test=ring``.
    * - S2
      - serious
      - A ring write cut by a core reset had already been reported accepted in its own frame, and the
        ring master took it as performed.
      - The outcome register on the ring side, kept through a core reset, reports done or dropped in a
        status or fetch frame.
-     - ``+test=resets``, ``+test=ring``.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, ``+test=ring``.
    * - S3
      - serious
      - A convergence test on the price difference reports a low-vega quote converged while its
        volatility is still wrong.
      - Convergence is tested on the move of v only.
-     - ``+test=edges`` (deep in and out of the money, short expiries), the accuracy run
+     - ``+test=limits`` (deep in and out of the money, short expiries), the accuracy run
        ``python3 model/ive_accuracy.py --quotes 2000 --spread 1``.
    * - S4
      - serious
      - After a ring reset, the rest of a cut frame could be decoded as an access.
      - ring_in_valid is high through every frame, a node ignores its input after reset until it has seen
        ring_in_valid low, and a truncated frame is discarded.
-     - ``+test=resets`` (a ring reset in each byte of a frame), ``+test=ring``.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both`` (a ring reset in each byte of a frame), ``+test=ring``.
    * - S5
      - minor
      - Found while writing the reference model. A Newton step that rounds to zero at a bracket end sent
        the quote into bisection and on to the pass limit.
      - A zero step keeps v and counts as converged.
      - The accuracy run ``python3 model/ive_accuracy.py --quotes 2000 --spread 1`` (every quote
-       converged), ``+test=edges``.
+       converged), ``+test=limits``.

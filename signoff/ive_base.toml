@@ -30,3 +30,10 @@ model = ["tb/models/fakeram_256x128.v"]
 workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# scan chains are stitched after placement; functional mode holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches 16 chains after placement"

@@ -1,0 +1,44 @@
+# LAIWU-IVE
+
+PYTHON ?= /usr/bin/python3
+THREADS ?= 4
+REV ?= base
+CONFIG = signoff/ive_$(REV).toml
+
+.PHONY: all tables cases model-check bench mutants ci early signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# reference model and its generated inputs
+tables:
+	$(PYTHON) model/ive_tables.py tests/cases/tables
+
+cases: tables
+	$(PYTHON) model/ive_cases.py --out tests/cases
+
+model-check:
+	$(PYTHON) scripts/check_generated.py
+	cd model && $(PYTHON) ive_accuracy.py --quotes 2000 --spread 1 --bound 1e-3
+
+# register-transfer checks through sign-off
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench/$(REV)
+
+mutants:
+	signoff run $(CONFIG) --only coverage,mutants -j $(THREADS) --out build/signoff-mutants/$(REV)
+
+early: place
+	signoff run $(CONFIG) --early build/$(REV)/3_place.odb -j $(THREADS) --out build/signoff-early/$(REV)
+
+# what every landing runs: model, bench, mutants, the flow through placement and its checks
+ci: model-check bench mutants place early check-floorplan
+	@echo "ci: every step passed"
+
+# the whole sign-off of a revision from a clean checkout
+signoff: final
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV)
+
+clean:
+	rm -rf build/$(REV)

@@ -1,0 +1,29 @@
+# Finishing
+
+source flow/setup.tcl
+load_design $build_dir/5_route.odb
+set ::clock_tree_built 1
+
+# Fill the empty sites, without decaps that could meet the routed wires
+set fillers {}
+foreach flavour $flavours {
+    lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# Write the final views
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# Report timing on extracted parasitics at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_flavours finish

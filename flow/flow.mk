@@ -1,0 +1,97 @@
+# Implementation flow
+
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+REV ?= base
+THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+export REV THREADS
+
+BUILD = build/$(REV)
+DESIGN_JSON = designs/$(REV).json
+OPENROAD = openroad -no_init -exit
+
+# Outline, fixed at RTL freeze from the measured cell area and shared by both revisions
+CORE_SIZE ?=
+export CORE_SIZE
+
+# Design files from the design's JSON, or every RTL file until it exists
+design_key = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+VERILOG_FILES := $(call design_key,files)
+VERILOG_DEFINES := $(call design_key,defines)
+else
+VERILOG_FILES := $(wildcard rtl/*.v)
+VERILOG_DEFINES :=
+endif
+export VERILOG_FILES VERILOG_DEFINES
+
+# Record a stage's input checksums, rewriting the record only when they change
+define inputs
+	@mkdir -p $(BUILD)/logs
+	@{ md5sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F:.inputs=) changed"; fi
+endef
+
+# Run a stage into its log, print its summary lines and its time
+define stage
+	@echo "flow: $(1) of $(REV) started"
+	@start=$$(date +%s); \
+	if ! $(2) > $(BUILD)/logs/$(1).log 2>&1; then tail -40 $(BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; fi; \
+	grep -E '^(floorplan|scan|place|cts|route|finish|synth):|^(worst slack|tns|Design area)|RSZ-00(34|36|38|39)|GRT-0096|Total wire length|DRT-0198' $(BUILD)/logs/$(1).log || true; \
+	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+FLOW_COMMON = flow/setup.tcl
+CONSTRAINTS = constraints/clocks.sdc constraints/interfaces.sdc constraints/func.sdc
+
+.PHONY: synth floorplan place cts route final FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/synth.inputs: $(VERILOG_FILES) $(FLOW_COMMON) flow/synth.tcl FORCE
+	$(call inputs,$(VERILOG_FILES) $(VERILOG_DEFINES))
+$(BUILD)/1_synth.v: $(BUILD)/synth.inputs
+	$(call stage,1_synth,yosys -c flow/synth.tcl)
+
+$(BUILD)/floorplan.inputs: $(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl FORCE
+	$(call inputs,$(CORE_SIZE))
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call stage,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/pdn.inputs: $(BUILD)/2_1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
+	$(call inputs,)
+$(BUILD)/2_floorplan.odb: $(BUILD)/pdn.inputs
+	$(call stage,2_2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/place.inputs: $(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/place.tcl flow/scan.tcl flow/layout.py FORCE
+	$(call inputs,)
+$(BUILD)/3_place.odb: $(BUILD)/place.inputs
+	$(call stage,3_place,$(OPENROAD) flow/place.tcl)
+	$(call stage,3_picture,klayout -b -r flow/layout.py -rd def_file=$(BUILD)/3_place.def -rd out_file=$(BUILD)/3_place.png -rd width=1400)
+
+$(BUILD)/cts.inputs: $(BUILD)/3_place.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/cts.tcl FORCE
+	$(call inputs,)
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
+	$(call stage,4_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/route.inputs: $(BUILD)/4_cts.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/route.tcl FORCE
+	$(call inputs,)
+$(BUILD)/5_route.odb: $(BUILD)/route.inputs
+	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/finish.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/finish.tcl flow/layout.py FORCE
+	$(call inputs,)
+$(BUILD)/6_final.gds: $(BUILD)/finish.inputs
+	$(call stage,6_finish,$(OPENROAD) flow/finish.tcl)
+	$(call stage,6_gds,klayout -b -r flow/layout.py -rd mode=gds -rd def_file=$(BUILD)/6_final.def -rd out_file=$(BUILD)/6_final.gds)
+	$(call stage,6_picture,klayout -b -r flow/layout.py -rd def_file=$(BUILD)/6_final.def -rd out_file=$(BUILD)/6_final.png -rd width=1400)
+
+# Hold a placed database to the floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl

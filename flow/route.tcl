@@ -1,0 +1,37 @@
+# Routing
+
+source flow/setup.tcl
+load_design $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set started [clock seconds]
+
+# Keep signals on M2-M7 and clocks on M4-M7, with room left on the crowded lower layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# Route globally, stopping on any overflow
+global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 50 -verbose
+puts "route: global route took [expr {[clock seconds] - $started}] s"
+
+# Repair what global-route parasitics show, then route the changes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 400 -max_utilization 70
+repair_timing -hold -hold_margin 8 -max_utilization 70
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "route: repair took [expr {[clock seconds] - $started}] s"
+
+# Route in detail
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 0
+puts "route: detailed route took [expr {[clock seconds] - $started}] s"
+report_flavours route
+write_db $build_dir/5_route.odb
