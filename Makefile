@@ -5,7 +5,7 @@ THREADS ?= 4
 REV ?= base
 CONFIG = signoff/ive_$(REV).toml
 
-.PHONY: all tables cases model-check bench mutants ci early signoff clean
+.PHONY: all tables cases model-check bench mutants ci early signoff clean pictures
 
 all: place
 
@@ -42,3 +42,8 @@ signoff: final
 
 clean:
 	rm -rf build/$(REV)
+
+# pictures of the placed database for the run records (needs xvfb-run)
+pictures: place
+	klayout -b -r flow/layout.py -rd def_file=build/$(REV)/3_place.def -rd out_file=build/$(REV)/3_place_small.png -rd width=640
+	MAP_DB=build/$(REV)/3_place.odb MAP_PNG=build/$(REV)/3_place_congestion.png xvfb-run -a openroad -gui -no_init scripts/congestion_map.tcl

@@ -119,7 +119,10 @@ Byte   Field    Meaning
 20     status   sent as 0; the addressed node fills it in
 ====== ======== =====================================================================
 
-A frame shorter than 21 bytes is discarded by every node, and its bytes are passed on as they came.
+Every node passes the hop count on reduced by one, so the addressed node passes 0xFF. A frame shorter
+than 21 bytes is acted on by no node. It is passed on with its hop count reduced and, where it was a
+fetch to the node, with the data bytes that the node filled in. A refused
+access gets the first code that applies, in the order in reset, bad target, busy.
 After a ring reset, and after the node's own reset synchronizer releases, a node ignores and passes
 nothing until it has seen ring_in_valid low, so that the rest of a cut frame is never decoded.
 
@@ -252,9 +255,12 @@ ring_rst_n       the ring node, its frame decoder, its side of the handshake and
 ================ ================================================================== ===================
 
 Both resets are asynchronous at the pins and take effect through two-flop synchronizers. While rst_n
-is low, and for the synchronizer's two cycles after it rises, q_ready and r_valid are low and the ring
-node answers in reset to every access. While ring_rst_n is low, ring_out_valid is low and the core
-performs no ring access. An access that was open when either reset arrived ends as dropped.
+is low, q_ready and r_valid are low, and q_ready rises no earlier than the third clk cycle after rst_n
+rises. The ring node answers in reset to every access while it sees the core in reset. An access that
+a core reset cuts ends as dropped and is never performed later, while a write that its memory took
+before the reset ends as done. While ring_rst_n is low, ring_out_valid is low and the core starts no
+new ring access. An access that the core had already started into the intake or the loop still
+completes, but the ring reset clears the outcome register, so it reads idle.
 
 Where requests meet
 -------------------

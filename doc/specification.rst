@@ -10,12 +10,13 @@ link in the order in which quotes finish. The block is one flat ASAP7 partition 
 
 This document is the plan of the block. What you see at the ports and registers is given in the
 interface document, and the reference model computes every result of this document bit for bit.
-Cycle counts of the RTL, cell counts and timing figures are the plan's until measured ones replace them.
+Cycle counts below are those of the RTL, measured by its unit benches and the top-level bench. Cell
+counts and timing figures name the run that measured them.
 
 Overview and data flow
 ----------------------
 
-Data flows from the west edge to the east edge. The cycle counts are the plan's.
+Data flows from the west edge to the east edge.
 
 ======================== ================================================ ========================= ======
 Unit                     Job                                              Memories                  Cycles
@@ -289,18 +290,19 @@ its forward number, then LOG. The initial guess reads RCPI.
 
 A forward update reads RCPI at the stage where a quote's initial guess reads it, and writes F and 1/F into
 one FWD word a few stages later. Quotes read FWD at an earlier stage. A forward update therefore holds the
-link from the cycle after it is taken until its FWD write is done. This forward hold is planned at 20
-cycles. Ring accesses and quotes both wait behind it, and the quote that follows an update therefore reads
+link from the cycle after it is taken until its FWD write is done. This forward hold is 13
+cycles of the intake, and q_ready stays low for 14 cycles after the update is taken. Ring accesses and quotes both wait behind it, and the quote that follows an update therefore reads
 the new word.
 
-A forward update and n quotes need 21 + n link cycles with the planned hold, and the throughput target
-gives the n quotes 4n cycles. The throughput target therefore holds with up to one forward update for
-every 8 quotes, which leaves 3 cycles of margin in each group.
+A forward update and n quotes need 15 + n link cycles, and the throughput target gives the n quotes 4n
+cycles. The link therefore keeps up with one forward update for every 5 quotes. The loop, at about 3.2
+passes a quote, is the tighter limit, and the workload run measures the throughput with one forward
+update for every 64 quotes.
 
 Slot control
 ------------
 
-Slot control holds SLOTS slots (48, accepted 40 to 64), one for each quote in flight. A slot holds the
+Slot control holds SLOTS slots (40, accepted 40 to 64), one for each quote in flight. A slot holds the
 quote's sequence number, context number and side, 1/√T for the retire step, the token while it waits to
 enter the loop, and the result while it waits for the result link. The token that runs through the loop
 is 156 bits: v, lo, hi, k, r and c* (24 bits each), the slot number (6), the pass count (5) and the
@@ -332,18 +334,20 @@ The loop never stalls. Back-pressure on the result link only fills slots until t
 quotes.
 
 A ring access to a loop table travels in its bubble and uses each table's port in the stage where a
-quote would read it. A CDF write puts the same word into CDFA and CDFB in that stage. The access is done
-once the bubble has passed every table stage. The bubble wait, from the access reaching slot control
-until it is done, is planned at 24 cycles (2 to reserve the head, 22 through the loop). What a quote in
+quote would read it. A CDF write puts the same word into CDFA and CDFB in that stage. A write is done in
+the cycle its table takes the word (loop stage 1 for RCPV, 9 for CDF and DENS, 14 for RCPG), and a read
+once its word is registered, at stage 17. Slot control has one store port, so a bubble waits in any
+cycle in which a returning token would have to park while a new token is written. The bubble still
+reaches the head within SLOTS + 2 cycles of its request, so an access is done within SLOTS + 19 cycles. What a quote in
 flight sees during a table write is given in the interface document, section Where requests meet.
 
 Loop
 ----
 
-The loop takes one token a cycle and is planned at 22 cycles from the head to the decision stage. It
+The loop takes one token a cycle and takes 23 cycles from the head to the exit registers. It
 reads its tables in three rounds: RCPV for 1/v, then CDFA, CDFB and DENS in one stage for N(d1), N(d2)
-and n(d1), then RCPG for 1/n(d1). Each read takes an address stage and a data stage, and each 24 x 24
-multiply takes two stages.
+and n(d1), then RCPG for 1/n(d1). Each read takes an address stage and a data stage. Each multiply forms
+Booth partial products and reduces them to two rows in one stage, and adds the rows in the next.
 
 The decision stage compares for convergence, checks the bracket and chooses what enters the loop head in
 the next cycle. This choice must settle in one cycle. The loop signals the slot number of the token that
@@ -353,10 +357,11 @@ register.
 Retire and result link
 ----------------------
 
-A finished token is retired in the plan's 6 cycles. The retire step reads the slot's 1/√T, multiplies,
+A finished token leaves on the result link 7 cycles after its exit. The retire step reads the slot's 1/√T, multiplies,
 saturates σ and writes σ, status and pass count into the slot. The result link takes done slots in the
 order of the done queue, builds the result word of the interface document, section Result link, and
-frees the slot when the word is taken. r_valid and r_data come straight from flops.
+frees the slot when the word is taken. r_valid and r_data come straight from flops, and a spare register lets
+r_ready act only on the output enables, so held results leave one a cycle.
 
 Register ring
 -------------
@@ -485,27 +490,29 @@ scan_in, scan_out           clk or       4 ns in      10 fF
 
 In func the scan ports have 40% of their clock's period. Every input is driven by BUFx4_ASAP7_75t_R.
 
-The latency without contention, entry to result, is planned as follows.
+The latency without contention, entry to result, is as follows. The totals are the bench's
+``+test=latency`` figures.
 
 ================================= ============= ==========
 Segment                           Cycles        Bound
 ================================= ============= ==========
-Link, intake and initial guess    22
+Link, intake and initial guess    20
 Slot write and first issue        2
-Loop pass                         22            30
-Retire and result link            6
+Loop pass, and each further pass  23 and 24     30
+Retire and result link            7
 Quote that converges in one pass  52            60
 ================================= ============= ==========
 
 The loop takes one token a cycle and can finish one quote every p cycles at p passes a quote. The
-target of one quote every 4 cycles keeps the loop 75% busy at the plan's 3 passes and 81% busy at the
+target of one quote every 4 cycles keeps the loop 75% busy at 3 passes and 81% busy at the
 3.24 passes of the accuracy run. With \|k\| up to twice the total volatility the mean is 4.16 passes, and
 the loop can then finish one quote every 4.16 cycles at best. The throughput target therefore applies to
 the domain of section Accuracy.
 
-By Little's law, about (52 + 2 × 22) / 4 = 24 quotes are in flight at the target rate with 3 passes. The
-48 slots cover bursts, slow quotes and results held off by the result link. SLOTS may lie between 40
-and 64 and is set at the first placement to come nearest the planned size.
+By Little's law, about (52 + 2 × 24) / 4 = 25 quotes are in flight at the target rate with 3 passes. The
+40 slots cover bursts, slow quotes and results held off by the result link. SLOTS may lie between 40
+and 64. The first placement measured twice the planned cells, so SLOTS is 40, the legal value nearest the
+planned size.
 
 Floorplan
 ---------

@@ -49,7 +49,11 @@ foreach lib [cell_libraries slow $logic_flavours] {
 foreach pattern $dont_use {
     lappend abc_args -dont_use $pattern
 }
-abc -D $target_ps -constr $constraints {*}$abc_args
+# Map with a delay target of 700 ps, which leaves the flop, uncertainty and wire their share of the
+# 1,111 ps period. ABC's default script relaxes every adder to the full period and so rebuilds the
+# parallel-prefix adders as ripple chains.
+set abc_script "+&get,-n;&st;&dch;&nf,-D,700;&put;buffer,-c;upsize,-c,-D,700;dnsize,-c,-D,700"
+abc -D $target_ps -constr $constraints -script $abc_script {*}$abc_args
 
 # Tie constants and clean up
 splitnets

@@ -31,8 +31,10 @@ module ive_intake (
     input      [63:0]  rcpi_read_data,
     input      [24:0]  rcpi_inverse,
 
-    // quote to the initial guess, stage 12
+    // quote to the initial guess, stage 11
     output reg [27:0]  intake_numerator,
+
+    // quote to the initial guess, stage 12
     output reg [11:0]  intake_sqrt_t,
     output reg [1:0]   intake_position,
 
@@ -78,11 +80,11 @@ module ive_intake (
     reg [7:0]   update_number;
     reg [31:0]  update_forward;
     reg         update_zero;
+    reg [5:0]   update_zeros;
     reg [7:0]   update_index;
     reg [14:0]  update_fraction;
     reg [5:0]   update_shift_high;
     reg [5:0]   update_shift_low;
-    reg [24:0]  update_inverse;
 
     // memory ports
     reg [3:0]   context_enable;
@@ -223,7 +225,7 @@ module ive_intake (
         .read_data(context_read3)
     );
 
-    // stage 1: CTX access, update normalization
+    // stage 1: CTX access, update leading zeros
     reg [5:0]  slot_s2;
     reg        side_s2;
     reg [31:0] price_s2;
@@ -241,15 +243,10 @@ module ive_intake (
         end
     end
 
-    wire [31:0] forward_normalized = update_forward << forward_zeros[4:0];
-
     always @(posedge clk) begin
         if (update_valid[1]) begin
             update_zero <= update_forward == 32'd0;
-            update_index <= forward_normalized[30:23];
-            update_fraction <= forward_normalized[22:8];
-            update_shift_high <= 6'd17 + forward_zeros;
-            update_shift_low <= 6'd16 + forward_zeros;
+            update_zeros <= forward_zeros;
         end
     end
 
@@ -261,7 +258,7 @@ module ive_intake (
         memory_s2 <= memory_s1;
     end
 
-    // stage 2: context word, FWD address
+    // stage 2: context word, FWD address, update normalization
     reg [127:0] context_line;
     reg [5:0]   slot_s3;
     reg         side_s3;
@@ -282,6 +279,18 @@ module ive_intake (
 
     wire [63:0] context_word = half_s2 ? context_line[127:64] : context_line[63:0];
 
+    // Shift the forward to a mantissa in [1, 2)
+    wire [31:0] forward_normalized = update_forward << update_zeros[4:0];
+
+    always @(posedge clk) begin
+        if (update_valid[2]) begin
+            update_index <= forward_normalized[30:23];
+            update_fraction <= forward_normalized[22:8];
+            update_shift_high <= 6'd17 + update_zeros;
+            update_shift_low <= 6'd16 + update_zeros;
+        end
+    end
+
     always @(posedge clk) begin
         slot_s3 <= slot_s2;
         side_s3 <= side_s2;
@@ -297,19 +306,14 @@ module ive_intake (
     reg  [23:0] update_mantissa;
     wire [63:0] update_word;
 
-    // Take the reciprocal's bits 31:7 from the initial guess in stage 11
-    always @(posedge clk) begin
-        if (update_valid[11])
-            update_inverse <= rcpi_inverse;
-    end
-
-    // Choose the reciprocal's mantissa by its top bit
+    // Choose the reciprocal's mantissa by its top bit. The initial guess gives bits 31:7 from a
+    // register in stage 12, so the long wire from RCPI to FWD has the whole stage.
     always @* begin
-        if (update_inverse[24]) begin
-            update_mantissa = update_inverse[24:1];
+        if (rcpi_inverse[24]) begin
+            update_mantissa = rcpi_inverse[24:1];
             update_shift = update_shift_high;
         end else begin
-            update_mantissa = update_inverse[23:0];
+            update_mantissa = rcpi_inverse[23:0];
             update_shift = update_shift_low;
         end
     end
@@ -371,12 +375,11 @@ module ive_intake (
         rsqrt_t_s4 <= rsqrt_t_s3;
     end
 
-    // stage 4: forward word
+    // stage 4: forward word, multiplier digits
     reg [5:0]  slot_s5;
     reg        side_s5;
     reg [31:0] price_s5;
     reg [4:0]  strike_exponent_s5;
-    reg [16:0] strike_fraction_s5;
     reg [11:0] sqrt_t_s5;
     reg [21:0] rsqrt_t_s5;
     reg [23:0] inverse_s5;
@@ -387,7 +390,6 @@ module ive_intake (
         side_s5 <= side_s4;
         price_s5 <= price_s4;
         strike_exponent_s5 <= strike_exponent_s4;
-        strike_fraction_s5 <= strike_fraction_s4;
         sqrt_t_s5 <= sqrt_t_s4;
         rsqrt_t_s5 <= rsqrt_t_s4;
         inverse_s5 <= forward_read[23:0];
@@ -407,14 +409,16 @@ module ive_intake (
     wire [57:0] price_sum_s6;
     wire [57:0] price_carry_s6;
 
+    // Both multipliers take their digits from stage 4
     ive_intake_multiplier #(
         .MULTIPLICAND_WIDTH(25),
         .MULTIPLIER_WIDTH(20),
-        .PRODUCT_WIDTH(44)
+        .PRODUCT_WIDTH(44),
+        .EARLY_DIGITS(1)
     ) u_strike_product (
         .clk(clk),
         .multiplicand({1'b0, inverse_s5}),
-        .multiplier({3'b001, strike_fraction_s5}),
+        .multiplier({3'b001, strike_fraction_s4}),
         .addend(44'd0),
         .sum(strike_sum_s6),
         .carry(strike_carry_s6)
@@ -423,11 +427,12 @@ module ive_intake (
     ive_intake_multiplier #(
         .MULTIPLICAND_WIDTH(33),
         .MULTIPLIER_WIDTH(26),
-        .PRODUCT_WIDTH(58)
+        .PRODUCT_WIDTH(58),
+        .EARLY_DIGITS(1)
     ) u_price_product (
         .clk(clk),
         .multiplicand({1'b0, price_s5}),
-        .multiplier({2'b00, inverse_s5}),
+        .multiplier({2'b00, forward_read[23:0]}),
         .addend(58'd0),
         .sum(price_sum_s6),
         .carry(price_carry_s6)
@@ -443,15 +448,21 @@ module ive_intake (
         inverse_zero_s6 <= inverse_s5 == 24'd0;
     end
 
-    // stage 6: K/F and C/F, ratio exponent choices
+    // stage 6: K/F and C/F in blocks for both carries in, ratio exponent choices
     reg [5:0]  slot_s7;
     reg        side_s7;
     reg [11:0] sqrt_t_s7;
     reg [21:0] rsqrt_t_s7;
-    reg [24:0] strike_product_s7;
-    reg [28:0] price_low_s7;
-    reg [27:0] price_high_s7;
-    reg [27:0] price_high_next_s7;
+    reg        strike_carry_in_s7;
+    reg [24:0] strike_top_s7;
+    reg [24:0] strike_top_next_s7;
+    reg [14:0] price_block0_s7;
+    reg [14:0] price_block1_s7;
+    reg [14:0] price_block1_next_s7;
+    reg [14:0] price_block2_s7;
+    reg [14:0] price_block2_next_s7;
+    reg [13:0] price_block3_s7;
+    reg [13:0] price_block3_next_s7;
     reg [5:0]  call_amount_s7;
     reg        inverse_zero_s7;
     reg        inside_low_s7;
@@ -461,12 +472,19 @@ module ive_intake (
     reg [3:0]  amount_low_s7;
     reg [3:0]  amount_high_s7;
 
-    wire [43:0] strike_product = strike_sum_s6 + strike_carry_s6;
+    // Split K/F at bit 17, keeping only the carry of the bits below
+    wire [17:0] strike_bottom = {1'b0, strike_sum_s6[16:0]} + {1'b0, strike_carry_s6[16:0]};
+    wire [24:0] strike_top = strike_sum_s6[41:17] + strike_carry_s6[41:17];
+    wire [25:0] strike_top_next = {strike_sum_s6[41:17], 1'b1} + {strike_carry_s6[41:17], 1'b1};
 
-    // Add C/F in two halves, the upper one for both carries in
-    wire [28:0] price_low = {1'b0, price_sum_s6[27:0]} + {1'b0, price_carry_s6[27:0]};
-    wire [27:0] price_high = price_sum_s6[55:28] + price_carry_s6[55:28];
-    wire [27:0] price_high_next = price_sum_s6[55:28] + price_carry_s6[55:28] + 28'd1;
+    // Split C/F into 14-bit blocks, each with its carry out
+    wire [14:0] price_block0 = {1'b0, price_sum_s6[13:0]} + {1'b0, price_carry_s6[13:0]};
+    wire [14:0] price_block1 = {1'b0, price_sum_s6[27:14]} + {1'b0, price_carry_s6[27:14]};
+    wire [15:0] price_block1_next = {1'b0, price_sum_s6[27:14], 1'b1} + {1'b0, price_carry_s6[27:14], 1'b1};
+    wire [14:0] price_block2 = {1'b0, price_sum_s6[41:28]} + {1'b0, price_carry_s6[41:28]};
+    wire [15:0] price_block2_next = {1'b0, price_sum_s6[41:28], 1'b1} + {1'b0, price_carry_s6[41:28], 1'b1};
+    wire [13:0] price_block3 = price_sum_s6[55:42] + price_carry_s6[55:42];
+    wire [14:0] price_block3_next = {price_sum_s6[55:42], 1'b1} + {price_carry_s6[55:42], 1'b1};
 
     // Try both exponents, for a product below and at 2^41
     wire signed [7:0] exponent_low = exponent_s6;
@@ -479,10 +497,16 @@ module ive_intake (
         side_s7 <= side_s6;
         sqrt_t_s7 <= sqrt_t_s6;
         rsqrt_t_s7 <= rsqrt_t_s6;
-        strike_product_s7 <= strike_product[41:17];
-        price_low_s7 <= price_low;
-        price_high_s7 <= price_high;
-        price_high_next_s7 <= price_high_next;
+        strike_carry_in_s7 <= strike_bottom[17];
+        strike_top_s7 <= strike_top;
+        strike_top_next_s7 <= strike_top_next[25:1];
+        price_block0_s7 <= price_block0;
+        price_block1_s7 <= price_block1;
+        price_block1_next_s7 <= price_block1_next[15:1];
+        price_block2_s7 <= price_block2;
+        price_block2_next_s7 <= price_block2_next[15:1];
+        price_block3_s7 <= price_block3;
+        price_block3_next_s7 <= price_block3_next[14:1];
         call_amount_s7 <= call_amount_s6;
         inverse_zero_s7 <= inverse_zero_s6;
         inside_low_s7 <= inside_low;
@@ -493,7 +517,7 @@ module ive_intake (
         amount_high_s7 <= inside_high ? 4'd1 - exponent_high[3:0] : 4'd1;
     end
 
-    // stage 7: ratio, LOG and RCPI addresses, upper half of C/F
+    // stage 7: ratio, LOG and RCPI addresses, C/F from its blocks
     reg [5:0]  slot_s8;
     reg        side_s8;
     reg [11:0] sqrt_t_s8;
@@ -509,9 +533,12 @@ module ive_intake (
     reg [14:0] denominator_fraction;
     reg [1:0]  denominator_position;
 
+    // Pick the upper part of K/F by the carry into it
+    wire [24:0] strike_product = strike_carry_in_s7 ? strike_top_next_s7 : strike_top_s7;
+
     // Normalize K/F to a mantissa in [1, 2)
-    wire        product_top = strike_product_s7[24];
-    wire [23:0] ratio_mantissa = product_top ? strike_product_s7[24:1] : strike_product_s7[23:0];
+    wire        product_top = strike_product[24];
+    wire [23:0] ratio_mantissa = product_top ? strike_product[24:1] : strike_product[23:0];
     wire [3:0]  ratio_amount = product_top ? amount_high_s7 : amount_low_s7;
     wire [23:0] ratio = ratio_mantissa >> ratio_amount;
 
@@ -534,13 +561,21 @@ module ive_intake (
         end
     end
 
+    // Carry from block to block of C/F
+    wire        price_carry14 = price_block0_s7[14];
+    wire [14:0] price_block1_chosen = price_carry14 ? price_block1_next_s7 : price_block1_s7;
+    wire        price_carry28 = price_block1_chosen[14];
+    wire [14:0] price_block2_chosen = price_carry28 ? price_block2_next_s7 : price_block2_s7;
+    wire        price_carry42 = price_block2_chosen[14];
+    wire [13:0] price_block3_chosen = price_carry42 ? price_block3_next_s7 : price_block3_s7;
+
     always @(posedge clk) begin
         slot_s8 <= slot_s7;
         side_s8 <= side_s7;
         sqrt_t_s8 <= sqrt_t_s7;
         rsqrt_t_s8 <= rsqrt_t_s7;
         ratio_s8 <= ratio;
-        price_product_s8 <= {price_low_s7[28] ? price_high_next_s7 : price_high_s7, price_low_s7[27:0]};
+        price_product_s8 <= {price_block3_chosen, price_block2_chosen[13:0], price_block1_chosen[13:0], price_block0_s7[13:0]};
         call_amount_s8 <= call_amount_s7;
         bounds_s8 <= inverse_zero_s7 || !(product_top ? inside_high_s7 : inside_low_s7);
         exponent_s8 <= product_top ? exponent_high_s7 : exponent_low_s7;
@@ -574,7 +609,7 @@ module ive_intake (
 
     assign rcpi_write_data = ring_data[63:0];
 
-    // stage 8: LOG and RCPI access, C/F scaled
+    // stage 8: LOG and RCPI access, C/F scaled, bounds of C/F
     reg [5:0]         slot_s9;
     reg               side_s9;
     reg [11:0]        sqrt_t_s9;
@@ -582,6 +617,7 @@ module ive_intake (
     reg [23:0]        ratio_s9;
     reg [25:0]        call_s9;
     reg               call_large_s9;
+    reg [25:0]        call_lower_s9;
     reg               bounds_s9;
     reg signed [36:0] log_offset_s9;
     reg [14:0]        log_fraction_s9;
@@ -599,9 +635,18 @@ module ive_intake (
     // Scale C/F, keeping only whether it reaches 2^26
     wire [71:0] call_shifted = {price_product_s8, 16'd0} >> call_amount_s8;
 
+    // Form the lower end of the interval that C/F must fall in: max(1 - 4r, 0) for a call and
+    // max(4r - 1, 0) for a put. That keeps the put's own price between its bounds.
+    wire        four_ratio_reaches_one = ratio_s8[23:22] != 2'd0;
+    wire        four_ratio_below_one = ratio_s8[23:22] == 2'd0;
+    wire [22:0] ratio_negated = 23'h400000 - {1'b0, ratio_s8[21:0]};
+    wire [25:0] one_less_ratio = four_ratio_reaches_one ? 26'd0 : {1'b0, ratio_negated, 2'b00};
+    wire [25:0] ratio_less_one = four_ratio_below_one ? 26'd0 : {ratio_s8[23:22] - 2'd1, ratio_s8[21:0], 2'b00};
+
     always @(posedge clk) begin
         slot_s9 <= slot_s8;
         side_s9 <= side_s8;
+        call_lower_s9 <= side_s8 ? ratio_less_one : one_less_ratio;
         sqrt_t_s9 <= sqrt_t_s8;
         rsqrt_t_s9 <= rsqrt_t_s8;
         ratio_s9 <= ratio_s8;
@@ -613,7 +658,7 @@ module ive_intake (
         position_s9 <= position_s8;
     end
 
-    // stage 9: LOG data, put-call parity
+    // stage 9: LOG data, put-call parity, log fraction digits
     reg [5:0]         slot_s10;
     reg [11:0]        sqrt_t_s10;
     reg [21:0]        rsqrt_t_s10;
@@ -622,21 +667,14 @@ module ive_intake (
     reg               bounds_s10;
     reg               call_inside_s10;
     reg signed [36:0] log_offset_s10;
-    reg [14:0]        log_fraction_s10;
     reg [1:0]         position_s10;
     reg [31:0]        log_value_s10;
     reg [31:0]        log_slope_s10;
 
-    // Compare C/F with 4r and the bounds 1 - 4r and 1
-    wire [26:0] four_ratio = {1'b0, ratio_s9, 2'b00};
-    wire [26:0] call_wide = {1'b0, call_s9};
-    wire [26:0] call_sum = call_wide + four_ratio;
-    wire call_positive = call_s9 != 26'd0;
-    wire call_below_one = call_s9 < 26'h1000000;
-    wire call_above_lower = call_sum > 27'h1000000;
-    wire call_below_ratio = call_wide < four_ratio;
-    wire call_above_ratio_less_one = call_wide + 27'h1000000 > four_ratio;
-    wire call_inside = side_s9 ? call_below_ratio && call_above_ratio_less_one : call_below_one && call_above_lower;
+    // Compare C/F with its interval, whose upper end is 4r for a put and 1 for a call
+    wire call_above_lower = call_s9 > call_lower_s9;
+    wire call_below_upper = side_s9 ? call_s9 < {ratio_s9, 2'b00} : call_s9[25:24] == 2'd0;
+    wire call_inside = call_above_lower && call_below_upper && !call_large_s9;
 
     // Map a put to a call
     wire [23:0] cstar = side_s9 ? call_s9[23:0] - {ratio_s9[21:0], 2'b00} : call_s9[23:0];
@@ -648,9 +686,8 @@ module ive_intake (
         ratio_s10 <= ratio_s9;
         cstar_s10 <= cstar;
         bounds_s10 <= bounds_s9;
-        call_inside_s10 <= call_inside && call_positive && !call_large_s9;
+        call_inside_s10 <= call_inside;
         log_offset_s10 <= log_offset_s9;
-        log_fraction_s10 <= log_fraction_s9;
         position_s10 <= position_s9;
         log_value_s10 <= log_read[63:32];
         log_slope_s10 <= log_read[31:0];
@@ -690,7 +727,6 @@ module ive_intake (
     reg [21:0]        rsqrt_t_s11;
     reg [23:0]        ratio_s11;
     reg [23:0]        cstar_s11;
-    reg [27:0]        numerator_s11;
     reg               bounds_s11;
     reg [1:0]         position_s11;
     wire [53:0]       log_sum_s11;
@@ -701,15 +737,19 @@ module ive_intake (
         .MULTIPLICAND_WIDTH(32),
         .MULTIPLIER_WIDTH(16),
         .PRODUCT_WIDTH(54),
-        .ADDENDS(2)
+        .ADDENDS(2),
+        .EARLY_DIGITS(1)
     ) u_log_product (
         .clk(clk),
         .multiplicand(log_slope_s10),
-        .multiplier({1'b0, log_fraction_s10}),
+        .multiplier({1'b0, log_fraction_s9}),
         .addend({{2{log_offset_s10[36]}}, log_offset_s10, 15'd0, 7'd0, log_value_s10, 15'd0}),
         .sum(log_sum_s11),
         .carry(log_carry_s11)
     );
+
+    // Subtract the 1 from the top bits of 4r, so that one adder remains
+    wire [3:0] ratio_top = {2'd0, ratio_s10[23:22]} - 4'd1;
 
     always @(posedge clk) begin
         slot_s11 <= slot_s10;
@@ -717,21 +757,25 @@ module ive_intake (
         rsqrt_t_s11 <= rsqrt_t_s10;
         ratio_s11 <= ratio_s10;
         cstar_s11 <= cstar_s10;
-        numerator_s11 <= {3'd0, cstar_s10, 1'b0} + {2'd0, ratio_s10, 2'b00} - 28'h1000000;
         bounds_s11 <= bounds_s10 || !call_inside_s10;
         position_s11 <= position_s10;
+        intake_numerator <= {3'd0, cstar_s10, 1'b0} + {ratio_top, ratio_s10[21:0], 2'b00};
     end
 
-    // stage 11: log-moneyness
+    // stage 11: log-moneyness for both carries in
     reg [5:0]         slot_s12;
     reg [21:0]        rsqrt_t_s12;
     reg [23:0]        ratio_s12;
     reg [23:0]        cstar_s12;
     reg               bounds_s12;
-    reg signed [25:0] k_s12;
+    reg               k_carry_in_s12;
+    reg [25:0]        k_s12;
+    reg [25:0]        k_next_s12;
 
-    // Add the carry-save rows of the log sum, at 2^-47
-    wire [53:0] k_sum = log_sum_s11 + log_carry_s11;
+    // Add the carry-save rows of the log sum at 2^-47, split at bit 27
+    wire [27:0] k_bottom = {1'b0, log_sum_s11[26:0]} + {1'b0, log_carry_s11[26:0]};
+    wire [25:0] k_top = log_sum_s11[52:27] + log_carry_s11[52:27];
+    wire [26:0] k_top_next = {log_sum_s11[52:27], 1'b1} + {log_carry_s11[52:27], 1'b1};
 
     always @(posedge clk) begin
         slot_s12 <= slot_s11;
@@ -739,16 +783,18 @@ module ive_intake (
         ratio_s12 <= ratio_s11;
         cstar_s12 <= cstar_s11;
         bounds_s12 <= bounds_s11;
-        k_s12 <= k_sum[52:27];
-        intake_numerator <= numerator_s11;
+        k_carry_in_s12 <= k_bottom[27];
+        k_s12 <= k_top;
+        k_next_s12 <= k_top_next[26:1];
         intake_sqrt_t <= sqrt_t_s11;
         intake_position <= position_s11;
     end
 
     // stage 12: moneyness limit, intake result
+    wire signed [25:0] k = k_carry_in_s12 ? k_next_s12 : k_s12;
     wire signed [25:0] k_limit = {2'd0, limit_k_limit};
-    wire signed [25:0] k_plus_limit = k_s12 + k_limit;
-    wire k_outside = k_s12 > k_limit || k_plus_limit[25];
+    wire signed [25:0] k_plus_limit = k + k_limit;
+    wire k_outside = k > k_limit || k_plus_limit[25];
 
     always @(posedge clk) begin
         if (reset)
@@ -759,7 +805,7 @@ module ive_intake (
 
     always @(posedge clk) begin
         intake_slot <= slot_s12;
-        intake_k <= k_s12[23:0];
+        intake_k <= k[23:0];
         intake_ratio <= ratio_s12;
         intake_cstar <= cstar_s12;
         intake_bounds <= bounds_s12 || k_outside;

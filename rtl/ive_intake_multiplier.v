@@ -4,7 +4,8 @@ module ive_intake_multiplier #(
     parameter MULTIPLICAND_WIDTH = 16,
     parameter MULTIPLIER_WIDTH = 16,
     parameter PRODUCT_WIDTH = 32,
-    parameter ADDENDS = 0
+    parameter ADDENDS = 0,
+    parameter EARLY_DIGITS = 0
 ) (
     input                                                 clk,
     input      [MULTIPLICAND_WIDTH-1:0]                   multiplicand,
@@ -18,6 +19,9 @@ module ive_intake_multiplier #(
     // MULTIPLICAND_WIDTH + 1, and PRODUCT_WIDTH at least the two widths less one.
     // Registered sum + carry is the product plus the ADDENDS words of addend, modulo
     // 2^PRODUCT_WIDTH. With no addends, addend is one word and is ignored.
+    // With EARLY_DIGITS set, multiplier comes one cycle ahead of the other inputs and its
+    // radix-4 digits are registered, which keeps the recoding and its fanout out of the
+    // product's own stage.
     localparam DIGITS = MULTIPLIER_WIDTH / 2;
     localparam ROW_WIDTH = MULTIPLICAND_WIDTH + 1;
     localparam ROWS = DIGITS + 1 + ADDENDS;
@@ -48,13 +52,34 @@ module ive_intake_multiplier #(
     generate
         for (digit = 0; digit < DIGITS; digit = digit + 1) begin : booth
             wire [2:0]               bits = window[2*digit +: 3];
-            wire                     take_single = bits[1] ^ bits[0];
-            wire                     take_double = bits[2] & ~bits[1] & ~bits[0] | ~bits[2] & bits[1] & bits[0];
+            wire                     select_single = bits[1] ^ bits[0];
+            wire                     select_double = bits[2] & ~bits[1] & ~bits[0] | ~bits[2] & bits[1] & bits[0];
+            wire                     take_single;
+            wire                     take_double;
             wire [ROW_WIDTH-1:0]     magnitude = {ROW_WIDTH{take_single}} & single | {ROW_WIDTH{take_double}} & double;
-            wire [ROW_WIDTH-1:0]     partial = magnitude ^ {ROW_WIDTH{bits[2]}};
+            wire [ROW_WIDTH-1:0]     partial = magnitude ^ {ROW_WIDTH{negative[digit]}};
             wire [PRODUCT_WIDTH-1:0] placed = {{(PRODUCT_WIDTH-ROW_WIDTH){1'b0}}, ~partial[ROW_WIDTH-1], partial[ROW_WIDTH-2:0]};
 
-            assign negative[digit] = bits[2];
+            // Register the digit a cycle ahead, or use it as it comes
+            if (EARLY_DIGITS != 0) begin : early
+                reg single_held;
+                reg double_held;
+                reg negative_held;
+
+                always @(posedge clk) begin
+                    single_held <= select_single;
+                    double_held <= select_double;
+                    negative_held <= bits[2];
+                end
+
+                assign take_single = single_held;
+                assign take_double = double_held;
+                assign negative[digit] = negative_held;
+            end else begin : direct
+                assign take_single = select_single;
+                assign take_double = select_double;
+                assign negative[digit] = bits[2];
+            end
 
             // Put the one of the previous row's complement in the free bits below this row
             if (digit == 0) begin : first

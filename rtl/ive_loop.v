@@ -787,17 +787,28 @@ module ive_loop (
         end
     end
 
+    // Decode the ring target into registers for the read data select. The ring core holds the
+    // target from before the bubble request, and the first word register fills three cycles
+    // after the bubble, so the decode is settled long before it is used.
+    reg  [4:0]  read_target;
+
+    always @(posedge clk) begin
+        read_target <= {ring_loop_target == TARGET_RCPG, ring_loop_target == TARGET_DENS,
+                        ring_loop_target == TARGET_CDFB, ring_loop_target == TARGET_CDF,
+                        ring_loop_target == TARGET_RCPV};
+    end
+
     // Return ring read data from the word registers
     always @(posedge clk) begin
-        if (bubble_stage[3] & (ring_loop_target == TARGET_RCPV))
+        if (bubble_stage[3] & read_target[0])
             ring_loop_read_data <= rcpv_word;
-        else if (bubble_stage[11] & (ring_loop_target == TARGET_CDF))
+        else if (bubble_stage[11] & read_target[1])
             ring_loop_read_data <= cdfa_word;
-        else if (bubble_stage[11] & (ring_loop_target == TARGET_CDFB))
+        else if (bubble_stage[11] & read_target[2])
             ring_loop_read_data <= cdfb_word;
-        else if (bubble_stage[11] & (ring_loop_target == TARGET_DENS))
+        else if (bubble_stage[11] & read_target[3])
             ring_loop_read_data <= dens_word;
-        else if (bubble_stage[16] & (ring_loop_target == TARGET_RCPG))
+        else if (bubble_stage[16] & read_target[4])
             ring_loop_read_data <= rcpg_word;
     end
 

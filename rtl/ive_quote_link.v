@@ -9,6 +9,7 @@ module ive_quote_link (
     output wire         q_ready,
 
     input  wire         free_available,
+    input  wire         free_spare,
     input  wire [5:0]   free_slot,
     output wire         alloc,
     output reg          alloc_write,
@@ -45,6 +46,8 @@ module ive_quote_link (
     wire       blocked;
     wire       accept;
     wire [1:0] word_type;
+    wire       slot_next;
+    reg        ready;
 
     // Hold the link behind a forward update. The intake raises intake_hold from the cycle
     // after the update enters, so the entry cycle itself is covered here.
@@ -52,12 +55,27 @@ module ive_quote_link (
 
     // Give the entry cycle to a ring access first
     assign ring_intake_grant = ring_intake_request && !blocked;
-    assign q_ready = !reset && free_available && !blocked && !ring_intake_request;
+
+    // Drive q_ready from a register, so that neither q_valid nor the core reset reaches the pin
+    // through logic. The register covers reset, free slots and a forward update taken in the
+    // cycle before, which the intake does not yet hold.
+    assign q_ready = ready && !intake_hold && !ring_intake_request;
 
     // Take the word and pop a slot for a quote
     assign accept = q_valid && q_ready;
     assign word_type = q_data[95:94];
     assign alloc = accept && word_type == KIND_QUOTE;
+
+    // Keep a slot free for the next cycle. The free list counts its pops a cycle late, so
+    // free_available and free_spare already include every earlier pop and leave out this one.
+    assign slot_next = free_spare || (free_available && !alloc);
+
+    always @(posedge clk) begin
+        if (reset)
+            ready <= 1'b0;
+        else
+            ready <= slot_next && !(accept && word_type == KIND_FORWARD);
+    end
 
     // Enter one message a cycle, dropping reserved types
     always @(posedge clk) begin

@@ -24,43 +24,87 @@ module ive_result_link (
 );
 
     reg        pick_valid;
-    reg  [5:0] result_slot;
+    reg  [5:0] pick_slot;
+    reg        fetch_valid;
+    reg  [5:0] fetch_slot;
+    reg [83:0] fetch_word;
+    reg        spare_valid;
+    reg  [5:0] spare_slot;
+    reg [83:0] spare_word;
     reg  [5:0] output_slot;
     reg [83:0] word;
-    wire       load;
+    wire       fetch_room;
+    wire       pick_move;
+    wire       output_load;
 
-    // Pop only into an empty pick stage, so r_ready never reaches the done queue
-    assign done_pop = done_available && !pick_valid;
-    assign load = pick_valid && (!r_valid || r_ready);
+    // Move words from the done queue to the fetch register on registered state only. The fetch
+    // register drains whenever the spare register is empty, so r_ready never reaches this side.
+    assign fetch_room = !fetch_valid || !spare_valid;
+    assign pick_move = pick_valid && fetch_room;
+    assign done_pop = done_available && (!pick_valid || fetch_room);
 
+    // Pick the next done slot
     always @(posedge clk) begin
         if (reset)
             pick_valid <= 1'b0;
         else if (done_pop)
             pick_valid <= 1'b1;
-        else if (load)
+        else if (pick_move)
             pick_valid <= 1'b0;
     end
 
     always @(posedge clk) begin
         if (done_pop)
-            result_slot <= done_slot;
+            pick_slot <= done_slot;
+    end
+
+    // Fetch the picked slot's word from the slot file
+    always @(posedge clk) begin
+        if (reset)
+            fetch_valid <= 1'b0;
+        else if (pick_move)
+            fetch_valid <= 1'b1;
+        else if (!spare_valid)
+            fetch_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (pick_move) begin
+            fetch_word <= {read_sequence, read_sigma, read_status, read_passes, read_context, read_side};
+            fetch_slot <= pick_slot;
+        end
+    end
+
+    // Keep a spare copy of the fetched word, which holds it when the output is still taken up.
+    // r_ready only selects and enables from here on.
+    assign output_load = !r_valid || r_ready;
+
+    always @(posedge clk) begin
+        if (reset)
+            spare_valid <= 1'b0;
+        else
+            spare_valid <= !output_load && (spare_valid || fetch_valid);
+    end
+
+    always @(posedge clk) begin
+        if (!spare_valid) begin
+            spare_word <= fetch_word;
+            spare_slot <= fetch_slot;
+        end
     end
 
     // Offer the word and hold it until taken
     always @(posedge clk) begin
         if (reset)
             r_valid <= 1'b0;
-        else if (load)
-            r_valid <= 1'b1;
-        else if (r_ready)
-            r_valid <= 1'b0;
+        else
+            r_valid <= !output_load || spare_valid || fetch_valid;
     end
 
     always @(posedge clk) begin
-        if (load) begin
-            word <= {read_sequence, read_sigma, read_status, read_passes, read_context, read_side};
-            output_slot <= result_slot;
+        if (output_load) begin
+            word <= spare_valid ? spare_word : fetch_word;
+            output_slot <= spare_valid ? spare_slot : fetch_slot;
         end
     end
 

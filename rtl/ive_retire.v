@@ -10,7 +10,7 @@ module ive_retire (
     input  wire [5:0]  exit_slot,
     input  wire [4:0]  exit_passes,
     input  wire [2:0]  exit_status,
-    input  wire [21:0] retire_rsqrt_t,
+    input  wire [35:0] retire_rsqrt_digits,
 
     output reg         retire_valid,
     output reg  [5:0]  retire_slot,
@@ -29,14 +29,14 @@ module ive_retire (
     reg  [2:0]  capture_status;
 
     reg         product_valid;
-    reg  [34:0] product_low;
-    reg  [34:0] product_high;
     reg  [5:0]  product_slot;
     reg  [4:0]  product_passes;
     reg  [2:0]  product_status;
     reg         product_zero;
 
-    wire [45:0] product;
+    wire [47:0] product_sum;
+    wire [47:0] product_carry;
+    wire [47:0] product;
 
     // Capture the finished token
     always @(posedge clk) begin
@@ -53,7 +53,22 @@ module ive_retire (
         capture_status <= exit_status;
     end
 
-    // Multiply by the two halves of 1/sqrt T
+    // Form v times 1/sqrt T in carry-save form. Slot control reads 1/sqrt T a cycle
+    // ahead and hands it over as Booth digits.
+    ive_loop_multiplier #(
+        .MULTIPLICAND_WIDTH (25),
+        .MULTIPLIER_WIDTH   (24),
+        .PRODUCT_WIDTH      (48),
+        .ADDEND             (0)
+    ) u_product (
+        .clk          (clk),
+        .multiplicand ({1'b0, capture_value}),
+        .digits       (retire_rsqrt_digits),
+        .addend       (48'd0),
+        .sum          (product_sum),
+        .carry        (product_carry)
+    );
+
     always @(posedge clk) begin
         if (reset)
             product_valid <= 1'b0;
@@ -62,17 +77,15 @@ module ive_retire (
     end
 
     always @(posedge clk) begin
-        product_low <= capture_value * retire_rsqrt_t[10:0];
-        product_high <= capture_value * retire_rsqrt_t[21:11];
         product_slot <= capture_slot;
         product_passes <= capture_passes;
         product_status <= capture_status;
         product_zero <= (capture_status == STATUS_BOUNDS) || (capture_status == STATUS_SUPERSEDED);
     end
 
-    // Add the halves and keep Q8.24. The Q8.38 product fits in 46 bits, so after the
+    // Add up the product and keep Q8.24. The Q8.38 product fits in 46 bits, so after the
     // shift it always fits the 32-bit field and saturation can never act.
-    assign product = {11'd0, product_low} + {product_high, 11'd0};
+    assign product = product_sum + product_carry;
 
     always @(posedge clk) begin
         if (reset)

@@ -9,6 +9,7 @@ module ive_slot_control #(
 
     input  wire         alloc,
     output wire         free_available,
+    output wire         free_spare,
     output wire [5:0]   free_slot,
     input  wire         alloc_write,
     input  wire [5:0]   alloc_slot,
@@ -33,7 +34,7 @@ module ive_slot_control #(
     input  wire         bubble_request,
     output wire         bubble_grant,
 
-    output reg  [21:0]  retire_rsqrt_t,
+    output reg  [35:0]  retire_rsqrt_digits,
     input  wire         retire_valid,
     input  wire [5:0]   retire_slot,
     input  wire [31:0]  retire_sigma,
@@ -69,6 +70,7 @@ module ive_slot_control #(
     wire         waiting_pop;
     wire [149:0] file_token;
     wire [21:0]  file_rsqrt;
+    wire [35:0]  rsqrt_digits;
     wire         pick_clock;
     wire         ready_clock;
 
@@ -189,8 +191,16 @@ module ive_slot_control #(
             early_select <= early_decoded;
     end
 
+    // Encode it for the retire multiply while it is read
+    ive_loop_booth_encode #(
+        .WIDTH (24)
+    ) u_rsqrt_digits (
+        .multiplier ({2'd0, file_rsqrt}),
+        .digits     (rsqrt_digits)
+    );
+
     always @(posedge clk)
-        retire_rsqrt_t <= file_rsqrt;
+        retire_rsqrt_digits <= rsqrt_digits;
 
     // Select the slot that the result link reads next
     always @(posedge clk) begin
@@ -200,8 +210,9 @@ module ive_slot_control #(
 
     // Queues
     ive_slot_queue #(
-        .SLOTS  (SLOTS),
-        .FILLED (1)
+        .SLOTS      (SLOTS),
+        .FILLED     (1),
+        .LATE_COUNT (1)
     ) u_free (
         .clk       (clk),
         .reset     (reset),
@@ -209,6 +220,7 @@ module ive_slot_control #(
         .push_slot (free_push_slot),
         .pop       (alloc),
         .available (free_available),
+        .spare     (free_spare),
         .head_slot (free_slot)
     );
 
@@ -222,6 +234,7 @@ module ive_slot_control #(
         .push_slot (store_slot),
         .pop       (waiting_pop),
         .available (waiting_available),
+        .spare     (),
         .head_slot (waiting_slot)
     );
 
@@ -235,6 +248,7 @@ module ive_slot_control #(
         .push_slot (retire_slot),
         .pop       (done_pop),
         .available (done_available),
+        .spare     (),
         .head_slot (done_slot)
     );
 

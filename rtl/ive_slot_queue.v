@@ -2,14 +2,16 @@
 
 module ive_slot_queue #(
     parameter SLOTS = 48,
-    parameter FILLED = 0
+    parameter FILLED = 0,
+    parameter LATE_COUNT = 0
 ) (
     input  wire       clk,
     input  wire       reset,
     input  wire       push,
     input  wire [5:0] push_slot,
     input  wire       pop,
-    output reg        available,
+    output wire       available,
+    output wire       spare,
     output wire [5:0] head_slot
 );
 
@@ -51,23 +53,63 @@ module ive_slot_queue #(
     // Head
     assign head_slot = entries[6*read_pointer +: 6];
 
-    // Pointers and count
-    assign count_next = count + {6'd0, push} - {6'd0, pop};
-
+    // Pointers
     always @(posedge clk) begin
         if (reset) begin
             read_pointer <= 6'd0;
             write_pointer <= 6'd0;
-            count <= (FILLED != 0) ? DEPTH : 7'd0;
-            available <= (FILLED != 0);
         end else begin
             if (push)
                 write_pointer <= (write_pointer == LAST) ? 6'd0 : write_pointer + 6'd1;
             if (pop)
                 read_pointer <= (read_pointer == LAST) ? 6'd0 : read_pointer + 6'd1;
-            count <= count_next;
-            available <= (count_next != 7'd0);
         end
+    end
+
+    // Count entries and flag one or two of them
+    generate
+        if (LATE_COUNT != 0) begin : late
+
+            // Count each pop a cycle late, so that a pop decided late in the cycle only enables the
+            // read pointer. The flags then give the next cycle's entries before this cycle's pop.
+            reg pop_before;
+
+            always @(posedge clk) begin
+                if (reset)
+                    pop_before <= 1'b0;
+                else
+                    pop_before <= pop;
+            end
+
+            assign count_next = count + {6'd0, push} - {6'd0, pop_before};
+            assign available = (count_next != 7'd0);
+            assign spare = (count_next > 7'd1);
+        end else begin : exact
+            reg        available_register;
+            wire [6:0] count_up = count + 7'd1;
+            wire [6:0] count_down = count - 7'd1;
+            wire       several = (count > 7'd1);
+            wire       single = (count == 7'd1);
+
+            // Prepare both neighbours of the count, so that the late push and pop only select
+            assign count_next = (push && !pop) ? count_up : ((pop && !push) ? count_down : count);
+            assign available = available_register;
+            assign spare = 1'b0;
+
+            always @(posedge clk) begin
+                if (reset)
+                    available_register <= (FILLED != 0);
+                else
+                    available_register <= push || several || (single && !pop);
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset)
+            count <= (FILLED != 0) ? DEPTH : 7'd0;
+        else
+            count <= count_next;
     end
 
 endmodule

@@ -1,7 +1,7 @@
 // LAIWU-IVE top
 
 module laiwu_ive #(
-    parameter SLOTS = 48
+    parameter SLOTS = 40
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -80,6 +80,7 @@ module laiwu_ive #(
 
     // Quote link to slots and intake
     wire         free_available;
+    wire         free_spare;
     wire [5:0]   free_slot;
     wire         alloc;
     wire         alloc_write;
@@ -136,7 +137,7 @@ module laiwu_ive #(
     wire [5:0]   exit_early_slot;
 
     // Retire and result link
-    wire [21:0]  retire_rsqrt_t;
+    wire [35:0]  retire_rsqrt_digits;
     wire         retire_valid;
     wire [5:0]   retire_slot;
     wire [31:0]  retire_sigma;
@@ -263,6 +264,7 @@ module laiwu_ive #(
         .q_data              (q_data),
         .q_ready             (q_ready),
         .free_available      (free_available),
+        .free_spare          (free_spare),
         .free_slot           (free_slot),
         .alloc               (alloc),
         .alloc_write         (alloc_write),
@@ -359,47 +361,48 @@ module laiwu_ive #(
     ive_slot_control #(
         .SLOTS (SLOTS)
     ) u_slots (
-        .clk              (clk),
-        .reset            (reset),
-        .test_enable      (scan_en),
-        .alloc            (alloc),
-        .free_available   (free_available),
-        .free_slot        (free_slot),
-        .alloc_write      (alloc_write),
-        .alloc_slot       (alloc_slot),
-        .alloc_sequence   (alloc_sequence),
-        .alloc_context    (alloc_context),
-        .alloc_side       (alloc_side),
-        .new_valid        (new_valid),
-        .new_token        (new_token),
-        .new_rsqrt_t      (new_rsqrt_t),
-        .head_valid       (head_valid),
-        .head_token       (head_token),
-        .head_bubble      (head_bubble),
-        .exit_valid       (exit_valid),
-        .exit_token       (exit_token),
-        .exit_done        (exit_done),
-        .exit_early_valid (exit_early_valid),
-        .exit_early_slot  (exit_early_slot),
-        .bubble_request   (bubble_request),
-        .bubble_grant     (bubble_grant),
-        .retire_rsqrt_t   (retire_rsqrt_t),
-        .retire_valid     (retire_valid),
-        .retire_slot      (retire_slot),
-        .retire_sigma     (retire_sigma),
-        .retire_status    (retire_status),
-        .retire_passes    (retire_passes),
-        .done_available   (done_available),
-        .done_slot        (done_slot),
-        .done_pop         (done_pop),
-        .read_sequence    (read_sequence),
-        .read_context     (read_context),
-        .read_side        (read_side),
-        .read_sigma       (read_sigma),
-        .read_status      (read_status),
-        .read_passes      (read_passes),
-        .free_push        (free_push),
-        .free_push_slot   (free_push_slot)
+        .clk                 (clk),
+        .reset               (reset),
+        .test_enable         (scan_en),
+        .alloc               (alloc),
+        .free_available      (free_available),
+        .free_spare          (free_spare),
+        .free_slot           (free_slot),
+        .alloc_write         (alloc_write),
+        .alloc_slot          (alloc_slot),
+        .alloc_sequence      (alloc_sequence),
+        .alloc_context       (alloc_context),
+        .alloc_side          (alloc_side),
+        .new_valid           (new_valid),
+        .new_token           (new_token),
+        .new_rsqrt_t         (new_rsqrt_t),
+        .head_valid          (head_valid),
+        .head_token          (head_token),
+        .head_bubble         (head_bubble),
+        .exit_valid          (exit_valid),
+        .exit_token          (exit_token),
+        .exit_done           (exit_done),
+        .exit_early_valid    (exit_early_valid),
+        .exit_early_slot     (exit_early_slot),
+        .bubble_request      (bubble_request),
+        .bubble_grant        (bubble_grant),
+        .retire_rsqrt_digits (retire_rsqrt_digits),
+        .retire_valid        (retire_valid),
+        .retire_slot         (retire_slot),
+        .retire_sigma        (retire_sigma),
+        .retire_status       (retire_status),
+        .retire_passes       (retire_passes),
+        .done_available      (done_available),
+        .done_slot           (done_slot),
+        .done_pop            (done_pop),
+        .read_sequence       (read_sequence),
+        .read_context        (read_context),
+        .read_side           (read_side),
+        .read_sigma          (read_sigma),
+        .read_status         (read_status),
+        .read_passes         (read_passes),
+        .free_push           (free_push),
+        .free_push_slot      (free_push_slot)
     );
 
     // Loop
@@ -427,20 +430,20 @@ module laiwu_ive #(
 
     // Retire and result link
     ive_retire u_retire (
-        .clk            (clk),
-        .reset          (reset),
-        .exit_valid     (exit_valid),
-        .exit_done      (exit_done),
-        .exit_value     (exit_token[23:0]),
-        .exit_slot      (exit_token[149:144]),
-        .exit_passes    (exit_token[154:150]),
-        .exit_status    (exit_status),
-        .retire_rsqrt_t (retire_rsqrt_t),
-        .retire_valid   (retire_valid),
-        .retire_slot    (retire_slot),
-        .retire_sigma   (retire_sigma),
-        .retire_status  (retire_status),
-        .retire_passes  (retire_passes)
+        .clk                 (clk),
+        .reset               (reset),
+        .exit_valid          (exit_valid),
+        .exit_done           (exit_done),
+        .exit_value          (exit_token[23:0]),
+        .exit_slot           (exit_token[149:144]),
+        .exit_passes         (exit_token[154:150]),
+        .exit_status         (exit_status),
+        .retire_rsqrt_digits (retire_rsqrt_digits),
+        .retire_valid        (retire_valid),
+        .retire_slot         (retire_slot),
+        .retire_sigma        (retire_sigma),
+        .retire_status       (retire_status),
+        .retire_passes       (retire_passes)
     );
 
     ive_result_link u_result (

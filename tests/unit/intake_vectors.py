@@ -424,6 +424,35 @@ class Vectors:
                     self.random_quote(self.random.randrange(2), 2 * spare + half)
         self.default_limits()
 
+    def bracket_edges(self):
+        print("edges: initial guess on and next to each end of the bracket")
+        spare = 1021
+
+        # With sqrt(T) = 1/4 the bracket ends equal the sigma limits
+        sqrt_t, rsqrt_t = ive_encode.expiry(1 / 16)
+        for _ in range(60):
+            forward_number = self.random.randrange(256)
+            forward_amount = self.forward_value(forward_number)
+            if forward_amount <= 0:
+                continue
+            exponent, fraction = ive_encode.strike(forward_amount * self.random.uniform(0.7, 1.4))
+            word = ive_model.context_word(forward_number, exponent, fraction, sqrt_t, rsqrt_t)
+            self.write_context_pair(spare, word, word)
+            side = self.random.randrange(2)
+            price = self.black_price(2 * spare, side)
+
+            # Find the guess inside the widest bracket, then move each end onto it and next to it
+            wide = dict(self.limits, sigma_min=1, sigma_max=MASK24)
+            intake = ive_model.intake(self.tables, wide, price, side, word, self.forwards[forward_number])
+            start = ive_model.guess(self.tables, wide, intake)
+            if start["bounds"]:
+                continue
+            v = start["v"]
+            for sigma_min, sigma_max in ((1, v), (1, v + 1), (v, MASK24), (v - 1, MASK24)):
+                self.set_limits(sigma_min, sigma_max, self.limits["k_limit"])
+                self.quote(2 * spare, side, price)
+        self.default_limits()
+
     def random_tables(self):
         print("tables: any LOG and RCPI words")
         saved = [word >> 32 for word in self.forwards]
@@ -478,6 +507,7 @@ def main():
     vectors.ring_between_quotes()
     vectors.edge_cases()
     vectors.limit_phases()
+    vectors.bracket_edges()
     vectors.random_tables()
     vectors.traffic(arguments.traffic // 2)
     vectors.end()

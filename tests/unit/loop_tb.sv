@@ -6,6 +6,11 @@ module loop_tb;
 
     localparam LATENCY = 23;
     localparam RING_LATENCY = 17;
+    localparam RCPV_WRITE_LATENCY = 1;
+    localparam NORMAL_WRITE_LATENCY = 9;
+    localparam RCPG_WRITE_LATENCY = 14;
+    localparam TARGET_RCPV = 4'd4;
+    localparam TARGET_RCPG = 4'd8;
     localparam EVENTS = 262144;
     localparam EXITS = 262144;
     localparam RINGS = 8192;
@@ -36,6 +41,7 @@ module loop_tb;
     reg  [67:0]  rings [0:RINGS-1];
     integer      head_cycles [0:EXITS-1];
     integer      bubble_cycles [0:RINGS-1];
+    integer      bubble_latency [0:RINGS-1];
 
     integer      cycle = 0;
     integer      start = -1;
@@ -124,6 +130,7 @@ module loop_tb;
                     ring_loop_address <= events[event_index][170:163];
                     ring_loop_data <= events[event_index][234:171];
                     bubble_cycles[bubbles] <= cycle;
+                    bubble_latency[bubbles] <= done_latency(events[event_index][158], events[event_index][162:159]);
                     bubbles <= bubbles + 1;
                 end
             end
@@ -165,8 +172,9 @@ module loop_tb;
                 if (rings[ring_index] === {68{1'b1}} || ring_index >= bubbles) begin
                     fail("ring done without a bubble");
                 end else begin
-                    if (cycle - 1 - bubble_cycles[ring_index] != RING_LATENCY)
-                        fail($sformatf("ring done %0d cycles after the bubble", cycle - 1 - bubble_cycles[ring_index]));
+                    if (cycle - 1 - bubble_cycles[ring_index] != bubble_latency[ring_index])
+                        fail($sformatf("ring done %0d cycles after the bubble, expected %0d",
+                                       cycle - 1 - bubble_cycles[ring_index], bubble_latency[ring_index]));
                     if (rings[ring_index][64] && ring_loop_read_data !== rings[ring_index][63:0])
                         fail($sformatf("ring read %0d gave %h, model %h", ring_index, ring_loop_read_data,
                                        rings[ring_index][63:0]));
@@ -179,6 +187,19 @@ module loop_tb;
         early_valid_before <= exit_early_valid;
         early_slot_before <= exit_early_slot;
     end
+
+    // Cycles from the bubble to done. A write is done in the cycle its table takes the word,
+    // a read once the bubble has passed every table stage.
+    function automatic integer done_latency(input write, input [3:0] target);
+        if (!write)
+            done_latency = RING_LATENCY;
+        else if (target == TARGET_RCPV)
+            done_latency = RCPV_WRITE_LATENCY;
+        else if (target == TARGET_RCPG)
+            done_latency = RCPG_WRITE_LATENCY;
+        else
+            done_latency = NORMAL_WRITE_LATENCY;
+    endfunction
 
     // Input token of an exit, for the report
     function automatic [155:0] head_token_of(input integer index);

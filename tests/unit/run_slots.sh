@@ -12,6 +12,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     tests/unit/slots_tb.sv \
     $rtl/ive_ring_core.v $rtl/ive_quote_link.v $rtl/ive_slot_control.v $rtl/ive_slot_file.v \
     $rtl/ive_slot_queue.v $rtl/ive_retire.v $rtl/ive_result_link.v $rtl/ive_clock_gate.v \
+    $rtl/ive_loop_booth_encode.v $rtl/ive_loop_multiplier.v $rtl/ive_loop_compressor.v \
     tests/unit/ICGx1_ASAP7_75t_R.sv > $build/build.log 2>&1 || { cat $build/build.log; exit 1; }
 
 echo "run_slots: running"

@@ -35,6 +35,7 @@ module slots_tb;
 
     // Internal interfaces
     wire         free_available;
+    wire         free_spare;
     wire [5:0]   free_slot;
     wire         alloc;
     wire         alloc_write;
@@ -87,7 +88,7 @@ module slots_tb;
     logic [2:0]  exit_status;
     logic        exit_early_valid;
     logic [5:0]  exit_early_slot;
-    wire [21:0]  retire_rsqrt_t;
+    wire [35:0]  retire_rsqrt_digits;
     wire         retire_valid;
     wire [5:0]   retire_slot;
     wire [31:0]  retire_sigma;
@@ -111,20 +112,20 @@ module slots_tb;
     ive_result_link u_result (.*);
 
     ive_retire u_retire (
-        .clk            (clk),
-        .reset          (reset),
-        .exit_valid     (exit_valid),
-        .exit_done      (exit_done),
-        .exit_value     (exit_token[23:0]),
-        .exit_slot      (exit_token[149:144]),
-        .exit_passes    (exit_token[154:150]),
-        .exit_status    (exit_status),
-        .retire_rsqrt_t (retire_rsqrt_t),
-        .retire_valid   (retire_valid),
-        .retire_slot    (retire_slot),
-        .retire_sigma   (retire_sigma),
-        .retire_status  (retire_status),
-        .retire_passes  (retire_passes)
+        .clk                 (clk),
+        .reset               (reset),
+        .exit_valid          (exit_valid),
+        .exit_done           (exit_done),
+        .exit_value          (exit_token[23:0]),
+        .exit_slot           (exit_token[149:144]),
+        .exit_passes         (exit_token[154:150]),
+        .exit_status         (exit_status),
+        .retire_rsqrt_digits (retire_rsqrt_digits),
+        .retire_valid        (retire_valid),
+        .retire_slot         (retire_slot),
+        .retire_sigma        (retire_sigma),
+        .retire_status       (retire_status),
+        .retire_passes       (retire_passes)
     );
 
     int errors = 0;
@@ -505,6 +506,18 @@ module slots_tb;
         ready_percent = 100;
         $display("slots_tb: full slots and back-pressure, %0d taken while held", SLOTS);
 
+        // Held results leave one a cycle once the link is released
+        ready_percent = 0;
+        mark = received;
+        send_quotes(SLOTS, 1);
+        repeat (100) @(posedge clk);
+        start = cycle;
+        ready_percent = 100;
+        wait_drained(500);
+        if (cycle - start > SLOTS + 4)
+            fail($sformatf("%0d held results took %0d cycles to leave", received - mark, cycle - start));
+        $display("slots_tb: %0d held results left in %0d cycles", received - mark, cycle - start);
+
         // Forward update and reserved type take no slot
         mark = forwards_seen;
         send({2'd1, 54'd0, 8'd7, 32'h0001_0000});
@@ -594,8 +607,11 @@ module slots_tb;
         q_valid <= 1'b1;
         q_data <= quote(next_sequence, 1, 1'b0);
         @(negedge clk);
+        if (words_taken != mark)
+            fail("quote taken in the first cycle after reset, before q_ready has left its reset value");
+        @(negedge clk);
         if (words_taken != mark + 1)
-            fail("quote not taken in the first cycle after reset");
+            fail("quote offered in the first cycle after reset not taken in the second");
         q_valid <= 1'b0;
         next_sequence++;
         send_quotes(100, 0);
