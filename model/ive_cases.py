@@ -40,6 +40,9 @@ OP_COUNT = 0x10
 OP_BUSY = 0x11
 OP_STATUS = 0x12
 OP_VERIFY = 0x13
+OP_CLOCK = 0x14
+OP_HELD = 0x15
+OP_CORE_RESET = 0x16
 OP_HEADER = 0x20
 
 # message flags
@@ -60,6 +63,7 @@ WRITE_RETRY = 0x01
 WRITE_GATE = 0x08
 WRITE_SHADOW = 0x10
 WRITE_NOW = 0x20
+WRITE_STREAM = 0x40
 
 # read flags
 READ_COMPARE = 0x01
@@ -70,6 +74,7 @@ READ_RETRY = 0x10
 
 # frame flags
 FRAME_ANY = 0x01
+FRAME_REFUSED = 0x02
 
 # ready modes
 READY_HIGH = 0
@@ -84,19 +89,29 @@ RESET_RING = 2
 RESET_BOTH = 3
 RESET_ALIGN = 0x100
 
+# sweep flags
+SWEEP_FIRST = 0x10000
+SWEEP_UNTIL_DONE = 0x20000
+
 # bench counters
 COUNT_DONE = 0
 COUNT_DROPPED = 1
 COUNT_REFUSED = 2
 COUNT_RING_OLD = 4
 COUNT_RING_NEW = 5
+COUNT_HELD_BUSY = 10
+COUNT_HELD_ACCEPTED = 11
 
 # ring operations and status codes
 RING_STATUS = 0
 RING_WRITE = 1
 RING_READ = 2
 RING_FETCH = 3
+STATUS_ACCEPTED = 0x01
+STATUS_BUSY = 0x02
+STATUS_IN_RESET = 0x03
 STATUS_BAD_TARGET = 0x04
+STATUS_OPEN = 0x10
 STATUS_DONE = 0x11
 STATUS_IDLE = 0x13
 
@@ -109,8 +124,19 @@ TABLE_NAMES = ("log", "rcpi", "rcpv", "cdfa", "cdfb", "dens", "rcpg")
 LIMIT_NAMES = ("step_tol", "pass_limit", "sigma_min", "sigma_max", "k_limit")
 LIMIT_MASKS = (0xFFFFFF, 0x1F, 0xFFFFFF, 0xFFFFFF, 0xFFFFFF)
 
-# contexts at and above this number are kept for scratch words
+# contexts at and above this number are kept for scratch words, up to the last scratch word
 SCRATCH_CONTEXT = 2000
+SCRATCH_END = 2024
+
+# Core reset sweep over an access from its status byte: a step a little under the clk period puts a reset
+# start in every core cycle, until the write is done before the reset, at most for the planned forward hold
+# of an intake memory or bubble wait of a loop table.
+SWEEP_START_NS = 1.8
+SWEEP_STEP_NS = 0.9
+SWEEP_WINDOW_NS = {"intake": 22.0, "loop": 30.0}
+
+# strike over forward of the contexts drawn over the whole strike range
+STRIKE_RATIO = (0.4, 2.5)
 
 
 class ScratchConflict(Exception):
@@ -182,6 +208,9 @@ class Case:
         self.avoid = avoid if avoid is not None else collections.defaultdict(set)
         self.name = name
         self.random = random.Random(seed)
+
+        # draws of the later phases, which leave the earlier phases' draws as they were
+        self.extra = random.Random(seed + 1000003)
         self.ring_ns = ring_ns
         self.engine = ive_model.Engine()
         self.counts = {name: collections.Counter() for name in TABLE_NAMES}
@@ -291,7 +320,7 @@ class Case:
         self.shadows[index] = (target, address)
         self.scratch_words.append((target, address, value))
         if target == CTX:
-            assert 2 * address >= SCRATCH_CONTEXT or address == 0
+            assert SCRATCH_CONTEXT <= 2 * address < SCRATCH_END or address == 0
         elif target in TARGET_TABLES:
             self.scratch_tables[target].add(address)
         return index
@@ -303,8 +332,21 @@ class Case:
         if kind & RESET_CORE:
             self.engine.limits = dict(ive_model.LIMIT_DEFAULTS)
 
-    def sweep(self, kind, shadow, target, address, new, offset_ns, low_ns, start_byte=16):
-        self.op(OP_SWEEP, kind | shadow << 8, self.header(target, address, RING_WRITE), new)
+    def held(self, shadow, target, address, first, second, offset_ns, low_ns, hold_ns):
+        self.op(OP_HELD, shadow << 8, self.header(target, address, RING_WRITE), first)
+        self.op(OP_CANDIDATE, d=second)
+        self.op(OP_CANDIDATE, d=round(offset_ns * 1000) | round(low_ns * 1000) << 32 | round(hold_ns * 1000) << 64)
+
+    def core_reset(self, low):
+        self.op(OP_CORE_RESET, 1 if low else 0)
+        if low:
+            self.engine.limits = dict(ive_model.LIMIT_DEFAULTS)
+
+    def clock(self, held):
+        self.op(OP_CLOCK, 1 if held else 0)
+
+    def sweep(self, kind, shadow, target, address, new, offset_ns, low_ns, start_byte=16, flags=0):
+        self.op(OP_SWEEP, kind | shadow << 8 | flags, self.header(target, address, RING_WRITE), new)
         self.op(OP_CANDIDATE, d=(round(offset_ns * 1000) & MASK32) | round(low_ns * 1000) << 32 | start_byte << 64)
         if kind & RESET_CORE:
             self.engine.limits = dict(ive_model.LIMIT_DEFAULTS)
@@ -398,15 +440,78 @@ class Case:
         side = self.random.getrandbits(1)
         return self.quote(context, side, self.price(context, volatility, side), gap, flags)
 
-    def context_pairs(self, count, forwards, low=2, high=SCRATCH_CONTEXT):
+    def context_pairs(self, count, forwards, low=2, high=SCRATCH_CONTEXT, whole=False, wide=False):
         """Context numbers in even pairs, spread over the four context memories."""
-        pairs = self.random.sample(range(low // 2, high // 2), count // 2)
+        if whole:
+            pairs = self.free_pairs(count // 2)
+        else:
+            pairs = self.random.sample(range(low // 2, high // 2), count // 2)
         numbers = []
         for pair in pairs:
             for number in (2 * pair, 2 * pair + 1):
-                self.draw_context(number, self.random.choice(forwards))
+                if wide:
+                    self.wide_context(number, self.random.choice(forwards))
+                else:
+                    self.draw_context(number, self.random.choice(forwards))
                 numbers.append(number)
         return numbers
+
+    def free_pairs(self, count, generator=None):
+        """Unused context pairs drawn over the whole range, outside the scratch words."""
+        free = [pair for pair in range(1, 1024)
+                if not SCRATCH_CONTEXT <= 2 * pair < SCRATCH_END
+                and 2 * pair not in self.setup_contexts and 2 * pair + 1 not in self.setup_contexts]
+        return (generator or self.random).sample(free, count)
+
+    def wide_context(self, number, forward_number, generator=None):
+        """A context whose strike is anywhere from 0.4 to 2.5 times the forward."""
+        generator = generator or self.random
+        forward = self.forward_values[forward_number]
+        low, high = STRIKE_RATIO
+        strike = forward * math.exp(generator.uniform(math.log(low), math.log(high)))
+        strike = min(max(strike, 2.0 ** -16), 2.0 ** 16 * (1 - 2.0 ** -16))
+        self.add_context(number, forward_number, generator.uniform(0.05, 2.0), strike,
+                         {"volatility": generator.uniform(0.08, 1.0)})
+
+    def boundary_context(self, number, forward_number, forward_raw, generator=None):
+        """A context whose K/F product leaves every discarded bit one, or every one zero.
+
+        A fault in a low column of the strike product then carries into the kept mantissa.
+        """
+        generator = generator or self.random
+        Recorder.enabled = False
+        inverse = ive_model.forward_word(self.engine.tables, forward_raw) & ive_model.MASK24
+        Recorder.enabled = True
+        forward = forward_raw / 65536.0
+        for _ in range(1000):
+            kept_from = 17 + generator.getrandbits(1)
+            modulus = 1 << kept_from
+            target = modulus - 1 - generator.randrange(2) if generator.getrandbits(1) else generator.randrange(2)
+
+            # solve (2^17 + f) * inverse = target modulo 2^kept_from for a 17-bit f
+            odd, twos = inverse, 0
+            while odd and odd % 2 == 0:
+                odd, twos = odd // 2, twos + 1
+            want = (target - (1 << 17) * inverse) % modulus
+            if not odd or want % (1 << twos):
+                continue
+            fraction = (want >> twos) * pow(odd, -1, modulus >> twos) % (modulus >> twos)
+            product = ((1 << 17) | fraction) * inverse
+            if fraction >> 17 or (18 if product >> 41 & 1 else 17) != kept_from:
+                continue
+
+            # an exponent that puts the strike within the ratio range
+            mantissa = 1.0 + fraction / 2.0 ** 17
+            exponents = [exponent for exponent in range(32)
+                         if STRIKE_RATIO[0] <= mantissa * 2.0 ** (exponent - 16) / forward <= STRIKE_RATIO[1]]
+            if not exponents:
+                continue
+            strike = mantissa * 2.0 ** (generator.choice(exponents) - 16)
+            self.add_context(number, forward_number, generator.uniform(0.05, 2.0), strike,
+                             {"volatility": generator.uniform(0.1, 0.8)})
+            assert ive_model.context_fields(self.engine.contexts[number])["k_fraction"] == fraction
+            return
+        raise ValueError(f"{self.name}: no boundary strike for forward {forward_number}")
 
     def setup_forwards(self, count, first=0):
         for number in range(first, first + count):
@@ -467,10 +572,10 @@ class Case:
                 if read:
                     raise ScratchConflict(target, sorted(self.counts[table]))
         for number in self.quoted_contexts:
-            if number >= SCRATCH_CONTEXT or number < 2:
+            if SCRATCH_CONTEXT <= number < SCRATCH_END or number < 2:
                 raise ValueError(f"{self.name}: quote on scratch context {number}")
 
-        # load the table words that quotes read
+        # load the table words that quotes read, each write sent as soon as the last is finished
         loads = 0
         for table in ("log", "rcpi", "rcpv", "cdfa", "dens", "rcpg"):
             target = TABLE_TARGET[table]
@@ -479,25 +584,30 @@ class Case:
                 used |= set(self.counts["cdfb"])
             for address in sorted(used - self.scratch_tables.get(target, set())):
                 value, slope = self.initial_tables[table][address]
-                self.op(OP_WRITE, 0, self.header(target, address, RING_WRITE), ive_tables.word_bits(value, slope))
+                self.op(OP_WRITE, WRITE_STREAM, self.header(target, address, RING_WRITE),
+                        ive_tables.word_bits(value, slope))
                 loads += 1
 
         # load the contexts, two to a word
         for address in sorted({number // 2 for number in self.setup_contexts}):
             word = self.setup_context_words[address]
-            self.op(OP_WRITE, 0, self.header(CTX, address, RING_WRITE), word)
+            self.op(OP_WRITE, WRITE_STREAM, self.header(CTX, address, RING_WRITE), word)
             loads += 1
 
         # load the forwards
         for address, word in sorted(self.setup_forward_words.items()):
-            self.op(OP_WRITE, 0, self.header(FWD, address, RING_WRITE), word)
+            self.op(OP_WRITE, WRITE_STREAM, self.header(FWD, address, RING_WRITE), word)
             loads += 1
 
         # write the scratch words and let the bench follow them
         for index, (target, address, value) in enumerate(self.scratch_words, start=1):
-            self.op(OP_WRITE, 0, self.header(target, address, RING_WRITE), value)
+            self.op(OP_WRITE, WRITE_STREAM, self.header(target, address, RING_WRITE), value)
             self.op(OP_SHADOW, index, self.header(target, address, RING_READ), value)
             loads += 1
+
+        # the last load must finish as done before the body starts
+        if loads:
+            self.status(STATUS_DONE, poll=True)
         self.ops.extend(body)
         print(f"  {self.name}: {loads} ring loads, {self.quotes} quotes, {len(self.expects)} expected words, "
               f"{len(self.ops)} entries")
@@ -530,25 +640,21 @@ def pattern(generator, bits=128):
 
 def workload(case):
     forwards = case.setup_forwards(8)
-    contexts = case.context_pairs(128, forwards)
+    contexts = case.context_pairs(384, forwards, whole=True)
     case.freeze_setup()
     case.phase("forwards")
     case.load_forwards(forwards)
     case.sync()
 
-    # draw from a pool, so that fewer table words need loading
-    pool = []
-    for _ in range(64):
-        context = case.random.choice(contexts)
-        pool.append((context, case.random.getrandbits(1), case.meta[context]["volatility"]))
-
-    # stream quotes back to back with a forward update every 64
+    # stream distinct quotes back to back with a forward update every 64
     case.phase("stream")
     total = 3072
     for number in range(total):
         if number % 64 == 63:
             case.move_forward(case.random.choice(forwards))
-        context, side, volatility = case.random.choice(pool)
+        context = case.random.choice(contexts)
+        volatility = case.meta[context]["volatility"] * case.random.uniform(0.8, 1.2)
+        side = case.random.getrandbits(1)
         case.quote(context, side, case.price(context, volatility, side), flags=MESSAGE_MEASURE)
     case.sync()
     case.op(OP_FIGURES, 1)
@@ -609,6 +715,8 @@ def ring(case):
         table = TARGET_TABLES[target][0]
         address = case.free_address(target, [generator.randrange(200)])
         read_words[target] = case.scratch(target, address, ive_tables.word_bits(*case.initial_tables[table][address]))
+    read_words[FWD] = case.scratch(FWD, 250, pattern(case.extra, 64))
+    read_words[CTX] = spare[7]
     case.freeze_setup()
     case.load_forwards(forwards)
     case.sync()
@@ -701,6 +809,72 @@ def ring(case):
     # a context write that waits behind forward updates
     run_sweep(case, RESET_RING, CTX, sweep_contexts, contexts, 30.0, offsets, updates=forwards)
 
+    # accesses while clk is held low, so that the first stays open
+    case.phase("busy with clk held")
+    extra = case.extra
+    index = spare[3]
+    target, address = case.shadows[index]
+    first = pattern(extra)
+    case.clock(True)
+    case.wait(4, ring=True)
+    case.frame(0, RING_WRITE << 6 | CTX, address, first, status=STATUS_ACCEPTED)
+    case.frame(0, RING_WRITE << 6 | CTX, address, pattern(extra), status=STATUS_BUSY)
+    case.frame(0, RING_READ << 6 | DENS, 7, pattern(extra), status=STATUS_BUSY)
+    case.frame(0, RING_WRITE << 6 | LIMITS, 4, extra.getrandbits(24), status=STATUS_BUSY)
+    case.frame(0, RING_WRITE << 6 | CDFB, 9, pattern(extra), flags=FRAME_REFUSED)
+    case.frame(0, RING_READ << 6 | 12, 0, pattern(extra), flags=FRAME_REFUSED)
+    case.frame(0, RING_FETCH << 6 | CTX, address, pattern(extra), status=STATUS_OPEN)
+    case.status(STATUS_OPEN)
+    case.clock(False)
+    case.status(STATUS_DONE, poll=True)
+    case.read(CTX, address, expected=first, flags=READ_SET_SHADOW, index=index)
+    case.read(LIMITS, 4)
+
+    # every access answers in reset while the core is in reset, whatever else would refuse it
+    case.phase("core in reset")
+    case.sync()
+    case.core_reset(True)
+    case.wait(8, ring=True)
+    for target, address, operation in ((CTX, 1003, RING_WRITE), (CTX, 1024, RING_WRITE), (CDFB, 9, RING_WRITE),
+                                       (13, 0, RING_READ), (LIMITS, 0, RING_WRITE), (DENS, 7, RING_READ)):
+        case.frame(0, operation << 6 | target, address, pattern(extra), status=STATUS_IN_RESET)
+    case.core_reset(False)
+    case.status(STATUS_DONE)
+    case.read(CTX, 1003, flags=READ_SHADOW, index=index)
+    case.read(LIMITS, 0)
+
+    # A ring reset while the core holds a write, at offsets across the write, then clk held. The next write
+    # is either refused as busy or accepted and performed.
+    case.phase("held clock")
+    rcpg_words = [case.shadows[read_words[RCPG]][1]]
+    for step in range(18):
+        for target, addresses in ((RCPG, rcpg_words), (DENS, sweep_dens), (CTX, sweep_contexts)):
+            if target == DENS and step > 12 or target == CTX and step % 3:
+                continue
+            address = addresses[step % len(addresses)]
+            index = [key for key, value in case.shadows.items() if value == (target, address)][0]
+            if target == CTX:
+                first, second = pattern(extra), pattern(extra)
+            else:
+                first, second = extra.getrandbits(64), extra.getrandbits(64)
+            case.held(index, target, address, first, second, 1.0 * step, 12.0, 8.0)
+    case.count(COUNT_HELD_BUSY, 4)
+    case.count(COUNT_HELD_ACCEPTED, 1)
+
+    # a core reset of the shortest length in each core cycle of a write to each target
+    case.phase("reset in each cycle")
+    for target in (CTX, FWD, LOG, RCPI, RCPV, CDF, DENS, RCPG):
+        index = read_words[target]
+        address = case.shadows[index][1]
+        window = SWEEP_WINDOW_NS["intake" if target <= RCPI else "loop"]
+        for step in range(int((window - SWEEP_START_NS) / SWEEP_STEP_NS) + 1):
+            new = pattern(extra) if target == CTX else extra.getrandbits(64)
+            flags = SWEEP_UNTIL_DONE | (SWEEP_FIRST if step == 0 else 0)
+            case.sweep(RESET_CORE, index, target, address, new, SWEEP_START_NS + SWEEP_STEP_NS * step,
+                       3.2 * case.ring_ns, start_byte=20, flags=flags)
+    case.count(COUNT_DONE, 8)
+    case.count(COUNT_DROPPED, 8)
+
     # quotes while frames pass
     case.phase("quotes")
     traffic(case, contexts, 40, gap_high=3)
@@ -741,6 +915,47 @@ def traffic(case, contexts, count, gap_high=2, pool_size=4):
     for _ in range(count):
         context, side, price = case.random.choice(case.pool)
         case.quote(context, side, price, gap=case.random.randrange(gap_high + 1))
+
+
+def boundary_pairs(case, count, first_forward=128):
+    """Context pairs with strikes at the carry boundary of K/F, each pair on a forward of its own."""
+    numbers = []
+    forwards = []
+    for number, pair in enumerate(case.free_pairs(count, case.extra), start=first_forward):
+        case.forward_values[number] = 2.0 ** case.extra.uniform(-10.0, 15.0)
+        case.written_forwards.add(number)
+        forwards.append(number)
+        raw = ive_encode.money(case.forward_values[number])
+        for context in (2 * pair, 2 * pair + 1):
+            case.boundary_context(context, number, raw, case.extra)
+            numbers.append(context)
+    return numbers, forwards
+
+
+def bound_quotes(case, contexts):
+    """Prices across each no-arbitrage bound in steps of 2^-20 of the forward."""
+    case.phase("at the bounds")
+    for number in contexts:
+        meta = case.meta[number]
+        forward_value = case.forward_values[meta["forward"]]
+        step = max(1, round(forward_value * 2.0 ** -4))
+        bounds = [(0, forward_value), (1, meta["strike"]), (0, max(forward_value - meta["strike"], 0.0)),
+                  (1, max(meta["strike"] - forward_value, 0.0))]
+        for side, value in bounds:
+            for offset in range(-8, 9):
+                price = ive_encode.money(value) + offset * step
+                if 0 <= price <= MASK32:
+                    case.quote(number, side, price)
+    case.sync()
+
+
+def boundary_quotes(case, contexts):
+    case.phase("boundary strikes")
+    for context in contexts:
+        for side in (0, 1):
+            volatility = case.meta[context]["volatility"] * case.extra.uniform(0.7, 1.3)
+            case.quote(context, side, case.price(context, volatility, side))
+    case.sync()
 
 
 def run_sweep(case, kind, target, addresses, contexts, low_ns, offsets=None, updates=()):
@@ -930,6 +1145,25 @@ def forward(case):
     forwards = case.setup_forwards(6)
     generator = case.random
     contexts = case.context_pairs(12, forwards)
+
+    # forwards of every leading-zero count, with wide and boundary strikes on those from 2^-10 up
+    extra = case.extra
+    range_forwards = []
+    range_contexts = collections.defaultdict(list)
+    for zeros in range(32):
+        number = 100 + zeros
+        raw = 1 << (31 - zeros) | extra.getrandbits(31 - zeros)
+        range_forwards.append((number, raw))
+        case.forward_values[number] = raw / 65536.0
+        if zeros > 25:
+            continue
+        wide, boundary = case.free_pairs(2, extra)
+        for context in (2 * wide, 2 * wide + 1):
+            case.wide_context(context, number, extra)
+            range_contexts[number].append(context)
+        for context in (2 * boundary, 2 * boundary + 1):
+            case.boundary_context(context, number, raw, extra)
+            range_contexts[number].append(context)
     case.freeze_setup()
     case.load_forwards(forwards)
     case.sync()
@@ -1070,11 +1304,23 @@ def forward(case):
         case.drawn_quote(context)
     case.sync()
 
+    # forward updates of every magnitude, each word read back, then quotes on it
+    case.phase("forward range")
+    for number, raw in range_forwards:
+        case.forward_update(number, raw, gap=extra.randrange(3))
+        case.sync(SYNC_LINK)
+        case.read(FWD, number)
+        for context in range_contexts[number]:
+            for side in (0, 1):
+                volatility = case.meta[context]["volatility"] * extra.uniform(0.7, 1.3)
+                case.quote(context, side, case.price(context, volatility, side))
+    case.sync()
+
 
 def stress(case):
     forwards = case.setup_forwards(4)
     generator = case.random
-    contexts = case.context_pairs(64, forwards)
+    contexts = case.context_pairs(128, forwards, whole=True, wide=True)
     case.freeze_setup()
     case.load_forwards(forwards)
     case.sync()
@@ -1089,7 +1335,7 @@ def stress(case):
         elif choice < 0.06:
             case.move_forward(generator.choice(forwards), gap=generator.randrange(3))
         else:
-            traffic(case, contexts, 1, gap_high=2, pool_size=24)
+            traffic(case, contexts, 1, gap_high=2, pool_size=96)
     case.sync()
 
     # every slot taken, then one result at a time
@@ -1134,8 +1380,9 @@ def limits(case):
     case.forward_values[zero_forward] = 0.0
     zero_context = next(number for number in range(4, 100) if number not in contexts and number not in tiny)
     case.add_context(zero_context, zero_forward, 0.5, 100.0, {"volatility": 0.3})
+    boundary, boundary_forwards = boundary_pairs(case, 48)
     case.freeze_setup()
-    case.load_forwards(forwards)
+    case.load_forwards(forwards + boundary_forwards)
     case.forward_update(zero_forward, 0)
     case.sync()
 
@@ -1214,6 +1461,8 @@ def limits(case):
             address = LIMIT_NAMES.index(name)
             case.write(LIMITS, address, ive_model.LIMIT_DEFAULTS[name])
     case.sync()
+    bound_quotes(case, contexts[8:14])
+    boundary_quotes(case, boundary)
 
 
 def table_writes(case):
@@ -1226,8 +1475,9 @@ def table_writes(case):
         address = case.free_address(target, [preferred])
         value = ive_tables.word_bits(*case.initial_tables[table][address])
         spares[target] = (address, value, case.scratch(target, address, value))
+    boundary, boundary_forwards = boundary_pairs(case, 32)
     case.freeze_setup()
-    case.load_forwards(forwards)
+    case.load_forwards(forwards + boundary_forwards)
     case.sync()
 
     # find the loop table words that a stream reads most
@@ -1304,6 +1554,7 @@ def table_writes(case):
     case.read(CDFB, spares[CDF][0], expected=spares[CDF][1] ^ 0x5A5A0000_00000A5A)
     for name in ("pass_limit", "step_tol"):
         case.write(LIMITS, LIMIT_NAMES.index(name), ive_model.LIMIT_DEFAULTS[name])
+    boundary_quotes(case, boundary)
     case.op(OP_VERIFY)
 
 
@@ -1311,7 +1562,7 @@ def table_writes(case):
 RUNS = {
     "workload": (workload, 1.25, 300),
     "latency": (latency, 1.25, 100),
-    "ring": (ring, 1.25, 150),
+    "ring": (ring, 1.25, 250),
     "reset_core": (reset_core, 10.0, 400),
     "reset_ring": (reset_ring, 10.0, 400),
     "reset_both": (reset_both, 10.0, 300),

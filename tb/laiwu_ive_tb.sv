@@ -25,6 +25,9 @@ module laiwu_ive_tb;
     localparam int OP_BUSY = 32'h11;
     localparam int OP_STATUS = 32'h12;
     localparam int OP_VERIFY = 32'h13;
+    localparam int OP_CLOCK = 32'h14;
+    localparam int OP_HELD = 32'h15;
+    localparam int OP_CORE_RESET = 32'h16;
     localparam int OP_HEADER = 32'h20;
 
     // message flags
@@ -41,12 +44,16 @@ module laiwu_ive_tb;
     localparam int WRITE_GATE = 32'h08;
     localparam int WRITE_SHADOW = 32'h10;
     localparam int WRITE_NOW = 32'h20;
+    localparam int WRITE_STREAM = 32'h40;
     localparam int READ_COMPARE = 32'h01;
     localparam int READ_SELECT = 32'h02;
     localparam int READ_SHADOW = 32'h04;
     localparam int READ_SET_SHADOW = 32'h08;
     localparam int READ_RETRY = 32'h10;
     localparam int FRAME_ANY = 32'h01;
+    localparam int FRAME_REFUSED = 32'h02;
+    localparam int SWEEP_FIRST = 32'h10000;
+    localparam int SWEEP_UNTIL_DONE = 32'h20000;
 
     // result link ready modes
     localparam int READY_HIGH = 0;
@@ -62,6 +69,7 @@ module laiwu_ive_tb;
     localparam int STATUS_ACCEPTED = 32'h01;
     localparam int STATUS_BUSY = 32'h02;
     localparam int STATUS_IN_RESET = 32'h03;
+    localparam int STATUS_BAD_TARGET = 32'h04;
     localparam int STATUS_OPEN = 32'h10;
     localparam int STATUS_DONE = 32'h11;
     localparam int STATUS_DROPPED = 32'h12;
@@ -143,6 +151,7 @@ module laiwu_ive_tb;
     int          error_limit = 5;
     bit          verbose = 1'b0;
     bit          finished = 1'b0;
+    bit          clock_held = 1'b0;
 
     // program and expected results
     logic [191:0] program_memory [0:PROGRAM_WORDS-1];
@@ -199,6 +208,7 @@ module laiwu_ive_tb;
     int           stall_edges = 0;
     bit           stall_clear = 1'b0;
     int           slots_counted = 0;
+    int           sweep_done_run = 0;
 
     // ring side state
     logic [7:0]   transmit [0:20];
@@ -268,10 +278,11 @@ module laiwu_ive_tb;
         clk_high_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_low_ns;
         fork
 
-            // The halves differ by a picosecond, so that the period is exact at 1 ps resolution.
+            // The halves differ by a picosecond, so that the period is exact at 1 ps resolution. A held clock
+            // stays low.
             forever begin
                 #(clk_low_ns);
-                clk = 1'b1;
+                clk = !clock_held;
                 #(clk_high_ns);
                 clk = 1'b0;
             end
@@ -776,6 +787,15 @@ module laiwu_ive_tb;
                 gate_byte = shadow;
             end
             ring_access(header, data, (flags & WRITE_NOW) != 0 && tries == 0, status);
+
+            // A streamed load is not polled. The next access answers busy until this one is finished.
+            if (status == 8'(STATUS_ACCEPTED) && (flags & WRITE_STREAM)) begin
+                break;
+            end
+            if (status == 8'(STATUS_BUSY) && (flags & WRITE_STREAM) && tries < 2000) begin
+                tries = tries + 1;
+                continue;
+            end
             if (status == 8'(STATUS_ACCEPTED)) begin
                 poll_outcome(poll_limit == 0 ? 400 : poll_limit, what, outcome);
                 if (outcome == 8'(STATUS_DONE)) begin
@@ -1013,6 +1033,14 @@ module laiwu_ive_tb;
         index = (entry_a(position) >> 8) & 8'hFF;
         header = entry_b(position);
         mask = data_mask(header);
+
+        // skip the rest of a sweep once the write has finished before the reset three times in a row
+        if (entry_a(position) & SWEEP_FIRST) begin
+            sweep_done_run = 0;
+        end
+        if ((entry_a(position) & SWEEP_UNTIL_DONE) && sweep_done_run >= 3) begin
+            return;
+        end
         new_value = entry_d(position) & mask;
         old_value = shadow_value[index];
         timing = entry_d(position + 1);
@@ -1051,8 +1079,10 @@ module laiwu_ive_tb;
                 if (outcome == 8'(STATUS_DONE)) begin
                     counter[0] = counter[0] + 1;
                     old_value = new_value;
+                    sweep_done_run = sweep_done_run + 1;
                 end else if (outcome == 8'(STATUS_DROPPED)) begin
                     counter[1] = counter[1] + 1;
+                    sweep_done_run = 0;
                 end else begin
                     fail($sformatf("write accepted before a core reset ended with status %02h", outcome));
                 end
@@ -1093,6 +1123,93 @@ module laiwu_ive_tb;
         if (verbose) begin
             $display("sweep kind %0d target %0d offset %0.3f ns: frame %0d answer %02h outcome %02h word %s", kind,
                      header[19:16], offset, kind_seen, status, outcome, data === new_value ? "new" : "old");
+        end
+    endtask
+
+    // A ring reset while the core holds a write, then clk held low. A write accepted after the reset must be
+    // performed, so the node answers busy until the core has finished the held one.
+    task automatic held_point(input int position);
+        int index;
+        logic [31:0] header;
+        logic [127:0] first;
+        logic [127:0] second;
+        logic [127:0] timing;
+        logic [127:0] data;
+        logic [7:0] status;
+        logic [7:0] outcome;
+        real offset;
+        real low;
+        real hold;
+        bit good;
+
+        index = (entry_a(position) >> 8) & 8'hFF;
+        header = entry_b(position);
+        first = entry_d(position) & data_mask(header);
+        second = entry_d(position + 1) & data_mask(header);
+        timing = entry_d(position + 2);
+        offset = real'(timing[31:0]) / 1000.0;
+        low = real'(timing[63:32]) / 1000.0;
+        hold = real'(timing[95:64]) / 1000.0;
+
+        // start the ring reset at an offset from the status byte, and hold clk once the core has seen it
+        build_frame(header, first);
+        fork
+            send_frame(1'b0);
+            begin
+                wait (transmit_busy && transmit_position == 20);
+                #(offset);
+                ring_rst_n = 1'b0;
+                fork
+                    begin
+                        #(hold);
+                        clock_held = 1'b1;
+                    end
+                    begin
+                        #(low);
+                        ring_rst_n = 1'b1;
+                    end
+                join
+            end
+        join
+        wait_ring_settled();
+        status_frame(outcome);
+        if (outcome != 8'(STATUS_IDLE)) begin
+            fail($sformatf("status after a ring reset is %02h, not idle", outcome));
+        end
+
+        // a second write while clk is held
+        ring_access(header, second, 1'b0, status);
+        if (status == 8'(STATUS_BUSY)) begin
+            counter[10] = counter[10] + 1;
+        end else if (status == 8'(STATUS_ACCEPTED)) begin
+            counter[11] = counter[11] + 1;
+            status_frame(outcome);
+            if (outcome != 8'(STATUS_OPEN)) begin
+                fail($sformatf("write accepted with clk held reports %02h, not open", outcome));
+            end
+        end else begin
+            fail($sformatf("write after a ring reset with clk held answered %02h", status));
+        end
+        clock_held = 1'b0;
+
+        // finish the second write and read it back
+        if (status == 8'(STATUS_ACCEPTED)) begin
+            poll_outcome(400, "write accepted with clk held", outcome);
+            if (outcome != 8'(STATUS_DONE)) begin
+                fail($sformatf("write accepted with clk held ended with status %02h", outcome));
+            end
+        end else begin
+            ring_write(header, second, WRITE_RETRY, 0, 0);
+        end
+        ring_read(header, 1'b1, data, good);
+        if (good && data !== second) begin
+            fail($sformatf("held clock offset %0.3f ns, answer %02h: word %032h, last written %032h (first %032h)",
+                           offset, status, data, second, first));
+        end
+        shadow_value[index] = second;
+        if (verbose) begin
+            $display("held clock target %0d offset %0.3f ns: second write answered %02h", header[19:16], offset,
+                     status);
         end
     endtask
 
@@ -1376,6 +1493,14 @@ module laiwu_ive_tb;
                 send_frame(1'b0);
                 if (received_kind != FRAME_CHECKED) begin
                     fail("frame not passed");
+                end else if (transmit_length == 21 && b[31:24] == 8'd0 && (a & (FRAME_REFUSED << 16))) begin
+
+                    // where two refusals apply, the interface does not say which is reported
+                    if (received_status != 8'(STATUS_BUSY) && received_status != 8'(STATUS_IN_RESET) &&
+                        received_status != 8'(STATUS_BAD_TARGET)) begin
+                        fail($sformatf("frame %02h %04h answered %02h, expected a refusal", b[23:16], b[15:0],
+                                       received_status));
+                    end
                 end else if (transmit_length == 21 && b[31:24] == 8'd0 && !(a & (FRAME_ANY << 16))) begin
                     if (received_status != 8'((a >> 8) & 8'hFF)) begin
                         fail($sformatf("frame %02h %04h answered %02h, expected %02h", b[23:16], b[15:0],
@@ -1406,6 +1531,25 @@ module laiwu_ive_tb;
                 position = position + 1;
             end
             OP_CUT: cut_frame(position - 1);
+            OP_HELD: begin
+                held_point(position - 1);
+                position = position + 2;
+            end
+            OP_CLOCK: begin
+                clock_held = a[0];
+                if (clock_held) begin
+                    wait (!clk);
+                end
+                $display("[%0.1f ns] clk %s", $realtime, clock_held ? "held low" : "running");
+            end
+            OP_CORE_RESET: begin
+                if (a[0]) begin
+                    rst_n = 1'b0;
+                end else begin
+                    rst_n = 1'b1;
+                    repeat (16) ring_step();
+                end
+            end
             OP_READY: begin
                 ready_parameter = int'(b);
                 burst_left = 0;
@@ -1512,6 +1656,7 @@ module laiwu_ive_tb;
                  quotes_enqueued, quotes_done, quotes_cut, frames_seen);
         $display("outcomes beside resets: %0d done, %0d dropped, %0d refused, %0d busy, %0d old, %0d new, %0d cut",
                  counter[0], counter[1], counter[2], counter[3], counter[4], counter[5], counter[7]);
+        $display("writes after a ring reset with clk held: %0d busy, %0d accepted", counter[10], counter[11]);
         $display("quotes with several allowed results: %0d, %0d of them not on the first; reads that chose a later word: %0d",
                  counter[8], counter[9], counter[6]);
         if (errors == 0) begin
