@@ -5,7 +5,7 @@ THREADS ?= 4
 REV ?= base
 CONFIG = signoff/ive_$(REV).toml
 
-.PHONY: all tables cases model-check bench mutants ci early signoff clean pictures
+.PHONY: all tables cases model-check bench mutants ci early signoff clean pictures report-paths
 
 all: place
 
@@ -47,3 +47,7 @@ clean:
 pictures: place
 	klayout -b -r flow/layout.py -rd def_file=build/$(REV)/3_place.def -rd out_file=build/$(REV)/3_place_small.png -rd width=640
 	MAP_DB=build/$(REV)/3_place.odb MAP_PNG=build/$(REV)/3_place_congestion.png xvfb-run -a openroad -gui -no_init scripts/congestion_map.tcl
+
+# the decision stage, head choice and slot-file read paths of the placed database
+report-paths: place
+	$(OPENROAD) scripts/report_paths.tcl

@@ -34,59 +34,150 @@ proc mean_flop_arrival {} {
     return [expr {$total / $count}]
 }
 
-# Hang each SRAM on the tree net whose fast-corner arrival is the advance ahead of the flops
-set sram_advance 40.0
-set flop_mean [mean_flop_arrival]
-set target [expr {$flop_mean - $sram_advance}]
-set units [$block getDbUnitsPerMicron]
-set taps {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set arrival [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
-    lassign [$output getAvgXY] found x y
-    lappend taps [list [$output getNet] $x $y $arrival]
+# Follow a clock net back through buffers to the net that the tree was built from
+proc tree_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
 }
-foreach entry $srams {
-    lassign $entry inst root
-    lassign [[$inst findITerm clk] getAvgXY] found x y
+
+# Delay each clock gate by the gap between its flops and the ungated flops of its clock, which the tree builder leaves
+proc balance_gates {} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set root [tree_root [[$inst findITerm CLK] getNet]]
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        dict lappend groups $root $arrival
+    }
+    set means {}
+    dict for {root arrivals} $groups {
+        dict set means $root [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    set inserted 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set output [[$gate findITerm GCLK] getNet]
+        set input_root [tree_root [[$gate findITerm CLK] getNet]]
+        if {![dict exists $means $output] || ![dict exists $means $input_root]} continue
+        set gap [expr {[dict get $means $input_root] - [dict get $means $output]}]
+        set count [expr {int(round($gap / $::gate_buffer_delay))}]
+        set box [$gate getBBox]
+        set pin [$gate findITerm CLK]
+        for {set index 0} {$index < $count} {incr index} {
+            set name gate_delay_[incr ::gate_delays]
+            set buffer [odb::dbInst_create $block $::gate_delay_master $name]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$pin getNet]
+            $pin disconnect
+            $pin connect $net
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            incr inserted
+        }
+    }
+    return $inserted
+}
+
+# Balance the gated branches in two rounds, then legalise the delay buffers
+set gate_buffer_delay 25.0
+set gate_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set gate_delays 0
+foreach round {1 2} {
+    set inserted [balance_gates]
+    estimate_parasitics -placement
+    puts "cts: round $round put $inserted delay buffers ahead of clock gates"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# List the tree's buffered nets below one root, with their places and fast-corner arrivals
+proc tree_taps {root} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [tree_root [$output getNet]] ne $root} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend taps [list [$output getNet] $x $y [get_property [get_pins [$inst getName]/Y] arrival_min_rise]]
+    }
+    return $taps
+}
+
+# Pick the tap nearest a wanted arrival, with wire length weighed in
+proc best_tap {taps x y wanted} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
     set best ""
     set best_cost 1e9
     foreach tap $taps {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units)}]
-        if {$distance > 60.0} continue
-        set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+        set cost [expr {abs($arrival - $wanted) + 0.5 * $distance}]
         if {$cost < $best_cost} {
-            set best $net
+            set best $tap
             set best_cost $cost
         }
     }
-    if {$best eq ""} { set best $root }
-    [$inst findITerm clk] connect $best
+    return $best
 }
+
+# Give each SRAM its own clock buffer, fed from the tap whose fast-corner arrival sets the advance
+set sram_advance 40.0
+set buffer_delay 15.0
+set flop_mean [mean_flop_arrival]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set tap_lists {}
+set hookups {}
+foreach entry $srams {
+    lassign $entry inst root
+    if {![dict exists $tap_lists $root]} { dict set tap_lists $root [tree_taps $root] }
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set wanted [expr {$flop_mean - $sram_advance - $buffer_delay}]
+    set tap [best_tap [dict get $tap_lists $root] $x $y $wanted]
+    set name [string map {. _ / _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_$name]
+    set net [odb::dbNet_create $block sram_clock_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [expr {$tap eq "" ? $root : [lindex $tap 0]}]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend hookups [list $inst $buffer $root $x $y $wanted]
+}
+detailed_placement
 estimate_parasitics -placement
 
-# Move an SRAM that is still late one level up the tree, at most three times
+# Correct each pick once by its measured error, then report the advance
 proc sram_advance {inst} {
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
-    return [expr {$::flop_mean - $arrival}]
+    expr {$::flop_mean - [get_property [get_pins [$inst getName]/clk] arrival_min_rise]}
 }
-foreach entry $srams {
-    set inst [lindex $entry 0]
-    set pin [$inst findITerm clk]
-    for {set step 0} {$step < 3 && [sram_advance $inst] < $sram_advance - 10.0} {incr step} {
-        set driver ""
-        foreach iterm [[$pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || [[$driver getMaster] isSequential] || [$driver findITerm A] eq "NULL"} break
-        set parent [[$driver findITerm A] getNet]
-        $pin disconnect
-        $pin connect $parent
-        estimate_parasitics -placement
-    }
+foreach hookup $hookups {
+    lassign $hookup inst buffer root x y wanted
+    set error [expr {$sram_advance - [sram_advance $inst]}]
+    if {abs($error) < 8.0} continue
+    set tap [best_tap [dict get $tap_lists $root] $x $y [expr {$wanted - $error}]]
+    if {$tap eq ""} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $tap 0]
+}
+estimate_parasitics -placement
+foreach hookup $hookups {
+    set inst [lindex $hookup 0]
     puts [format "cts: SRAM %-26s advance %.1f ps at the fast corner" [$inst getName] [sram_advance $inst]]
 }
 
@@ -99,9 +190,15 @@ puts "cts: setup before repair"
 report_worst_slack -max
 report_tns
 
-# Repair setup, then hold with a margin at both corners
-repair_timing -setup -repair_tns 100 -max_utilization 70
+# Repair setup at the slow corner
+repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_utilization 70
+
+# Free the kit's hold buffers, which the platform's xp pattern bars, for hold repair only
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10 -max_utilization 70
+set_dont_use $dont_use
+
+# Legalise
 detailed_placement
 check_placement
 puts "cts: repair took [expr {[clock seconds] - $started}] s"
@@ -110,6 +207,17 @@ puts "cts: repair took [expr {[clock seconds] - $started}] s"
 estimate_parasitics -placement
 report_design_area
 report_flavours cts
+
+# Report the spread of the flops' clock arrivals at both corners
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set arrivals [lsort -real [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+        get_property $pin $property
+    }]]
+    set count [llength $arrivals]
+    puts [format "cts: flop clock arrival at the %s corner: min %.0f, 5%% %.0f, median %.0f, 95%% %.0f, max %.0f ps" $corner \
+        [lindex $arrivals 0] [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count / 2}]] \
+        [lindex $arrivals [expr {$count * 19 / 20}]] [lindex $arrivals end]]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

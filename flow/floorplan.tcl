@@ -26,6 +26,8 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area
 # Size the core for the target utilisation, unless the outline is frozen
 set utilisation 0.50
 set aspect 1.19
+
+# Allow 6% for the buffers that placement repair adds
 set placement_growth 1.06
 set halo 2.0
 set keepout_size 10.0
@@ -34,6 +36,7 @@ set site_width 0.054
 if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
     lassign $::env(CORE_SIZE) core_width core_height
 } else {
+    # Count each macro's halo as two 42 um strips, since the macros stand on the core edges
     set blocked [expr {$macro_area + 12 * 2 * $halo * 42.0 + $keepout_size * $keepout_size}]
     set core_area [expr {$cell_area * $placement_growth / $utilisation + $blocked}]
     set core_width [expr {sqrt($core_area * $aspect)}]

@@ -38,7 +38,7 @@ define stage
 	@echo "flow: $(1) of $(REV) started"
 	@start=$$(date +%s); \
 	if ! $(2) > $(BUILD)/logs/$(1).log 2>&1; then tail -40 $(BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; fi; \
-	grep -E '^(floorplan|scan|place|cts|route|finish|synth):|^(worst slack|tns|Design area)|RSZ-00(34|36|38|39)|GRT-0096|Total wire length|DRT-0198' $(BUILD)/logs/$(1).log || true; \
+	grep -E '^(floorplan|scan|place|cts|route|finish):|^(worst slack|tns|Design area)|Chip area for module|GRT-0018|RSZ-0032|RSZ-0062|RSZ-0064|DRT-0267|layout: wrote' $(BUILD)/logs/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 

@@ -18,6 +18,10 @@ scan_stitch $build_dir/scan_chains.txt
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# Repair setup on the few paths that still fail, mostly the late link inputs, which ABC
+# maps without knowing their arrival
+repair_timing -setup -max_utilization 70
 puts "place: repair took [expr {[clock seconds] - $started}] s"
 
 # Legalise

@@ -19,8 +19,14 @@ puts "route: global route took [expr {[clock seconds] - $started}] s"
 # Repair what global-route parasitics show, then route the changes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100 -max_iterations 400 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_utilization 70
+
+# Free the kit's hold buffers, which the platform's xp pattern bars, for hold repair only
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 8 -max_utilization 70
+set_dont_use $dont_use
+
+# Legalise and reroute what repair changed
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
@@ -31,7 +37,7 @@ report_tns
 puts "route: repair took [expr {[clock seconds] - $started}] s"
 
 # Route in detail
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 0
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $started}] s"
 report_flavours route
 write_db $build_dir/5_route.odb

@@ -79,6 +79,9 @@ foreach flavour $flavours {
     }
 }
 
+# Bound each timing repair, since a stage far from closure otherwise runs for hours
+set repair_iterations [expr {[info exists ::env(REPAIR_ITERATIONS)] ? $::env(REPAIR_ITERATIONS) : 1500}]
+
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7

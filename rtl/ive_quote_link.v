@@ -85,15 +85,17 @@ module ive_quote_link (
             msg_valid <= ring_intake_grant || (accept && !word_type[1]);
     end
 
+    // Capture the word whenever the link is ready, so that q_valid, which arrives late in the
+    // cycle, reaches only the valid, allocation and ready flops. msg_valid qualifies the rest.
     always @(posedge clk) begin
         if (ring_intake_grant)
             msg_kind <= KIND_RING;
-        else if (accept)
+        else if (q_ready)
             msg_kind <= word_type;
     end
 
     always @(posedge clk) begin
-        if (accept) begin
+        if (q_ready) begin
             msg_slot <= free_slot;
             msg_value <= q_data[31:0];
             msg_context <= q_data[61:51];
