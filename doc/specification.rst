@@ -517,17 +517,21 @@ planned size.
 Floorplan
 ---------
 
-The block is planned at about 48,000 placed cells.
+The plan estimated 48,000 placed cells. The first synthesis and placement measured about twice that,
+mostly in the exact-width multipliers and in the flops that carry the loop's token, so the planned size
+is corrected to the measured one. The unit figures come from synthesis of each unit alone at the slow
+corner, and the total from run base-r2.
 
-======================================= ====================
-Part                                    Cells (plan)
-======================================= ====================
-Slot file and slot control              21,000
-Loop datapath and pipeline              16,000
-Intake and initial guess                9,000
-Ring, retire, links and control         2,000
-Total                                   48,000
-======================================= ====================
+======================================= ============ ==========================================
+Part                                    Plan         Measured
+======================================= ============ ==========================================
+Slot file and slot control              21,000       26,098 at 48 slots (544 a slot)
+Loop datapath and pipeline              16,000       27,211
+Intake and initial guess                9,000        27,892
+Ring, retire, links and control         2,000        about 3,000
+Synthesised total, 40 slots                          90,122
+Placed total, 40 slots                  48,000       92,693 (16,406 um2 of cells)
+======================================= ============ ==========================================
 
 ================= =================== ====== ================
 Macro             Size                Count  Area
@@ -564,11 +568,14 @@ supply pins, and M8 and M9 straps, with the block's supply pins on M9. The stati
 per rail at the workload's power, with 2 mW per 256x64 and 3.5 mW per 256x128 macro (30 mW for the 12).
 
 Utilization is the placed standard-cell area over the core area that the macros and the keep-out leave
-free. The core area is therefore the cell area / 0.50 + 11,236 um2 of macros + 100 um2 of keep-out. The
-plan's 9,500 um2 of cells gives 19,000 + 11,336, about 30,300 um2, for example 190 x 160 um (aspect
-1.19). With about 8% more logic, the final revision's 10,260 um2 of cells fill the same 19,064 um2 to
-about 54%. The outline is fixed at RTL freeze from the measured cell area of the base revision, and both
-revisions use it.
+free. The core area is therefore the cell area / 0.50 + 11,236 um2 of macros + 100 um2 of keep-out, plus the
+halos and the rows beside macros that take no cells. The plan's 9,500 um2 of cells gave about
+30,300 um2, for example 190 x 160 um. Run base-r2 measured 16,406 um2 of placed cells, and the flow
+sized the core to 236.09 x 198.45 um (aspect 1.19), in which the rows left by the macros, halos and
+keep-out hold 33,105 um2 and the cells fill 49.6% of them. With about 8% more logic, the final
+revision's cells fill the same rows to about 54%. The outline is fixed at RTL freeze from the measured
+cell area of the base revision, and both revisions use it. Until then the flow computes it from the
+synthesised cell area on each run.
 
 Final revision
 --------------

@@ -7,7 +7,7 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r1-place.png" width="360" alt="First placement of the base revision">
+<img src="runs/images/base-r2-place.png" width="360" alt="Placement of the base revision, run base-r2">
 
 The base revision is in work and is **not signed off**. The final revision with superseded-quote
 retirement is not built yet.
@@ -18,20 +18,27 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 1.111 ns, setup slack >= 0 | worst slack -422 ps after placement, no repair | base-r1, commit 1992829 |
-| Throughput | at most 4.0 cycles a quote | 3.234 | bench `+test=workload`, commit e7755c1 |
-| Passes a quote | about three (at least 2.7) | 3.195 | bench `+test=workload`, commit e7755c1 |
-| Latency, one pass | at most 60 cycles | 50 | bench `+test=latency`, commit e7755c1 |
-| Latency, each further pass | at most 30 cycles | 24 | bench `+test=latency`, commit e7755c1 |
-| Slots | 40 to 64 | 40 (48 in the runs above) | design review R8, base-r1 |
-| Placed cells | about 48,000 (plan) | 96,366 at 48 slots | base-r1 |
-| Utilization | 50% | 49.5% | base-r1, `make check-floorplan` |
-| Aspect | 1.0 to 1.3 | 1.19 (239.65 x 201.42 um core) | base-r1 |
-| Keep-out, pin sides, macro orientation | as specified | pass | base-r1, `make check-floorplan` |
-| Scan | 16 chains | 16 stitched (15 x 1,611-1,612 flops, 1 x 455) | base-r1 |
-| SLVT share | at most 25% | 0.1% at placement | base-r1 |
+| Core clock, SS, placed | 1.111 ns, setup slack >= 0 | +10 ps, TNS 0 (placement parasitics, ideal clocks) | base-r2, commit 107c782 |
+| Core clock, SS and FF, routed | setup and hold slack >= 0 | not run yet | |
+| Throughput | at most 4.0 cycles a quote | 3.276 | bench `+test=workload`, commit 107c782 |
+| Passes a quote | about three (at least 2.7) | 3.243 | bench `+test=workload`, commit 107c782 |
+| Latency, one pass | at most 60 cycles | 52 | bench `+test=latency`, commit 107c782 |
+| Latency, each further pass | at most 30 cycles | 24 | bench `+test=latency`, commit 107c782 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; pass; 29 of 30 and 19 of 20 | `make ci` steps, commit 107c782 |
+| Slots | 40 to 64 | 40 | base-r2 |
+| Placed cells | about 48,000 (plan) | 92,693 | base-r2 |
+| Utilization | 50% | 49.6% | base-r2, `make check-floorplan` |
+| Aspect | 1.0 to 1.3 | 1.19 (236.09 x 198.45 um core) | base-r2 |
+| Keep-out, pin sides, macro orientation | as specified | pass | base-r2, `make check-floorplan` |
+| Scan | 16 chains | 16 stitched (15 of 1,504-1,505 flops, 1 of 455) | base-r2 |
+| SLVT share | at most 25% | 0.1% at placement | base-r2 |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
-| Hold at FF, routing, DRC, LVS, IR drop | as specified | not run yet | |
+| Hold at FF, routing, DRC, LVS, power, IR drop | as specified | not run yet | |
+
+The placed cell count is twice the plan's estimate. The exact-width multipliers and the pipeline flops
+that carry the loop's token account for most of it, and the planned size is corrected in the
+specification, section Floorplan. The clock-tree, routing and finishing stages of the flow exist but have
+not yet run on this RTL, so there is no routed database, GDS or full sign-off run yet.
 
 ## Using the repository
 
