@@ -72,10 +72,24 @@ of every chain.
 Supplies and keep-out
 ---------------------
 
-The block's supply pins, VDD and VSS, are on M9. Its grid uses M8 and M9 for power, and its signals use
+The block's supply pins, VDD and VSS, are the M9 straps: 22 of each, 1.6 um wide, running north to
+south every 10.8 um, VSS 3.2 um west of VDD. Its grid uses M8 and M9 for power, and its signals use
 M1 to M7. The block holds its own static drop within 3% per rail at the workload's power. Drops add
 between levels, so the chip's grid must deliver the supply to the M9 pins within the chip's own share of
 the drop.
+
+Sign-off feeds the grid only where the chip's supply bumps stand, not over every strap. The block expects
+VDD and VSS bumps alternating on an array 43.2 um apart in x and 45 um in y, 15 of each net over the block,
+each on an M9 strap of its net. The points, in um from the die's lower-left corner:
+
+===== ======================================================================================
+Net   Feed points (x, y)
+===== ======================================================================================
+VDD   x 7.36, 93.76, 180.16 at y 11, 101 and 191; x 50.56, 136.96, 223.36 at y 56 and 146
+VSS   x 47.36, 133.76, 220.16 at y 11, 101 and 191; x 4.16, 90.56, 176.96 at y 56 and 146
+===== ======================================================================================
+
+If the chip's bumps stand further apart, the block's drop is larger than the sign-off figure.
 
 The keep-out of 10 x 10 um, centered at 60% of the block's width and 40% of its height, is left for the
 chip's process and voltage monitor. The block places no cells and no M1 to M4 wiring there.

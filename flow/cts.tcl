@@ -15,8 +15,7 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# Estimate clock wires on M5, whose resistance is a third of the platform's default
-set_wire_rc -clock -layer M5
+# Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_enable
 repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -46,59 +45,6 @@ proc tree_root {net} {
     }
     return $net
 }
-
-# Delay each clock gate by the gap between its flops and the ungated flops of its clock, which the tree builder leaves
-proc balance_gates {} {
-    set block [ord::get_db_block]
-    set groups {}
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set root [tree_root [[$inst findITerm CLK] getNet]]
-        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        dict lappend groups $root $arrival
-    }
-    set means {}
-    dict for {root arrivals} $groups {
-        dict set means $root [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    }
-    set inserted 0
-    foreach gate [$block getInsts] {
-        if {![string match ICG* [[$gate getMaster] getName]]} continue
-        set output [[$gate findITerm GCLK] getNet]
-        set input_root [tree_root [[$gate findITerm CLK] getNet]]
-        if {![dict exists $means $output] || ![dict exists $means $input_root]} continue
-        set gap [expr {[dict get $means $input_root] - [dict get $means $output]}]
-        set count [expr {int(round($gap / $::gate_buffer_delay))}]
-        set box [$gate getBBox]
-        set pin [$gate findITerm CLK]
-        for {set index 0} {$index < $count} {incr index} {
-            set name gate_delay_[incr ::gate_delays]
-            set buffer [odb::dbInst_create $block $::gate_delay_master $name]
-            set net [odb::dbNet_create $block $name]
-            $net setSigType CLOCK
-            [$buffer findITerm A] connect [$pin getNet]
-            $pin disconnect
-            $pin connect $net
-            [$buffer findITerm Y] connect $net
-            $buffer setLocation [$box xMin] [$box yMin]
-            $buffer setPlacementStatus PLACED
-            incr inserted
-        }
-    }
-    return $inserted
-}
-
-# Balance the gated branches in two rounds, then legalise the delay buffers
-set gate_buffer_delay 25.0
-set gate_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set gate_delays 0
-foreach round {1 2} {
-    set inserted [balance_gates]
-    estimate_parasitics -placement
-    puts "cts: round $round put $inserted delay buffers ahead of clock gates"
-}
-detailed_placement
-estimate_parasitics -placement
 
 # List the tree's buffered nets below one root, with their places and fast-corner arrivals
 proc tree_taps {root} {
@@ -195,7 +141,7 @@ repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_uti
 
 # Free the kit's hold buffers, which the platform's xp pattern bars, for hold repair only
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
 set_dont_use $dont_use
 
 # Legalise

@@ -4,10 +4,10 @@ source flow/setup.tcl
 load_design $build_dir/5_route.odb
 set ::clock_tree_built 1
 
-# Fill the empty sites, without decaps that could meet the routed wires
+# Fill the empty sites in every flavour, without decaps that could meet the routed wires
 set fillers {}
 foreach flavour $flavours {
-    lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fillers
 global_connect
@@ -25,5 +25,6 @@ read_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -corner fast -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && name != clk"] -format end -group_path_count 5
 report_design_area
 report_flavours finish

@@ -12,7 +12,7 @@ DESIGN_JSON = designs/$(REV).json
 OPENROAD = openroad -no_init -exit
 
 # Outline, fixed at RTL freeze from the measured cell area and shared by both revisions
-CORE_SIZE ?=
+CORE_SIZE ?= 236.088 198.450
 export CORE_SIZE
 
 # Design files from the design's JSON, or every RTL file until it exists
@@ -38,18 +38,19 @@ define stage
 	@echo "flow: $(1) of $(REV) started"
 	@start=$$(date +%s); \
 	if ! $(2) > $(BUILD)/logs/$(1).log 2>&1; then tail -40 $(BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; fi; \
-	grep -E '^(floorplan|scan|place|cts|route|finish):|^(worst slack|tns|Design area)|Chip area for module|GRT-0018|RSZ-0032|RSZ-0062|RSZ-0064|DRT-0267|layout: wrote' $(BUILD)/logs/$(1).log || true; \
+	grep -E '^(floorplan|scan|place|cts|route|global_route|finish):|^(worst slack|tns|Design area)|Chip area for module|GRT-0018|RSZ-0032|RSZ-0062|RSZ-0064|DRT-0267|layout: wrote' $(BUILD)/logs/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 FLOW_COMMON = flow/setup.tcl
 CONSTRAINTS = constraints/clocks.sdc constraints/interfaces.sdc constraints/func.sdc
 
-.PHONY: synth floorplan place cts route final FORCE
+.PHONY: synth floorplan place cts global-route route final FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds
 
@@ -79,10 +80,15 @@ $(BUILD)/cts.inputs: $(BUILD)/3_place.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/cts
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
 	$(call stage,4_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/route.inputs: $(BUILD)/4_cts.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/route.tcl FORCE
+$(BUILD)/global_route.inputs: $(BUILD)/4_cts.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/global_route.tcl FORCE
+	$(call inputs,)
+$(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
+	$(call stage,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/route.inputs: $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl FORCE
 	$(call inputs,)
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs
-	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
+	$(call stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
 $(BUILD)/finish.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/finish.tcl flow/layout.py FORCE
 	$(call inputs,)

@@ -1,6 +1,5 @@
 # Layout picture and GDS
 
-import glob
 import os
 import sys
 
@@ -20,8 +19,6 @@ config.lef_files = (
     + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours]
     + [os.path.join(platform, "lef", f"{master}.lef") for master in masters]
 )
-config.produce_obstructions = True
-config.produce_blockages = True
 config.read_lef_with_def = False
 
 # Draw cells from the kit's GDS, the SRAMs from their LEF
@@ -33,9 +30,8 @@ if mode == "gds":
         library.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
         cell_libraries.append(library)
     config.macro_layouts = cell_libraries
-
-config.dbu = 0.001
-if mode != "gds":
+else:
+    config.dbu = 0.001
     config.produce_routing = False
     config.produce_special_routing = False
     config.produce_via_geometry = False

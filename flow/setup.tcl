@@ -72,12 +72,6 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tap_master TAPCELL_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set filler_masters {}
-foreach flavour $flavours {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend filler_masters ${cell}_ASAP7_75t_$flavour
-    }
-}
 
 # Bound each timing repair, since a stage far from closure otherwise runs for hours
 set repair_iterations [expr {[info exists ::env(REPAIR_ITERATIONS)] ? $::env(REPAIR_ITERATIONS) : 1500}]
@@ -114,6 +108,9 @@ proc load_design {database} {
     # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+    # Estimate clock wires on M5, whose resistance is a third of the platform's clock default
+    set_wire_rc -clock -layer M5
     set_dont_use $::dont_use
 }
 

@@ -1,0 +1,46 @@
+# Global route
+
+source flow/setup.tcl
+load_design $build_dir/4_cts.odb
+
+# Read the constraints over estimated wires, so that port budgets count from the tree's real mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set started [clock seconds]
+
+# Keep signals on M2-M7 and clocks on M4-M7, with room left on the crowded lower layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# Route globally, stopping on any overflow
+global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 50 -verbose
+puts "route: global route took [expr {[clock seconds] - $started}] s"
+
+# Repair what global-route parasitics show, then route the changes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_utilization 70
+
+# Free the kit's hold buffers, which the platform's xp pattern bars, for hold repair only
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5 -max_utilization 70
+set_dont_use $dont_use
+
+# Legalise and reroute what repair changed
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "route: repair took [expr {[clock seconds] - $started}] s"
+
+# Report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_flavours global_route
+write_db $build_dir/5_1_grt.odb
