@@ -5,7 +5,7 @@ THREADS ?= 4
 REV ?= base
 CONFIG = signoff/ive_$(REV).toml
 
-.PHONY: all tables cases model-check bench mutants ci early signoff clean pictures report-paths
+.PHONY: all tables cases model-check bench mutants ci early signoff own-checks self-tests check-selftest clean pictures report-paths
 
 all: place
 
@@ -32,13 +32,34 @@ mutants:
 early: place
 	signoff run $(CONFIG) --early build/$(REV)/3_place.odb -j $(THREADS) --out build/signoff-early/$(REV)
 
-# what every landing runs: model, bench, mutants, the flow through placement and its checks
-ci: model-check bench mutants place early check-floorplan
+# what every landing runs: model, bench, mutants, the flow through placement and its checks, and the
+# floorplan check's failure on broken databases
+ci: model-check bench mutants place early check-floorplan check-selftest
 	@echo "ci: every step passed"
 
-# the whole sign-off of a revision from a clean checkout
+# the whole sign-off of a revision from a clean checkout: the command, then the project's own scripts
 signoff: final
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV)
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) self-tests || status=1; \
+	exit $$status
+
+# the project's own sign-off scripts on the built revision
+own-checks: final
+	$(PYTHON) scripts/scan_shift.py build/$(REV)/6_final.v build/$(REV)/scan_chains.txt --work build/scan_check/$(REV)
+	$(PYTHON) scripts/xcheck.py --netlist build/$(REV)/1_synth.v
+	$(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=build/$(REV)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+
+# each own script seen to fail on broken inputs
+self-tests: final check-selftest
+	$(PYTHON) scripts/scan_shift.py --self-test build/$(REV)/6_final.v build/$(REV)/scan_chains.txt --work build/scan_check/$(REV)
+	$(PYTHON) scripts/xcheck.py --self-test
+
+# the floorplan check failing once on each of its broken databases
+check-selftest: place
+	CHECK_SOURCE=build/$(REV)/3_place.odb sh scripts/check_selftest.sh
 
 clean:
 	rm -rf build/$(REV)

@@ -563,19 +563,35 @@ edge, and the ring, clock, reset and scan pins on the south edge. Whether the ba
 is shown by the congestion map of the first placement. If they do not, the floorplan changes and the
 utilization stays.
 
-Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also cross the SRAMs' M4
-supply pins, and M8 and M9 straps, with the block's supply pins on M9. The static drop stays within 3%
+Signals use M1 to M7. The grid has M1 and M2 rails on every row, M5 straps (0.12 um wide) and M6 straps
+(0.288 um) every 5.4 um, which also cross the SRAMs' M4 supply pins, M7 straps (0.544 um) every 5.4 um
+that join M6 to M8, and M8 and M9 straps (1.6 um) every 10.8 um, with the block's supply pins on M9.
+Sign-off feeds the grid at the chip's bump points, given in the integration notes, section Supplies and
+keep-out. The static drop stays within 3%
 per rail at the workload's power, with 2 mW per 256x64 and 3.5 mW per 256x128 macro (30 mW for the 12).
 
-Utilization is the placed standard-cell area over the core area that the macros and the keep-out leave
-free. The core area is therefore the cell area / 0.50 + 11,236 um2 of macros + 100 um2 of keep-out, plus the
-halos and the rows beside macros that take no cells. The plan's 9,500 um2 of cells gave about
-30,300 um2, for example 190 x 160 um. Run base-r2 measured 16,406 um2 of placed cells, and the flow
-sized the core to 236.09 x 198.45 um (aspect 1.19), in which the rows left by the macros, halos and
-keep-out hold 33,105 um2 and the cells fill 49.6% of them. With about 8% more logic, the final
-revision's cells fill the same rows to about 54%. The outline is fixed at RTL freeze from the measured
-cell area of the base revision, and both revisions use it. Until then the flow computes it from the
-synthesised cell area on each run.
+Utilization is the placed standard-cell area over the core area that the macros, their halos and the
+keep-out leave free. The plan's 9,500 um2 of cells gave about 30,300 um2 of core, for example 190 x 160 um.
+
+The outline is fixed at RTL freeze, from the measured cell area of the frozen RTL, and both revisions use
+it:
+
+============================================= ====================================================
+Quantity                                      Value
+============================================= ====================================================
+Placed standard-cell area, base revision      16,406 um2 (run base-r3, ``make place``)
+Rows needed at 50%                            16,406 / 0.50 = 32,812 um2
+Core area taken by macros, halos and keep-out 13,747 um2 (11,236 of macros, 100 of keep-out, the
+                                              rest halos and rows too short for cells)
+Core area                                     32,812 + 13,747 = 46,559 um2
+Core at aspect 1.19                           sqrt(46,559 x 1.19) = 235.4 um wide, 197.8 um high
+Core, on the site and row grid                236.088 x 198.450 um (4,372 sites, 735 rows), aspect 1.190
+Die, with 2.16 um for the pins on each side   240.408 x 202.770 um
+Rows left free                                33,105 um2, filled to 49.6%
+Final revision, about 8% more logic           about 17,700 um2, about 54% of the same rows
+============================================= ====================================================
+
+The flow takes the core size from ``CORE_SIZE`` in ``flow/flow.mk``.
 
 Final revision
 --------------

@@ -95,7 +95,7 @@ foreach entry $srams {
     set wanted [expr {$flop_mean - $sram_advance - $buffer_delay}]
     set tap [best_tap [dict get $tap_lists $root] $x $y $wanted]
     set name [string map {. _ / _} [$inst getName]]
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_$name]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$name]
     set net [odb::dbNet_create $block sram_clock_$name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [expr {$tap eq "" ? $root : [lindex $tap 0]}]

@@ -1,7 +1,7 @@
 # Finishing
 
 source flow/setup.tcl
-load_design $build_dir/5_route.odb
+load_design $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 
 # Fill the empty sites in every flavour, without decaps that could meet the routed wires

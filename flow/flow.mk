@@ -38,20 +38,21 @@ define stage
 	@echo "flow: $(1) of $(REV) started"
 	@start=$$(date +%s); \
 	if ! $(2) > $(BUILD)/logs/$(1).log 2>&1; then tail -40 $(BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; fi; \
-	grep -E '^(floorplan|scan|place|cts|route|global_route|finish):|^(worst slack|tns|Design area)|Chip area for module|GRT-0018|RSZ-0032|RSZ-0062|RSZ-0064|DRT-0267|layout: wrote' $(BUILD)/logs/$(1).log || true; \
+	grep -E '^(floorplan|scan|place|cts|route|global_route|eco|finish):|^(worst slack|tns|Design area)|Chip area for module|GRT-0018|RSZ-0032|RSZ-0062|RSZ-0064|DRT-0267|layout: wrote' $(BUILD)/logs/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 FLOW_COMMON = flow/setup.tcl
 CONSTRAINTS = constraints/clocks.sdc constraints/interfaces.sdc constraints/func.sdc
 
-.PHONY: synth floorplan place cts global-route route final FORCE
+.PHONY: synth floorplan place cts global-route route eco final FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.inputs: $(VERILOG_FILES) $(FLOW_COMMON) flow/synth.tcl FORCE
@@ -90,7 +91,12 @@ $(BUILD)/route.inputs: $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl FORCE
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs
 	$(call stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/finish.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/finish.tcl flow/layout.py FORCE
+$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.tcl FORCE
+	$(call inputs,)
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
+	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/finish.inputs: $(BUILD)/5_3_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/finish.tcl flow/layout.py FORCE
 	$(call inputs,)
 $(BUILD)/6_final.gds: $(BUILD)/finish.inputs
 	$(call stage,6_finish,$(OPENROAD) flow/finish.tcl)

@@ -6,7 +6,7 @@ set started [clock seconds]
 
 # Route in detail on the global route's guides
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -output_drc $build_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $started}] s"
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing; it runs to show that

@@ -30,7 +30,9 @@ proc wires_in {block keepout} {
     set decoder [odb::dbWireDecoder]
     foreach net [$block getNets] {
         set wire [$net getWire]
-        if {$wire eq "NULL" || ![overlaps [$wire getBBox] $keepout]} continue
+
+        # Decode every wire, since getBBox returns an optional that Tcl cannot read
+        if {$wire eq "NULL"} continue
         $decoder begin $wire
         set layer ""
         set previous ""
@@ -80,8 +82,16 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [$box dx] * [$box dy] / ($units * $units)}]
 }
 set utilisation [expr {100.0 * $cell_area / $row_area}]
-verdict utilisation [expr {abs($utilisation - $target) <= $tolerance && $unplaced == 0}] \
-    [format "%.1f%% (cells %.0f um2 over %.0f um2 of rows), target %.0f%% +/- %.0f, %d unplaced" $utilisation $cell_area $row_area $target $tolerance $unplaced]
+set detail [format "%.1f%% (cells %.0f um2 over %.0f um2 of rows), target %.0f%% +/- %.0f, %d unplaced" $utilisation $cell_area $row_area $target $tolerance $unplaced]
+
+# The specification's utilisation is the placed figure; later stages add tree and hold buffers
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage eq "place"} {
+    verdict utilisation [expr {abs($utilisation - $target) <= $tolerance && $unplaced == 0}] $detail
+} else {
+    puts [format "check: %-4s %-12s %s" SKIP utilisation "$detail; judged on the placed database only"]
+    if {$unplaced} { verdict placed 0 "$unplaced cells unplaced" }
+}
 
 # Aspect of the core
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
@@ -222,6 +232,19 @@ foreach net {VDD VSS} {
     if {[lsort -unique $pins] ne "M9"} { lappend faults "$net pins on {[lsort -unique $pins]}" }
 }
 verdict layers [expr {![llength $faults]}] "signals M1-M7 with $routed nets routed, supply pins on M9, [llength $faults] faults {[lrange $faults 0 3]}"
+
+# SLVT share: at most a quarter of the standard cells. Taps, fillers and decaps are left out of
+# both counts, since they carry no logic and the flow adds them by area.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || ![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} continue
+    incr cells
+    if {$flavour eq "SL"} { incr slvt }
+}
+set share [expr {100.0 * $slvt / max($cells, 1)}]
+verdict slvt [expr {$cells > 0 && $share <= 25.0}] [format "%.1f%% (%d of %d cells), limit 25%%" $share $slvt $cells]
 
 # Follow a net back through buffers to a port or a driving pin
 proc through_buffers {net} {
