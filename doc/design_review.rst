@@ -73,8 +73,11 @@ their plusargs and flow runs by their stage.
        loop after a reset in mid-traffic are never freed, and after enough resets q_ready stays low. At
        power-up those flops are unknown and r_valid can be X.
      - The clock-gate wrapper's enable includes the synchronized reset.
-     - Four-state reset simulation from a random state with traffic in flight, ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
-       (repeated core resets in mid-traffic, then full throughput), ``+test=stress``.
+     - The four-state reset simulation ``scripts/xcheck.py`` (``make own-checks``): Icarus from an unknown
+       state with quotes and ring frames in flight, on the RTL and on the synthesized netlist, after
+       power-up and after each reset alone; no control output unknown. ``+test=reset_core``,
+       ``+test=reset_ring``, ``+test=reset_both`` (repeated core resets in mid-traffic, then full
+       throughput), ``+test=stress``.
    * - R7
      - minor
      - CDFA and CDFB were written by two ring frames about 180 cycles apart. A quote converging in

@@ -38,6 +38,10 @@ Register ring            8-bit daisy chain on ring_clk, loads tables,     none
 
 Two revisions are built from one RTL tree, with the same outline and pins.
 
+The base revision's RTL is frozen at commit 107c782. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and names it in its commit. The outline was derived from the frozen
+RTL (section Floorplan).
+
 ========= ===============================================================================================
 Revision  Function
 ========= ===============================================================================================

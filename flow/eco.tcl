@@ -5,6 +5,9 @@ load_design $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints
 set started [clock seconds]
+
+# Last detailed-routing iteration, empty for the router's own end; a capped run leaves violations
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : ""}]
 set block [ord::get_db_block]
 
 # Time on extracted parasitics, as sign-off does
@@ -36,6 +39,14 @@ proc snapshot {} {
     return [list $nets $cells]
 }
 lassign [snapshot] nets_before cells_before
+
+# Pass a capped route through unchanged, since rerouting would first clear all its violations
+if {$route_end_iteration ne ""} {
+    puts "eco: skipped, the detailed route stopped after iteration $route_end_iteration"
+    global_connect
+    write_db $build_dir/5_3_eco.odb
+    exit
+}
 
 # Repair on the extracted timing, with the global router's grid open for the changes
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -11,6 +11,10 @@ BUILD = build/$(REV)
 DESIGN_JSON = designs/$(REV).json
 OPENROAD = openroad -no_init -exit
 
+# Last detailed-routing iteration; empty lets the router run until it is clean or gives up
+ROUTE_END_ITERATION ?=
+export ROUTE_END_ITERATION
+
 # Outline, fixed at RTL freeze from the measured cell area and shared by both revisions
 CORE_SIZE ?= 236.088 198.450
 export CORE_SIZE
@@ -87,12 +91,12 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 	$(call stage,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/route.inputs: $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl FORCE
-	$(call inputs,)
+	$(call inputs,$(ROUTE_END_ITERATION))
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs
 	$(call stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
 $(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.tcl FORCE
-	$(call inputs,)
+	$(call inputs,$(ROUTE_END_ITERATION))
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
