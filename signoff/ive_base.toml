@@ -27,7 +27,7 @@ model = ["tb/models/fakeram_256x128.v"]
 
 # activity from the sustained stream, after the tables are loaded
 [power]
-workload = "test=workload"
+workload = "test=workload,ring_ns=1.25"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 

@@ -7,38 +7,47 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r2-place.png" width="360" alt="Placement of the base revision, run base-r2">
+<img src="runs/images/base-r3-route.png" width="360" alt="Routed base revision, run base-r3: SRAMs in orange, flops in blue, the keep-out in red">
 
-The base revision is in work and is **not signed off**. The final revision with superseded-quote
+The base revision is **not signed off**. Its RTL is frozen at commit 107c782 and its outline is fixed
+(236.088 x 198.450 um core). Run base-r3 took it to a routed database and GDS, but the detailed route
+was stopped after its first iteration with 28,487 router violations, so the layout is not clean and the
+sign-off run on it lists many misses in `signoff/pending`. The final revision with superseded-quote
 retirement is not built yet.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`.
+Each figure names the run that made it. Runs are recorded in `runs/`; base-r3 is the flow of the
+commit that records it, with `ROUTE_END_ITERATION=0`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, placed | 1.111 ns, setup slack >= 0 | +10 ps, TNS 0 (placement parasitics, ideal clocks) | base-r2, commit 107c782 |
-| Core clock, SS and FF, routed | setup and hold slack >= 0 | not run yet | |
-| Throughput | at most 4.0 cycles a quote | 3.276 | bench `+test=workload`, commit 107c782 |
-| Passes a quote | about three (at least 2.7) | 3.243 | bench `+test=workload`, commit 107c782 |
-| Latency, one pass | at most 60 cycles | 52 | bench `+test=latency`, commit 107c782 |
-| Latency, each further pass | at most 30 cycles | 24 | bench `+test=latency`, commit 107c782 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; pass; 29 of 30 and 19 of 20 | `make ci` steps, commit 107c782 |
-| Slots | 40 to 64 | 40 | base-r2 |
-| Placed cells | about 48,000 (plan) | 92,693 | base-r2 |
-| Utilization | 50% | 49.6% | base-r2, `make check-floorplan` |
-| Aspect | 1.0 to 1.3 | 1.19 (236.09 x 198.45 um core) | base-r2 |
-| Keep-out, pin sides, macro orientation | as specified | pass | base-r2, `make check-floorplan` |
-| Scan | 16 chains | 16 stitched (15 of 1,504-1,505 flops, 1 of 455) | base-r2 |
-| SLVT share | at most 25% | 0.1% at placement | base-r2 |
+| Core clock, placed | 1.111 ns at SS, setup slack >= 0 | +10.1 ps, TNS 0 (placement parasitics, ideal clocks) | base-r3, `make place` |
+| Setup, routed | slack >= 0 in func and shift, SS | -13.1 ps at SS, 4 of 47,361 endpoints | base-r3 sign-off (route stopped after its first iteration, no ECO) |
+| Hold, routed | slack >= 0 at SS, TT and FF | -4.8, -7.7 and -11.5 ps; 6, 6 and 24 endpoints | base-r3 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 62.8 ps on 13 of 23,026 pins | base-r3 sign-off |
+| Throughput | at most 4.0 cycles a quote | 3.276 | base-r3 sign-off, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | base-r3 sign-off, bench `+test=workload` |
+| Latency, one pass | at most 60 cycles | 52 | base-r3 sign-off, bench `+test=latency` |
+| Latency, each further pass | at most 30 cycles | 24 | base-r3 sign-off, bench `+test=latency` |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; pass; 29 of 30 and 19 of 20 | base-r3 sign-off |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r3 sign-off |
+| Slots | 40 to 64 | 40 | base-r3 |
+| Cells | about 48,000 placed (plan) | 90,110 synthesized, 92,693 placed, 102,802 routed | base-r3 |
+| Utilization | 50% at placement | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | base-r3, `make check-floorplan` |
+| Aspect | 1.0 to 1.3 | 1.190 (236.088 x 198.450 um core) | base-r3 |
+| Keep-out, pin sides, macro orientation | as specified | pass when placed; one M4 wire crosses the keep-out after the capped route | base-r3, floorplan check on the placed and routed databases |
+| Scan | 16 chains, each shifts | 16 chains (15 of 1,504-1,505 flops, 1 of 455); all 16 shift in the routed netlist | base-r3, `scripts/scan_shift.py` |
+| Reset from an unknown state | no control output unknown | none in 6 runs (RTL and synthesized netlist) | base-r3, `scripts/xcheck.py` |
+| SLVT share | at most 25% | 0.3% of routed cells | base-r3 |
+| Global route | no overflow | 0 overflow, 24.2% of resources | base-r3 |
+| Detailed route, DRC, LVS | clean | 28,487 router violations after the first iteration (stopped); DRC and LVS fail | base-r3 |
+| Power and static drop | at most 3% drop per rail | not measured: the workload's ring clock is faster than the signed-off one | base-r3 sign-off |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
-| Hold at FF, routing, DRC, LVS, power, IR drop | as specified | not run yet | |
 
 The placed cell count is twice the plan's estimate. The exact-width multipliers and the pipeline flops
 that carry the loop's token account for most of it, and the planned size is corrected in the
-specification, section Floorplan. The clock-tree, routing and finishing stages of the flow exist but have
-not yet run on this RTL, so there is no routed database, GDS or full sign-off run yet.
+specification, section Floorplan.
 
 ## Using the repository
 
@@ -48,15 +57,30 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: generated files against their generators, model accuracy, the bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: generated files against their generators, model accuracy, the bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and its self-test |
 | `make bench` | `signoff run signoff/ive_base.toml --only lock,design,bench` |
 | `make place REV=base THREADS=8` | synthesis, floorplan, power grid and placement, one database a stage under `build/base/` |
-| `make final` | clock tree, routing and the GDS |
-| `make signoff` | the whole flow and the full sign-off run of a revision |
+| `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, timing ECO on the routed database |
+| `make final` | everything up to the filled database, the GDS and the layout picture |
+| `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
+| `make signoff` | the whole flow, the full sign-off run, the own checks and their self-tests |
+| `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks |
+| `make self-tests` | each own check run on broken inputs, where it must fail |
 | `make tables cases` | regenerate the tables and the bench's case files from the model |
 
 Only SIGNOFF PASS from `signoff run` is signed off. Checks that are not met yet are listed in
 `signoff/pending` with their figures.
+
+The project's own checks cover what `signoff` does not:
+
+| Check | Script | What it judges |
+|---|---|---|
+| Scan shift | `scripts/scan_shift.py` | a pattern shifted through each of the 16 chains of the routed netlist in Icarus, with the inversion at each flop and each chain's length and order |
+| Four-state reset | `scripts/xcheck.py` | no control output unknown after reset, from an unknown state with traffic in flight, on the RTL and the synthesized netlist (design review R6) |
+| Floorplan and layout | `scripts/check_floorplan.tcl` | utilization (placed), aspect, keep-out, pin sides, macro orientation, routing and supply layers, chains, SLVT share |
+
+Timing is flat: the block is one level with no hardened sub-blocks, so `signoff`'s own timing of the
+whole layout is the block's timing, and no flat timing across a hierarchy applies.
 
 ## Layout of the repository
 
