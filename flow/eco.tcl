@@ -10,12 +10,9 @@ set started [clock seconds]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : ""}]
 set block [ord::get_db_block]
 
-# Time on extracted parasitics, as sign-off does
-proc extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-}
-extract
+# Time on the routed database's extracted parasitics, read from the extraction stage's SPEF so that the
+# router's patches stay on the wires
+read_spef $build_dir/5_route.spef
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -94,13 +91,15 @@ if {$rerouted > 0} {
 puts "eco: took [expr {[clock seconds] - $started}] s"
 
 # Report on the routed result
-extract
+# Tie the new cells' supply pins, and write the database before extraction drops the patches
+global_connect
+write_db $build_dir/5_3_eco.odb
+
+# Report on the rerouted result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_flavours eco
-
-# Tie the new cells' supply pins
-global_connect
-write_db $build_dir/5_3_eco.odb

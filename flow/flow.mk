@@ -95,7 +95,12 @@ $(BUILD)/route.inputs: $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl FORCE
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs
 	$(call stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.tcl FORCE
+$(BUILD)/extract.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/extract.tcl FORCE
+	$(call inputs,)
+$(BUILD)/5_route.spef: $(BUILD)/extract.inputs
+	$(call stage,5_3_extract,$(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.tcl FORCE
 	$(call inputs,$(ROUTE_END_ITERATION))
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)

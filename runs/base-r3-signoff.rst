@@ -23,10 +23,11 @@ Verdicts
    FAIL  electrical   11 of 13 items passed, 1847 s
    FAIL  slack        29 of 36 items passed, 1856 s
    FAIL  clocks       14 of 16 items passed, 2563 s
+   FAIL  routing      4 of 45 items passed, 4269 s
    ERROR power, ir    the workload was named without its ring_ns plusarg
-
-The routing check was still tiling the layout after 70 minutes and had not reported when this record
-was written; its result is not part of this record.
+   N/A   levels, faults, record (18 figures written to runs/signoff.csv)
+   SIGNOFF FAIL ive_base (not signed off): 20 passed; failed: routing, power, ir, drc, lvs, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Misses
 ------
@@ -40,7 +41,10 @@ Misses
    fail hold/func/SS: -0.004789 ns; hold/func/TT: -0.007679 ns (the same in shift)
    fail slew/func/SS: 67 pins over; worst _147216_/Y 0.4837 ns (at most 0.32)
    fail slew/func/TT (clocks): 62.814 ps (at most 60), core_data[50]$_DFF_P_/CLK; 13 of 23026 pins over
-   fail shorts: 1395 shorts
+   fail shorts: 1395 shorts (lvs); routing: 2238 shorts
+   routing: rules/Min_Area/M2 27570, rules/Lef58EolKeepOut/M2 7623, rules/Corner_Spacing/M3 6411,
+        rules/Short/M2 1775, rules/Corner_Spacing/M4 1373 and 36 more items
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
    fail gds/wires: 50 wires, vias or pins of the database are missing from the GDS (all on M2)
    fail rule/V1.M2.EN.2: 26559; rule/M3.S.6: 1604; rule/M2.S.6: 321; rule/M4.AUX.3: 94; rule/M4.S.2: 80;
         and 11 more rules, on 105 of the die's 525 windows
@@ -58,8 +62,12 @@ Reading
 
 - Timing is close on this dirty route: 4 setup endpoints within 13.1 ps and 24 hold endpoints within
   11.5 ps at FF, before any ECO. The ECO stage repairs such misses on a clean route.
-- The shorts, the router's rule markers and most DRC markers follow from the unfinished detailed route.
-  The 50 M2 shapes missing from the GDS are not explained yet.
+- The shorts and most of the router's rule markers follow from the unfinished detailed route.
+- The routing check's note found the cause of the Min_Area/M2 markers and, most likely, of the
+  V1.M2.EN.2 DRC markers: the ECO stage extracted parasitics and then wrote the database, and extraction
+  drops the router's patches. Extraction is now a stage of its own that writes a SPEF for the ECO
+  stage, and the ECO stage writes its database before it extracts for its report.
+- The 50 M2 shapes missing from the GDS are not explained yet.
 - The clock-slew miss is on the ring request registers, 149 flops behind one clock gate (u_handshake.request_clk).
 - Power and static drop need a workload with ring_clk at 10 ns. Loading the tables over the ring at that
   rate makes the gate-level run about 8 times longer.

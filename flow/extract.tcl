@@ -1,0 +1,9 @@
+# Parasitics of the routed database
+
+source flow/setup.tcl
+load_design $build_dir/5_route.odb
+
+# Extract in a session of its own, since extraction drops the router's patches from the wires it reads
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
