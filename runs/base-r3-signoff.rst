@@ -84,3 +84,18 @@ Own checks on the same build:
    check: PASS utilisation  49.6% (cells 16406 um2 over 33105 um2 of rows), target 50% +/- 4
    check: FAIL keep-out     at 143.81 81.54 um, 1 intruders {{u_loop.u_decision.v_next\[22\] M4}}  (routed)
    check: PASS slvt         0.3% (330 of 102802 cells), limit 25%  (routed)
+
+Layout again with the patches kept
+----------------------------------
+
+After the extraction stage was split out (commit ``921e4aa``), the ECO, finishing and GDS stages were
+run again on the same route (``make final REV=base THREADS=8 ROUTE_END_ITERATION=0``), and drc and lvs
+judged again (``signoff run signoff/ive_base.toml --only drc,lvs -j 4 --out build/signoff/base-layout``).
+The other checks were not run again; timing from the extraction stage's SPEF in the ECO stage read
+setup -13.14 ps and hold -10.32 ps.
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 8 items passed, 388 s
+         fail shorts: 1432 shorts
+         (gds/wires passes: the 50 missing M2 shapes were the router's patches)

@@ -41,7 +41,7 @@ commit that records it, with `ROUTE_END_ITERATION=0`.
 | Reset from an unknown state | no control output unknown | none in 6 runs (RTL and synthesized netlist) | base-r3, `scripts/xcheck.py` |
 | SLVT share | at most 25% | 0.3% of routed cells | base-r3 |
 | Global route | no overflow | 0 overflow, 24.2% of resources | base-r3 |
-| Detailed route, DRC, LVS | clean | 28,487 router violations after the first iteration (stopped); DRC and LVS fail | base-r3 |
+| Detailed route, DRC, LVS | clean | 28,487 router violations after the first iteration (stopped); DRC fails; LVS finds 1,432 shorts | base-r3 |
 | Power and static drop | at most 3% drop per rail | not measured: the workload's ring clock is faster than the signed-off one | base-r3 sign-off |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
 
