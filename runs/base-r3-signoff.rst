@@ -99,3 +99,7 @@ setup -13.14 ps and hold -10.32 ps.
    FAIL  lvs          6 of 8 items passed, 388 s
          fail shorts: 1432 shorts
          (gds/wires passes: the 50 missing M2 shapes were the router's patches)
+   FAIL  drc          3 of 17 items passed, 1992 s
+         rule/M4.AUX.3: 102; rule/M4.S.2: 94; rule/M4.S.1: 66; rule/M5.S.2: 6; rule/V3.W.1: 5;
+         9 more rules with 1 or 2 markers, on 105 of the die's 525 windows
+         (gds/wires passes; V1.M2.EN.2, 26,559 markers before, is gone)
