@@ -18,6 +18,49 @@ foreach inst [$block getInsts] {
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_enable
 repair_clock_nets
+
+# Bring each leaf buffer to the centre of its registers when the tree builder left it more than 10 um away.
+# The small gated trees' leaf buffers sat up to 69 um from their registers in run base-r3, and such a
+# leaf wire missed the 60 ps clock slew at TT behind u_handshake.request_clk. Dummy loads move along.
+proc recentre_leaf_buffers {limit} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set sinks 0
+        set loads {}
+        set leaf 1
+        foreach iterm [[$output getNet] getITerms] {
+            set sink [$iterm getInst]
+            if {$sink eq $inst} continue
+            if {[string match clkload* [$sink getName]]} { lappend loads $sink; continue }
+            if {[string match clkbuf* [$sink getName]]} { set leaf 0; break }
+            set box [$sink getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr sinks
+        }
+        if {!$leaf || !$sinks} continue
+        set box [$inst getBBox]
+        set x [expr {int($sum_x / $sinks)}]
+        set y [expr {int($sum_y / $sinks)}]
+        set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($units)}]
+        if {$distance <= $limit} continue
+        foreach cell [concat [list $inst] $loads] {
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+        }
+        incr moved
+    }
+    return $moved
+}
+puts "cts: moved [recentre_leaf_buffers 10.0] leaf buffers to the centre of their registers"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: tree took [expr {[clock seconds] - $started}] s"

@@ -1558,9 +1558,10 @@ def table_writes(case):
     case.op(OP_VERIFY)
 
 
-# builder, ring_clk period in ns, watchdog in us of simulated time
+# builder, ring_clk period in ns, watchdog in us of simulated time (the workload's also covers the
+# table load at the signed-off 10 ns ring period, which the power check runs)
 RUNS = {
-    "workload": (workload, 1.25, 300),
+    "workload": (workload, 1.25, 500),
     "latency": (latency, 1.25, 100),
     "ring": (ring, 1.25, 250),
     "reset_core": (reset_core, 10.0, 400),

@@ -25,9 +25,9 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# activity from the sustained stream, after the tables are loaded
+# activity from the sustained stream, after the tables are loaded over the ring at its signed-off 10 ns
 [power]
-workload = "test=workload,ring_ns=1.25"
+workload = "+test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
