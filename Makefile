@@ -48,7 +48,7 @@ signoff: final
 # the project's own sign-off scripts on the built revision
 own-checks: final
 	$(PYTHON) scripts/scan_shift.py build/$(REV)/6_final.v build/$(REV)/scan_chains.txt --work build/scan_check/$(REV)
-	$(PYTHON) scripts/xcheck.py --netlist build/$(REV)/1_synth.v
+	$(PYTHON) scripts/xcheck.py --netlist build/$(REV)/6_final.v
 	$(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=build/$(REV)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
 

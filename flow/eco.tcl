@@ -37,9 +37,16 @@ proc snapshot {} {
 }
 lassign [snapshot] nets_before cells_before
 
-# Pass a capped route through unchanged, since rerouting would first clear all its violations
-if {$route_end_iteration ne ""} {
-    puts "eco: skipped, the detailed route stopped after iteration $route_end_iteration"
+# Pass a capped route through unchanged, since rerouting would first clear all its violations, and pass
+# any route through when asked (ECO=0): the router's changed-net pass visits the whole die, about 30 minutes
+# an iteration at 12 threads
+set eco_wanted [expr {![info exists ::env(ECO)] || $::env(ECO) ne "0"}]
+if {$route_end_iteration ne "" || !$eco_wanted} {
+    if {$route_end_iteration ne ""} {
+        puts "eco: skipped, the detailed route stopped after iteration $route_end_iteration"
+    } else {
+        puts "eco: skipped on request (ECO=0)"
+    }
     global_connect
     write_db $build_dir/5_3_eco.odb
     exit

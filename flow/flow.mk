@@ -15,6 +15,10 @@ OPENROAD = openroad -no_init -exit
 ROUTE_END_ITERATION ?=
 export ROUTE_END_ITERATION
 
+# Timing ECO on the routed database, 0 to pass the route through
+ECO ?= 1
+export ECO
+
 # Outline, fixed at RTL freeze from the measured cell area and shared by both revisions
 CORE_SIZE ?= 236.088 198.450
 export CORE_SIZE
@@ -101,7 +105,7 @@ $(BUILD)/5_route.spef: $(BUILD)/extract.inputs
 	$(call stage,5_3_extract,$(OPENROAD) flow/extract.tcl)
 
 $(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.tcl FORCE
-	$(call inputs,$(ROUTE_END_ITERATION))
+	$(call inputs,$(ROUTE_END_ITERATION) eco=$(ECO))
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 

@@ -146,9 +146,17 @@ def prepare_gate(netlist):
             os.replace(f"{ROOT}/{target}.part", f"{ROOT}/{target}")
         unpacked.append(target)
 
-    # Copy the netlist, since the flow may rewrite it meanwhile
-    shutil.copyfile(f"{ROOT}/{netlist}", f"{ROOT}/{BUILD}/1_synth.v")
-    say(f"gate: copied {netlist}, writing cell models from {len(unpacked)} Liberty files")
+    # Copy the netlist, since the flow may rewrite it meanwhile, without the routed netlist's fill and tap
+    # cells, which have no Liberty function and no pins
+    physical = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$")
+    dropped = 0
+    with open(f"{ROOT}/{netlist}") as source, open(f"{ROOT}/{BUILD}/1_synth.v", "w") as copy:
+        for line in source:
+            if physical.match(line):
+                dropped += 1
+                continue
+            copy.write(line)
+    say(f"gate: copied {netlist} without {dropped} fill and tap cells, writing cell models from {len(unpacked)} Liberty files")
 
     script = f"read_liberty -ignore_miss_func {' '.join(unpacked)}; opt_clean; write_verilog -noattr {BUILD}/cells.v"
     code = run(["yosys", "-q", "-p", script], f"{ROOT}/{BUILD}/cells.log", BUILD_SECONDS)
