@@ -74,7 +74,7 @@ their plusargs and flow runs by their stage.
        power-up those flops are unknown and r_valid can be X.
      - The clock-gate wrapper's enable includes the synchronized reset.
      - The four-state reset simulation ``scripts/xcheck.py`` (``make own-checks``): Icarus from an unknown
-       state with quotes and ring frames in flight, on the RTL and on the synthesized netlist, after
+       state with quotes and ring frames in flight, on the RTL and on the routed netlist, after
        power-up and after each reset alone; no control output unknown. ``+test=reset_core``,
        ``+test=reset_ring``, ``+test=reset_both`` (repeated core resets in mid-traffic, then full
        throughput), ``+test=stress``.

@@ -76,7 +76,7 @@ The project's own checks cover what `signoff` does not:
 | Check | Script | What it judges |
 |---|---|---|
 | Scan shift | `scripts/scan_shift.py` | a pattern shifted through each of the 16 chains of the routed netlist in Icarus, with the inversion at each flop and each chain's length and order |
-| Four-state reset | `scripts/xcheck.py` | no control output unknown after reset, from an unknown state with traffic in flight, on the RTL and the synthesized netlist (design review R6) |
+| Four-state reset | `scripts/xcheck.py` | no control output unknown after reset, from an unknown state with traffic in flight, on the RTL and the routed netlist (design review R6) |
 | Floorplan and layout | `scripts/check_floorplan.tcl` | utilization (placed), aspect, keep-out, pin sides, macro orientation, routing and supply layers, chains, SLVT share |
 
 Timing is flat: the block is one level with no hardened sub-blocks, so `signoff`'s own timing of the
