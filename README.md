@@ -7,42 +7,44 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r3-route.png" width="360" alt="Routed base revision, run base-r3: SRAMs in orange, flops in blue, the keep-out in red">
+<img src="runs/images/base-r4-route.png" width="360" alt="Routed base revision, run base-r4: SRAMs in orange, flops in blue, the keep-out in red">
 
 The base revision is **not signed off**. Its RTL is frozen at commit 107c782 and its outline is fixed
-(236.088 x 198.450 um core). Run base-r3 took it to a routed database and GDS, but the detailed route
-was stopped after its first iteration with 28,487 router violations, so the layout is not clean and the
-sign-off run on it lists many misses in `signoff/pending`. The final revision with superseded-quote
-retirement is not built yet.
+(236.088 x 198.450 um core). Run base-r4 took it to a clean detailed route and a GDS. In the sign-off run
+on it, routing, DRC, LVS, setup, clock slew, power and static drop pass. Two misses remain, both listed
+in `signoff/pending`: hold by up to 5.9 ps at FF on 16 scan inputs, and signal slew on 35 pins at SS.
+The timing ECO stage that repairs them was stopped for time in that run. The final revision with
+superseded-quote retirement is not built yet.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`; base-r3 is the flow of the
-commit that records it, with `ROUTE_END_ITERATION=0`.
+Each figure names the run that made it. Runs are recorded in `runs/`. Run base-r4 is the flow of commit
+9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 was routed with `ROUTE_END_ITERATION=0`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | 1.111 ns at SS, setup slack >= 0 | +10.1 ps, TNS 0 (placement parasitics, ideal clocks) | base-r3, `make place` |
-| Setup, routed | slack >= 0 in func and shift, SS | -13.1 ps at SS, 4 of 47,361 endpoints | base-r3 sign-off (route stopped after its first iteration, no ECO) |
-| Hold, routed | slack >= 0 at SS, TT and FF | -4.8, -7.7 and -11.5 ps; 6, 6 and 24 endpoints | base-r3 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 62.8 ps on 13 of 23,026 pins | base-r3 sign-off |
-| Throughput | at most 4.0 cycles a quote | 3.276 | base-r3 sign-off, bench `+test=workload` |
-| Passes a quote | about three (at least 2.7) | 3.243 | base-r3 sign-off, bench `+test=workload` |
-| Latency, one pass | at most 60 cycles | 52 | base-r3 sign-off, bench `+test=latency` |
-| Latency, each further pass | at most 30 cycles | 24 | base-r3 sign-off, bench `+test=latency` |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; pass; 29 of 30 and 19 of 20 | base-r3 sign-off |
-| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r3 sign-off |
-| Slots | 40 to 64 | 40 | base-r3 |
-| Cells | about 48,000 placed (plan) | 90,110 synthesized, 92,693 placed, 102,802 routed | base-r3 |
-| Utilization | 50% at placement | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | base-r3, `make check-floorplan` |
-| Aspect | 1.0 to 1.3 | 1.190 (236.088 x 198.450 um core) | base-r3 |
-| Keep-out, pin sides, macro orientation | as specified | pass when placed; one M4 wire crosses the keep-out after the capped route | base-r3, floorplan check on the placed and routed databases |
-| Scan | 16 chains, each shifts | 16 chains (15 of 1,504-1,505 flops, 1 of 455); all 16 shift in the routed netlist | base-r3, `scripts/scan_shift.py` |
-| Reset from an unknown state | no control output unknown | none in 6 runs (RTL and synthesized netlist) | base-r3, `scripts/xcheck.py` |
-| SLVT share | at most 25% | 0.3% of routed cells | base-r3 |
-| Global route | no overflow | 0 overflow, 24.2% of resources | base-r3 |
-| Detailed route, DRC, LVS | clean | 28,487 router violations after the first iteration (stopped); DRC fails; LVS finds 1,432 shorts | base-r3 |
-| Power and static drop | at most 3% drop per rail | not measured: the workload's ring clock is faster than the signed-off one | base-r3 sign-off |
+| Core clock, placed | 1.111 ns at SS, setup slack >= 0 | +9.1 ps, TNS 0 (placement parasitics, ideal clocks) | base-r4, `make place` |
+| Setup, routed | slack >= 0 in func and shift, SS | +8.7 ps | base-r4 sign-off |
+| Hold, routed | slack >= 0 at SS, TT and FF | -3.0, -1.7 and -5.9 ps; 2, 3 and 16 endpoints (no ECO stage) | base-r4 sign-off |
+| Clock-pin slew at TT | at most 60 ps | pass | base-r4 sign-off |
+| Signal slew at SS | at most 0.32 ns | 35 pins over, worst 0.469 ns (no ECO stage) | base-r4 sign-off |
+| Throughput | at most 4.0 cycles a quote | 3.276 | base-r4 sign-off, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | base-r4 sign-off, bench `+test=workload` |
+| Latency, one pass | at most 60 cycles | 52 | base-r4 sign-off, bench `+test=latency` |
+| Latency, each further pass | at most 30 cycles | 24 | base-r4 sign-off, bench `+test=latency` |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; pass; 29 of 30 and 19 of 20 | base-r4 sign-off |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r4 sign-off |
+| Slots | 40 to 64 | 40 | base-r4 |
+| Cells | about 48,000 placed (plan) | 90,110 synthesized, 92,693 placed, 102,665 routed | base-r4 |
+| Utilization | 50% at placement | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | base-r4, `make check-floorplan` |
+| Aspect | 1.0 to 1.3 | 1.190 (236.088 x 198.450 um core) | base-r4 |
+| Keep-out, pin sides, macro orientation | as specified | pass, placed and routed | base-r4, floorplan check on the placed and routed databases |
+| Scan | 16 chains, each shifts | 16 chains (15 of 1,504-1,505 flops, 1 of 455); all 16 shift in the routed netlist | base-r4, `scripts/scan_shift.py` |
+| Reset from an unknown state | no control output unknown | none in 6 runs (RTL and routed netlist) | base-r4, `scripts/xcheck.py` |
+| SLVT share | at most 25% | 0.4% of routed cells | base-r4 |
+| Global route | no overflow | 0 overflow, 24.5% of resources | base-r4 |
+| Detailed route, DRC, LVS | clean | 0 router violations after 5 iterations; routing, DRC and LVS pass | base-r4 |
+| Power and static drop | at most 3% drop per rail | 109.3 mW (60.8 mW of it the SRAMs' stated power); drop 1.54% (VDD), 1.45% (VSS) | base-r4 sign-off, bench `+test=workload` with ring_clk at 10 ns |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
 
 The placed cell count is twice the plan's estimate. The exact-width multipliers and the pipeline flops
@@ -63,6 +65,7 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, timing ECO on the routed database |
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
+| `make final ECO=0` | passes the routed database through the timing ECO stage unrepaired (as in run base-r4) |
 | `make signoff` | the whole flow, the full sign-off run, the own checks and their self-tests |
 | `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks |
 | `make self-tests` | each own check run on broken inputs, where it must fail |
@@ -81,6 +84,26 @@ The project's own checks cover what `signoff` does not:
 
 Timing is flat: the block is one level with no hardened sub-blocks, so `signoff`'s own timing of the
 whole layout is the block's timing, and no flat timing across a hierarchy applies.
+
+## Open points
+
+- Hold and signal slew (see `signoff/pending`) wait for the timing ECO stage. In run base-r4 it found 62
+  hold endpoints and 6 slew nets on the routed SPEF and placed 68 buffers. Its changed-net detailed route
+  then worked through the whole die at about 30 minutes an iteration and 42 GB, and it was stopped.
+  Routing only the changed nets' regions is the next work on the flow.
+- `make signoff` has not run end to end from a clean checkout. Its stages and checks ran one at a time
+  on `build/base` for run base-r4.
+- Three SRAMs got a clock advance under 10 ps at FF in run base-r4 (u_intake.u_log, u_loop.u_dens,
+  u_loop.u_rcpg; the aim is 40 ps). Setup still passes at sign-off.
+- Two mutants survive the bench, and the mutant check passes with them. In u_loop.u_normalize_v,
+  `value == 0` cannot be reached by a valid token: a token's v is at least 2 on entry and stays at least 1
+  on every pass. This was argued by hand and held in simulation over 47,321 head tokens; it has no formal
+  proof. In u_ring_core, `state == DECODE` in the bubble request only delays a loop-table access by one
+  clk cycle. The interface leaves that timing open, so a test for it would pin behaviour that is not
+  specified.
+- The M8 and M9 straps widen at finishing (`flow/finish.tcl`), not in the power-grid stage, so the
+  route of run base-r4 stayed valid. The power-grid stage should build them at 4 um on the next full
+  rebuild.
 
 ## Layout of the repository
 
