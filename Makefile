@@ -4,6 +4,8 @@ PYTHON ?= /usr/bin/python3
 THREADS ?= 4
 REV ?= base
 CONFIG = signoff/ive_$(REV).toml
+# extra arguments to the sign-off command, such as --record to keep the run's record in runs/
+SIGNOFF_ARGS ?=
 
 .PHONY: all tables cases model-check bench mutants ci early signoff own-checks self-tests check-selftest clean pictures report-paths
 
@@ -40,7 +42,7 @@ ci: model-check bench mutants place early check-floorplan check-selftest
 # the whole sign-off of a revision from a clean checkout: the command, then the project's own scripts
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) self-tests || status=1; \
 	exit $$status

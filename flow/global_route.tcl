@@ -21,12 +21,16 @@ puts "route: global route took [expr {[clock seconds] - $started}] s"
 
 # Repair what global-route parasitics show, then route the changes
 estimate_parasitics -global_routing
-repair_design
+# Aim 10% under the slew limit: in run base-r4, 23 internal nets that met 0.32 ns here read up to 0.342 ns
+# on the routed parasitics
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_utilization 70
 
 # Free the kit's hold buffers, which the platform's xp pattern bars, for hold repair only
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5 -max_utilization 70
+# Repair hold to 12 ps, since in run base-r4 the routed parasitics took up to 11 ps from hold slack that
+# read +5.0 ps here (sign-off -5.9 ps at FF on scan inputs behind the slot file's clock gates)
+repair_timing -hold -hold_margin 12 -max_utilization 70
 set_dont_use $dont_use
 
 # Legalise and reroute what repair changed
