@@ -7,7 +7,7 @@ CONFIG = signoff/ive_$(REV).toml
 # extra arguments to the sign-off command, such as --record to keep the run's record in runs/
 SIGNOFF_ARGS ?=
 
-.PHONY: all tables cases model-check bench mutants ci early signoff own-checks self-tests check-selftest clean pictures report-paths
+.PHONY: all tables cases model-check bench bench-final mutants ci early signoff own-checks self-tests check-selftest check-pins clean pictures report-paths
 
 all: place
 
@@ -28,6 +28,10 @@ model-check:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench/$(REV)
 
+# the final revision's bench, with the supersede test and the comparison against the base's results
+bench-final:
+	$(MAKE) bench REV=final
+
 mutants:
 	signoff run $(CONFIG) --only coverage,mutants -j $(THREADS) --out build/signoff-mutants/$(REV)
 
@@ -36,7 +40,7 @@ early: place
 
 # what every landing runs: model, bench, mutants, the flow through placement and its checks, and the
 # floorplan check's failure on broken databases
-ci: model-check bench mutants place early check-floorplan check-selftest
+ci: model-check bench bench-final mutants place early check-floorplan check-selftest
 	@echo "ci: every step passed"
 
 # the whole sign-off of a revision from a clean checkout: the command, then the project's own scripts
@@ -53,6 +57,13 @@ own-checks: final
 	$(PYTHON) scripts/xcheck.py --netlist build/$(REV)/6_final.v
 	$(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=build/$(REV)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+
+# identical pins between the revisions, on their placed databases, and the check failing on a moved pin
+check-pins:
+	$(MAKE) place REV=base
+	$(MAKE) place REV=final
+	$(PYTHON) scripts/check_pins.py build/base/3_place.def build/final/3_place.def
+	$(PYTHON) scripts/check_pins.py --self-test build/base/3_place.def build/final/3_place.def
 
 # each own script seen to fail on broken inputs
 self-tests: final check-selftest

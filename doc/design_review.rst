@@ -55,9 +55,13 @@ their plusargs and flow runs by their stage.
      - The match is registered in the slot's flag, and the decision stage reads one registered bit
        picked a cycle early. The specification states the window in which an older token leaves before
        it is judged.
-     - Not built yet. The final revision's bench will send a newer quote at every offset around an older
-       token's exit, the comparison of final against base on every quote not superseded, signoff timing of
-       the final revision, SS and FF.
+     - Final-revision bench ``+test=supersede`` (designs/final.json): a newer quote at every offset from
+       +1 to +104 around a three-pass quote's exits and at ±4 offsets around each window edge of a
+       five-pass quote, each result checked against the window in the specification, section Final
+       revision; every traffic test with ``+revision=final`` compares each result that is not superseded
+       with the base's word. The test fails on the base revision. Placed timing of the final revision at
+       SS: +4.7 ps, the compare and the pick at +438 ps or more (run final-r1). Routed timing of the final
+       revision at SS and FF is not run yet.
    * - R5
      - serious
      - Soft-blocked pin channels 10 um wide, counted as placeable, made the logic rows about 70% dense at

@@ -592,24 +592,86 @@ Core at aspect 1.19                           sqrt(46,559 x 1.19) = 235.4 um wid
 Core, on the site and row grid                236.088 x 198.450 um (4,372 sites, 735 rows), aspect 1.190
 Die, with 2.16 um for the pins on each side   240.408 x 202.770 um
 Rows left free                                33,105 um2, filled to 49.6%
-Final revision, about 8% more logic           about 17,700 um2, about 54% of the same rows
+Final revision, planned at 8% more logic      about 17,700 um2, about 54% of the same rows
+Final revision, placed                        16,570 um2, 50.1% of the same rows (run final-r1,
+                                              ``make place REV=final``)
 ============================================= ====================================================
+
+The final revision came out at about 1% more cell area, not 8%: its compare reads the context number
+and side that the slot file already holds, and adds only a flag and an occupied bit a slot.
 
 The flow takes the core size from ``CORE_SIZE`` in ``flow/flow.mk``.
 
 Final revision
 --------------
 
-Each arriving quote's context number and side are compared with every occupied slot in the cycle after
-the link stage. A match sets that slot's superseded flag in a register. The decision stage reads only
-the registered flag of the token leaving the loop, which slot control picks one cycle early by the slot
-number. A token with its flag set retires with status superseded and σ 0 at that exit, whatever the
-pass's outcome, and frees its slot.
+The final revision retires a quote early when a newer quote on the same context number and side
+arrives while it is still in flight. The older quote then leaves with status superseded, σ 0 and the
+pass count of the exit at which it retires, and its slot is freed like that of any finished quote.
 
-Because the flag is registered, a token that leaves the loop within two cycles of the newer quote's
-arrival on the link is judged at its following exit, not at this one. A token that finishes at such an
-exit gives its normal result. A same-cycle match is not used, because it would add the 48-way compare and
-pick to the decision stage, about 1.1 ns.
+Each slot has a superseded flag. In the cycle after the link stage, the context number and side of an
+arriving quote are compared with those of every occupied slot, and a match sets that slot's flag in a
+register. A slot is occupied from the cycle after its quote is taken until its result word is taken,
+so quotes still in the intake or the initial guess are compared too. The flag clears when the slot is
+freed and when it is taken again. The newer quote's own slot is therefore never flagged by its own
+arrival. One cycle before a token leaves the loop, slot control picks that slot's flag by the slot
+number and registers it. A token whose registered flag is set retires as superseded at that exit,
+whatever the pass's outcome, bounds and pass limit included. A same-cycle match is not used, because
+the compare over every slot and the pick would then sit in the decision stage, about 1.1 ns.
+
+Only quotes that are taken compare:
+
+============================================= ==========================================================
+Message on the quote link                     Effect on the superseded flags
+============================================= ==========================================================
+Quote, taken                                  compared with every occupied slot, also when it is later
+                                              found bounds, because the compare comes long before the
+                                              intake's checks
+Quote, offered while q_ready is low           none until the edge at which it is taken
+Forward update                                none, it has no context and occupies no slot
+Word of a reserved type                       none
+============================================= ==========================================================
+
+A newer quote supersedes every older quote in flight with the same context and side. A quote with a
+different side or a different context number is never superseded, and a result word that already waits
+in its slot is never changed. A core reset clears the flags with the slots.
+
+Supersede window
+~~~~~~~~~~~~~~~~
+
+Each pass of a token ends at an exit, a clk edge inside the block. Take a as the clk edge at which
+q_valid and q_ready are both high for the newer quote. An older quote on the same context and side is
+judged at each of its exits e as follows.
+
+================== ==================================================================================
+Exit edge          Older quote at this exit
+================== ==================================================================================
+e ≤ a + 1          not seen. The pass ends as in the base revision: the quote finishes with its own
+                   result, or goes round again and is superseded at its next exit
+e ≥ a + 2          superseded, with the pass count of this exit (1 for the first exit)
+================== ==================================================================================
+
+The older quote therefore retires at its first exit at or after a + 2, unless it finishes before then.
+
+You can place the exits from the pins. A quote taken at edge a0 while no other token waits for the
+loop head has its first exit at a0 + 44. Each further pass ends 24 edges after the one before, because a
+returning token enters the loop head at once, whatever else waits. Only a ring access to a loop table
+can park a returning token and delay its later exits. The result word of an exit, superseded or not,
+is taken at edge e + 8 when the result link is idle (r_ready high and no other word waiting), and
+r_valid is first high at that edge. This gives the 52 cycles of a one-pass quote, 44 + 8.
+
+For example, an older quote taken at a0 converges in three passes when it is alone. Its exits are at
+a0 + 44, a0 + 68 and a0 + 92, and its result is taken at a0 + 100.
+
+==================== ======================================================================
+Newer quote taken    Older quote's result
+==================== ======================================================================
+a0 + 1 to a0 + 42    superseded at the first exit, pass count 1, taken at a0 + 52
+a0 + 43 to a0 + 66   superseded at the second exit, pass count 2, taken at a0 + 76
+a0 + 67 to a0 + 90   superseded at the third exit, pass count 3, taken at a0 + 100
+a0 + 91 and later    its converged result, taken at a0 + 100
+==================== ======================================================================
 
 The final revision must give the base revision's result word for every quote that it does not
-supersede.
+supersede. Its timing can differ, because a superseded quote leaves the loop early and frees the loop
+head for the quotes that wait.

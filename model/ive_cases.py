@@ -54,6 +54,10 @@ MESSAGE_FIRST = 0x10
 MESSAGE_STEP = 0x20
 MESSAGE_INFO = 0x40
 
+# supersede trial flags, in the byte above the message flags
+TRIAL_ALONE = 0x01
+TRIAL_TIMED = 0x02
+
 # sync conditions
 SYNC_LINK = 1
 SYNC_RESULTS = 2
@@ -137,6 +141,22 @@ SWEEP_WINDOW_NS = {"intake": 22.0, "loop": 30.0}
 
 # strike over forward of the contexts drawn over the whole strike range
 STRIKE_RATIO = (0.4, 2.5)
+
+# Exits of a quote alone in the loop, in clk edges from the edge that takes it, and the supersede window, as the
+# specification gives them in section Final revision. An exit at edge e sees a newer quote taken at edge a when
+# e >= a + 2. The sweeps place their offsets around these edges, and the bench holds the same numbers.
+FIRST_EXIT = 44
+EXIT_STEP = 24
+RESULT_AFTER_EXIT = 8
+SUPERSEDE_SEEN_AFTER = 2
+
+# bench counters of the supersede sweeps
+COUNT_WINDOW_EDGE = 12
+COUNT_PAST_EDGE = 13
+
+# cycles that q_ready stays low after a forward update is taken, and the slots
+FORWARD_HOLD = 14
+SLOTS = 40
 
 
 class ScratchConflict(Exception):
@@ -353,10 +373,10 @@ class Case:
 
     # link messages
 
-    def message(self, word, gap=0, flags=0, group=0, alternatives=()):
+    def message(self, word, gap=0, flags=0, group=0, alternatives=(), trial=0):
         first = len(self.expects)
         self.expects.extend(alternatives)
-        data = word | len(alternatives) << 96 | group << 104 | flags << 112
+        data = word | len(alternatives) << 96 | group << 104 | flags << 112 | trial << 120
         self.op(OP_MESSAGE, gap, first, data)
 
     def next_sequence(self):
@@ -395,6 +415,20 @@ class Case:
         assert len(alternatives) < 256
         self.message(word, gap, flags, group, alternatives)
         return word, alternatives
+
+    def older_quote(self, context, side, price, gap=0, timed=True):
+        """A quote alone in the loop: its normal result, then its result superseded at each of its exits."""
+        self.note_quote(context)
+        word = self.quote_word(context, side, price)
+        result = self.engine.message(word)
+        sequence = word >> 62 & MASK32
+        passes = result >> 24 & 0x1F
+        alternatives = [result]
+        for exit_number in range(1, passes + 1):
+            alternatives.append(ive_model.result_word(sequence, 0, ive_model.STATUS_SUPERSEDED, exit_number, context,
+                                                      side))
+        self.message(word, gap, 0, 0, alternatives, TRIAL_ALONE | (TRIAL_TIMED if timed else 0))
+        return passes
 
     def forward_update(self, number, value, gap=0, flags=0):
         forward = ive_encode.money(value) if isinstance(value, float) else value
@@ -1558,6 +1592,242 @@ def table_writes(case):
     case.op(OP_VERIFY)
 
 
+def priced(case, context, side, predicate, volatility_range=(0.02, 2.5), tries=20000):
+    """A price on one context and side whose model status and pass count satisfy predicate."""
+    Recorder.enabled = False
+    try:
+        for _ in range(tries):
+            price = case.price(context, case.random.uniform(*volatility_range), side)
+            status, _, passes, _ = case.engine.solve(price, side, context)
+            if predicate(status, passes):
+                return price
+    finally:
+        Recorder.enabled = True
+    raise ValueError(f"{case.name}: no price on context {context} side {side}")
+
+
+def window_edges(passes, offset):
+    """Exits at which a newer quote taken offset cycles after the older one is seen last, and missed first."""
+    edge = past = 0
+    for exit_number in range(1, passes + 1):
+        lead = FIRST_EXIT + EXIT_STEP * (exit_number - 1) - offset
+        edge += lead == SUPERSEDE_SEEN_AFTER
+        past += lead == SUPERSEDE_SEEN_AFTER - 1
+    return edge, past
+
+
+def around_exits(passes, reach):
+    """Offsets from reach cycles before to reach cycles after the last offset that each exit sees."""
+    offsets = set()
+    for exit_number in range(1, passes + 1):
+        edge = FIRST_EXIT + EXIT_STEP * (exit_number - 1) - SUPERSEDE_SEEN_AFTER
+        offsets.update(range(edge - reach, edge + reach + 1))
+    return sorted(offset for offset in offsets if offset >= 1)
+
+
+def supersede(case):
+    forwards = case.setup_forwards(2)
+    generator = case.random
+
+    # a context and every context one bit away from it
+    while True:
+        base = generator.randrange(2, SCRATCH_CONTEXT)
+        neighbours = [base ^ 1 << bit for bit in range(11)]
+        if all(2 <= number < SCRATCH_CONTEXT for number in neighbours):
+            break
+    for number in [base] + neighbours:
+        case.draw_context(number, generator.choice(forwards))
+    others = case.context_pairs(20, forwards, whole=True)
+    spare_forward = 7
+    spares = {}
+    for target, table in ((RCPV, "rcpv"), (CDF, "cdfa"), (DENS, "dens"), (RCPG, "rcpg")):
+        address = case.free_address(target, [generator.randrange(256)])
+        value = ive_tables.word_bits(*case.initial_tables[table][address])
+        spares[target] = (address, value, case.scratch(target, address, value))
+    case.freeze_setup()
+    case.load_forwards(forwards)
+    case.sync()
+
+    # older quotes of three and five passes, and one out of bounds
+    side = generator.getrandbits(1)
+    three = priced(case, base, side, lambda status, passes: (status, passes) == (ive_model.STATUS_CONVERGED, 3))
+    five = priced(case, base, 1 - side, lambda status, passes: (status, passes) == (ive_model.STATUS_CONVERGED, 5))
+    meta = case.meta[base]
+    outside = ive_encode.money(max(case.forward_values[meta["forward"]], meta["strike"]) * 1.5)
+    edges = [0, 0]
+    prices = {}
+
+    # One price for each context and side keeps the table words that the setup loads few.
+    def newer(context, quote_side):
+        if (context, quote_side) not in prices:
+            volatility = case.meta[context]["volatility"] * generator.uniform(0.8, 1.2)
+            prices[context, quote_side] = case.price(context, volatility, quote_side)
+        return lambda gap: case.quote(context, quote_side, prices[context, quote_side], gap=gap)
+
+    def trial(older, later, same_key=None, held=False):
+        """The older quote alone, then each later message at its offset, counted from the older quote."""
+        if held:
+            case.ready(READY_LOW)
+        context, older_side, price = older
+        passes = case.older_quote(context, older_side, price, timed=not held)
+        last = 0
+        for offset, send in later:
+            send(offset - last - 1)
+            last = offset
+        if same_key is not None:
+            edge, past = window_edges(passes, same_key)
+            edges[0] += edge
+            edges[1] += past
+        if held:
+            case.wait(last + 150)
+            case.ready(READY_HIGH)
+        case.sync()
+
+    # a newer quote on the same context and side at every offset through the three-pass quote's result
+    case.phase("3 passes")
+    last_offset = FIRST_EXIT + EXIT_STEP * 2 + RESULT_AFTER_EXIT + 4
+    for offset in range(1, last_offset + 1):
+        trial((base, side, three), [(offset, newer(base, side))], same_key=offset)
+
+    # around each exit of a five-pass quote, and around its result
+    case.phase("5 passes")
+    result_offset = FIRST_EXIT + EXIT_STEP * 4 + RESULT_AFTER_EXIT
+    offsets = sorted(set(around_exits(5, 4)) | set(range(result_offset - 3, result_offset + 4)))
+    for offset in offsets:
+        trial((base, 1 - side, five), [(offset, newer(base, 1 - side))], same_key=offset)
+
+    # a bounds quote makes one pass
+    case.phase("bounds")
+    for offset in [1, 2, 3] + list(range(FIRST_EXIT - 6, FIRST_EXIT + RESULT_AFTER_EXIT + 5)):
+        trial((base, side, outside), [(offset, newer(base, side))], same_key=offset)
+
+    # the pass limit ends the quote at an exit where the flag may also be set
+    case.phase("pass limit")
+    case.write(LIMITS, 1, 4)
+    limited = priced(case, base, 1 - side, lambda status, passes: (status, passes) == (ive_model.STATUS_PASS_LIMIT, 4))
+    for offset in around_exits(4, 2):
+        trial((base, 1 - side, limited), [(offset, newer(base, 1 - side))], same_key=offset)
+    case.write(LIMITS, 1, ive_model.LIMIT_DEFAULTS["pass_limit"])
+
+    # a newer quote that is out of bounds itself
+    case.phase("newer bounds")
+    for offset in (10, 41, 42, 43, 44):
+        trial((base, side, three), [(offset, lambda gap: case.quote(base, side, outside, gap=gap))],
+              same_key=offset)
+
+    # the same context on the other side never supersedes
+    case.phase("other side")
+    for offset in [1, 2] + around_exits(3, 2):
+        trial((base, side, three), [(offset, newer(base, 1 - side))])
+
+    # nor a context one bit away
+    case.phase("other contexts")
+    for number in neighbours:
+        for offset in (1, FIRST_EXIT - SUPERSEDE_SEEN_AFTER):
+            trial((base, side, three), [(offset, newer(number, side))])
+
+    # a forward update or a reserved word that carries the older quote's context and side
+    case.phase("look-alikes")
+    case.written_forwards.add(spare_forward)
+    key = base << 51 | side << 50
+
+    def update(gap):
+        word = ive_model.forward_update_word(spare_forward, ive_encode.money(50.0)) | key
+        case.engine.message(word)
+        case.message(word, gap)
+
+    def reserved(gap):
+        case.message(2 << 94 | generator.getrandbits(32) << 62 | key | generator.getrandbits(32), gap)
+
+    for offset in (10, FIRST_EXIT - SUPERSEDE_SEEN_AFTER):
+        trial((base, side, three), [(offset, update)])
+        trial((base, side, three), [(offset, reserved)])
+
+    # a newer quote offered during a forward update's hold compares only once it is taken
+    case.phase("behind update")
+
+    def update_then_quote(gap):
+        case.forward_update(spare_forward, ive_encode.money(generator.uniform(40.0, 60.0)), gap=gap)
+        newer(base, side)(0)
+
+    for offset in range(24, 32):
+        trial((base, side, three), [(offset, update_then_quote)], same_key=offset + FORWARD_HOLD + 1)
+
+    # results held on the link, so that a finished older quote waits in its slot when the newer one arrives
+    case.phase("results held")
+    for offset in (10, 43, 66, 91, 96, 130):
+        trial((base, side, three), [(offset, newer(base, side))], same_key=offset, held=True)
+
+    # With every slot taken and results held, one result leaves and the waiting quote takes its slot. The
+    # newer quote on the same key must not flag its own slot, and a flag must not outlive its quote.
+    case.phase("slot reuse")
+    fillers = [(number, quote_side) for number in others for quote_side in (0, 1)]
+    filler_prices = {key: priced(case, *key, lambda status, passes: passes >= 5) for key in fillers}
+
+    def fill(count):
+        for number, quote_side in fillers[:count]:
+            case.quote(number, quote_side, filler_prices[number, quote_side])
+
+    for superseded in (False, True):
+        case.ready(READY_LOW)
+        case.older_quote(base, side, three, timed=False)
+        if superseded:
+            newer(base, side)(9)
+            fill(SLOTS - 2)
+            newer(base, 1 - side)(0)
+        else:
+            fill(SLOTS - 1)
+            newer(base, side)(0)
+        case.op(OP_FILL, 0, 100)
+        case.ready(READY_PULSE)
+        case.wait(60)
+        case.ready(READY_HIGH)
+        case.sync()
+
+    # three quotes on one key, the middle one in contention
+    case.phase("three in a row")
+    for offset in (5, 30, 60, 80):
+        later = [(offset, newer(base, side)), (offset + 4, newer(base, side))]
+        trial((base, side, three), later, same_key=offset)
+
+    # streams on a few keys and on every key, with the result link stalling
+    case.phase("streams")
+    keys = [(base, side), (base, 1 - side), (neighbours[0], side), (neighbours[10], 1 - side)]
+    case.ready(READY_RANDOM, 0xA000)
+    for _ in range(150):
+        context, quote_side = generator.choice(keys)
+        newer(context, quote_side)(generator.randrange(4))
+    keys = [(number, quote_side) for number in [base] + neighbours for quote_side in (0, 1)]
+    for _ in range(300):
+        context, quote_side = generator.choice(keys)
+        newer(context, quote_side)(generator.randrange(8))
+    case.sync()
+    case.ready(READY_HIGH)
+
+    # slow quotes on distinct keys, as many as the loop's stages, fill it while each loop table is written
+    case.phase("loop full")
+    case.write(LIMITS, 1, 31)
+    case.write(LIMITS, 0, 0)
+    for number in [base] + neighbours:
+        for quote_side in (0, 1):
+            price = priced(case, number, quote_side, lambda status, passes: passes >= 9, volatility_range=(0.08, 1.5))
+            case.quote(number, quote_side, price)
+    case.wait(150)
+    for target in (RCPV, CDF, DENS, RCPG):
+        address, value, index = spares[target]
+        case.write(target, address, value ^ 0x5A5A0000_00000A5A, flags=WRITE_SHADOW, shadow=index, poll_limit=4)
+    case.sync()
+    for target in (RCPV, CDF, DENS, RCPG):
+        address, value, index = spares[target]
+        case.read(target, address, flags=READ_SHADOW, index=index)
+    for name in ("pass_limit", "step_tol"):
+        case.write(LIMITS, LIMIT_NAMES.index(name), ive_model.LIMIT_DEFAULTS[name])
+
+    # every exit's window edge was met
+    case.count(COUNT_WINDOW_EDGE, edges[0], edges[0])
+    case.count(COUNT_PAST_EDGE, edges[1], edges[1])
+
+
 # builder, ring_clk period in ns, watchdog in us of simulated time (the workload's also covers the
 # table load at the signed-off 10 ns ring period, which the power check runs)
 RUNS = {
@@ -1571,6 +1841,7 @@ RUNS = {
     "stress": (stress, 1.25, 250),
     "limits": (limits, 1.25, 250),
     "table_writes": (table_writes, 1.25, 250),
+    "supersede": (supersede, 1.25, 200),
 }
 
 

@@ -10,6 +10,9 @@ module ive_retire (
     input  wire [5:0]  exit_slot,
     input  wire [4:0]  exit_passes,
     input  wire [2:0]  exit_status,
+`ifdef IVE_SUPERSEDE
+    input  wire        exit_superseded,
+`endif
     input  wire [35:0] retire_rsqrt_digits,
 
     output reg         retire_valid,
@@ -43,14 +46,22 @@ module ive_retire (
         if (reset)
             capture_valid <= 1'b0;
         else
+`ifdef IVE_SUPERSEDE
+            capture_valid <= exit_valid && (exit_done || exit_superseded);
+`else
             capture_valid <= exit_valid && exit_done;
+`endif
     end
 
     always @(posedge clk) begin
         capture_value <= exit_value;
         capture_slot <= exit_slot;
         capture_passes <= exit_passes;
+`ifdef IVE_SUPERSEDE
+        capture_status <= exit_superseded ? STATUS_SUPERSEDED : exit_status;
+`else
         capture_status <= exit_status;
+`endif
     end
 
     // Form v times 1/sqrt T in carry-save form. Slot control reads 1/sqrt T a cycle

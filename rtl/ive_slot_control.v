@@ -30,6 +30,9 @@ module ive_slot_control #(
     input  wire         exit_done,
     input  wire         exit_early_valid,
     input  wire [5:0]   exit_early_slot,
+`ifdef IVE_SUPERSEDE
+    output wire         exit_superseded,
+`endif
 
     input  wire         bubble_request,
     output wire         bubble_grant,
@@ -73,6 +76,9 @@ module ive_slot_control #(
     wire [35:0]  rsqrt_digits;
     wire         pick_clock;
     wire         ready_clock;
+`ifdef IVE_SUPERSEDE
+    wire [12*SLOTS-1:0] slot_keys;
+`endif
 
     wire [SLOTS-1:0] waiting_decoded;
     wire [SLOTS-1:0] early_decoded;
@@ -88,7 +94,11 @@ module ive_slot_control #(
     reg  [149:0] ready_token;
 
     // Head choice inputs, all from registers
+`ifdef IVE_SUPERSEDE
+    assign returning = exit_valid && !exit_done && !exit_superseded;
+`else
     assign returning = exit_valid && !exit_done;
+`endif
 
     // Hold a reserved bubble while a returning token would need the store port that a new
     // token is using. A blocked cycle takes a slot that cannot free before the run ends, so
@@ -274,6 +284,9 @@ module ive_slot_control #(
         .result_sigma       (retire_sigma),
         .result_status      (retire_status),
         .result_passes      (retire_passes),
+`ifdef IVE_SUPERSEDE
+        .identity_keys      (slot_keys),
+`endif
         .token_read_select  (pick_select),
         .token_read         (file_token),
         .rsqrt_read_select  (early_select),
@@ -286,5 +299,25 @@ module ive_slot_control #(
         .read_status        (read_status),
         .read_passes        (read_passes)
     );
+
+`ifdef IVE_SUPERSEDE
+    // Superseded flags
+    ive_supersede #(
+        .SLOTS (SLOTS)
+    ) u_supersede (
+        .clk              (clk),
+        .reset            (reset),
+        .alloc_write      (alloc_write),
+        .alloc_slot       (alloc_slot),
+        .alloc_context    (alloc_context),
+        .alloc_side       (alloc_side),
+        .slot_keys        (slot_keys),
+        .free_push        (free_push),
+        .free_push_slot   (free_push_slot),
+        .exit_early_valid (exit_early_valid),
+        .early_decoded    (early_decoded),
+        .exit_superseded  (exit_superseded)
+    );
+`endif
 
 endmodule

@@ -26,6 +26,10 @@ module ive_slot_file #(
     input  wire [2:0]   result_status,
     input  wire [4:0]   result_passes,
 
+`ifdef IVE_SUPERSEDE
+    output wire [12*SLOTS-1:0] identity_keys,
+`endif
+
     input  wire [SLOTS-1:0] token_read_select,
     output wire [149:0]     token_read,
 
@@ -108,6 +112,9 @@ module ive_slot_file #(
             assign rsqrt_all[22*index +: 22] = rsqrt;
             assign token_all[150*index +: 150] = token;
             assign result_all[40*index +: 40] = result;
+`ifdef IVE_SUPERSEDE
+            assign identity_keys[12*index +: 12] = identity[11:0];
+`endif
         end
     endgenerate
 

@@ -135,6 +135,9 @@ module laiwu_ive #(
     wire [2:0]   exit_status;
     wire         exit_early_valid;
     wire [5:0]   exit_early_slot;
+`ifdef IVE_SUPERSEDE
+    wire         exit_superseded;
+`endif
 
     // Retire and result link
     wire [35:0]  retire_rsqrt_digits;
@@ -384,6 +387,9 @@ module laiwu_ive #(
         .exit_done           (exit_done),
         .exit_early_valid    (exit_early_valid),
         .exit_early_slot     (exit_early_slot),
+`ifdef IVE_SUPERSEDE
+        .exit_superseded     (exit_superseded),
+`endif
         .bubble_request      (bubble_request),
         .bubble_grant        (bubble_grant),
         .retire_rsqrt_digits (retire_rsqrt_digits),
@@ -438,6 +444,9 @@ module laiwu_ive #(
         .exit_slot           (exit_token[149:144]),
         .exit_passes         (exit_token[154:150]),
         .exit_status         (exit_status),
+`ifdef IVE_SUPERSEDE
+        .exit_superseded     (exit_superseded),
+`endif
         .retire_rsqrt_digits (retire_rsqrt_digits),
         .retire_valid        (retire_valid),
         .retire_slot         (retire_slot),

@@ -84,6 +84,23 @@ module laiwu_ive_tb;
     localparam int QUOTE_DONE = 3;
     localparam int QUOTE_CUT = 4;
 
+    // result status and supersede trial flags
+    localparam int RESULT_SUPERSEDED = 3;
+    localparam int TRIAL_ALONE = 32'h01;
+    localparam int TRIAL_TIMED = 32'h02;
+
+    // Exits of a quote alone in the loop, in clk edges from the edge that takes it, and the result word taken
+    // at an idle result link after its exit. Under contention these are the earliest edges.
+    localparam int FIRST_EXIT = 44;
+    localparam int EXIT_STEP = 24;
+    localparam int RESULT_AFTER_EXIT = 8;
+
+    // Supersede window of the final revision. An exit at edge e sees a newer quote that the link took at edge a
+    // when e >= a + SUPERSEDE_SEEN_AFTER, and its superseded result is taken SUPERSEDED_RESULT_AFTER edges after
+    // that exit. model/ive_cases.py places its sweeps around the same numbers.
+    localparam int SUPERSEDE_SEEN_AFTER = 2;
+    localparam int SUPERSEDED_RESULT_AFTER = 8;
+
     // ring frame kinds, as the monitor saw them
     localparam int FRAME_CHECKED = 0;
     localparam int FRAME_IGNORED = 1;
@@ -99,7 +116,7 @@ module laiwu_ive_tb;
     localparam int QUOTE_LIMIT = 16384;
     localparam int SHADOW_WORDS = 64;
     localparam int GROUPS = 256;
-    localparam int COUNTERS = 12;
+    localparam int COUNTERS = 20;
 
     // ports
     logic          clk = 1'b0;
@@ -152,6 +169,8 @@ module laiwu_ive_tb;
     bit          verbose = 1'b0;
     bit          finished = 1'b0;
     bit          clock_held = 1'b0;
+    string       revision;
+    bit          final_revision = 1'b0;
 
     // program and expected results
     logic [191:0] program_memory [0:PROGRAM_WORDS-1];
@@ -172,6 +191,11 @@ module laiwu_ive_tb;
     realtime      quote_accepted_time [0:QUOTE_LIMIT-1];
     realtime      quote_finished_time [0:QUOTE_LIMIT-1];
     logic [4:0]   quote_passes [0:QUOTE_LIMIT-1];
+    logic [7:0]   quote_trial [0:QUOTE_LIMIT-1];
+    logic [11:0]  quote_key [0:QUOTE_LIMIT-1];
+    logic [31:0]  quote_sequence [0:QUOTE_LIMIT-1];
+    longint       quote_newer_at [0:QUOTE_LIMIT-1];
+    int           key_latest [0:4095];
     int           quotes_enqueued = 0;
     int           quotes_in_core = 0;
     int           quotes_done = 0;
@@ -273,6 +297,9 @@ module laiwu_ive_tb;
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("ring_ns=%f", ring_ns));
         void'($value$plusargs("error_limit=%d", error_limit));
+        revision = "base";
+        void'($value$plusargs("revision=%s", revision));
+        final_revision = revision == "final";
         verbose = $test$plusargs("verbose");
         clk_low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
         clk_high_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_low_ns;
@@ -438,6 +465,7 @@ module laiwu_ive_tb;
     task automatic accept_message(input int position);
         logic [95:0] word;
         int index;
+        int key;
 
         word = link_word[position];
         if (word[95:94] != 2'd0) begin
@@ -447,6 +475,14 @@ module laiwu_ive_tb;
         if (quote_state[index] != QUOTE_QUEUED) begin
             fail($sformatf("quote %0d taken twice", index));
         end
+
+        // note the first newer quote on the last quote's context and side
+        key = int'(word[61:50]);
+        if (key_latest[key] >= 0 && quote_newer_at[key_latest[key]] < 0) begin
+            quote_newer_at[key_latest[key]] = cycle;
+        end
+        key_latest[key] = index;
+
         quote_state[index] = QUOTE_ACCEPTED;
         quote_accepted_at[index] = cycle;
         quote_accepted_time[index] = $realtime;
@@ -458,6 +494,7 @@ module laiwu_ive_tb;
         int alternative;
         logic [31:0] matching;
         bit matched;
+        bit superseded;
         logic [7:0] flags;
 
         index = int'(word[79:64]);
@@ -478,36 +515,53 @@ module laiwu_ive_tb;
             return;
         end
 
-        // compare with every word the model allows
-        matching = '0;
-        matched = 1'b0;
-        for (alternative = 0; alternative < int'(quote_count[index]); alternative++) begin
-            if (expect_memory[quote_first[index] + alternative] === word) begin
-                matched = 1'b1;
-                if (alternative < 32) begin
-                    matching[alternative] = 1'b1;
+        // only the final revision supersedes, and a quote alone in the loop has one outcome
+        superseded = word[31:29] == 3'(RESULT_SUPERSEDED);
+        if (superseded && !final_revision) begin
+            fail($sformatf("quote %0d superseded in the base revision: %s", index, result_text(word)));
+        end
+        if ((quote_trial[index] & TRIAL_ALONE) != 0) begin
+            check_alone(index, word, matching);
+        end else if (superseded) begin
+            if (final_revision) begin
+                check_superseded(index, word);
+            end
+            matching = '1;
+        end else begin
+            // compare with every word the model allows
+            matching = '0;
+            matched = 1'b0;
+            for (alternative = 0; alternative < int'(quote_count[index]); alternative++) begin
+                if (expect_memory[quote_first[index] + alternative] === word) begin
+                    matched = 1'b1;
+                    if (alternative < 32) begin
+                        matching[alternative] = 1'b1;
+                    end
                 end
             end
-        end
-        flags = quote_flags[index];
-        if ((flags & MESSAGE_SELECT) != 0) begin
-            if (selector[quote_group[index]] < 0) begin
-                fail($sformatf("quote %0d waits on a read that never chose", index));
-            end else begin
-                matching = matching & (32'd1 << selector[quote_group[index]]);
-                matched = matching != 0;
+            flags = quote_flags[index];
+            if ((flags & MESSAGE_SELECT) != 0) begin
+                if (selector[quote_group[index]] < 0) begin
+                    fail($sformatf("quote %0d waits on a read that never chose", index));
+                end else begin
+                    matching = matching & (32'd1 << selector[quote_group[index]]);
+                    matched = matching != 0;
+                end
             end
-        end
-        if (!matched) begin
-            fail($sformatf("quote %0d result %s differs from the model", index, result_text(word)));
-            for (alternative = 0; alternative < int'(quote_count[index]) && alternative < 6; alternative++) begin
-                $display("    model allows %s", result_text(expect_memory[quote_first[index] + alternative]));
+            if (!matched) begin
+                fail($sformatf("quote %0d result %s differs from the model", index, result_text(word)));
+                for (alternative = 0; alternative < int'(quote_count[index]) && alternative < 6; alternative++) begin
+                    $display("    model allows %s", result_text(expect_memory[quote_first[index] + alternative]));
+                end
             end
-        end
-        if (quote_count[index] > 1) begin
-            counter[8] = counter[8] + 1;
-            if (!matching[0]) begin
-                counter[9] = counter[9] + 1;
+            if (quote_count[index] > 1) begin
+                counter[8] = counter[8] + 1;
+                if (!matching[0]) begin
+                    counter[9] = counter[9] + 1;
+                end
+            end
+            if (final_revision) begin
+                check_kept(index, word);
             end
         end
         quote_matches[index] = matching;
@@ -517,6 +571,137 @@ module laiwu_ive_tb;
         quote_passes[index] = word[28:24];
         quotes_in_core = quotes_in_core - 1;
         quotes_done = quotes_done + 1;
+    endtask
+
+    // A quote alone in the loop leaves its exits at fixed cycles, so the window gives its exact result: superseded
+    // at the first exit that sees the newer quote, else its normal result.
+    task automatic check_alone(input int index, input logic [95:0] word, output logic [31:0] matching);
+        int passes;
+        int exit_number;
+        int judged;
+        int wanted;
+        longint taken;
+        longint newer;
+        longint exit_cycle;
+        longint expected_cycle;
+        string offset_text;
+
+        passes = int'(expect_memory[quote_first[index]][28:24]);
+        taken = quote_accepted_at[index];
+        newer = quote_newer_at[index];
+        matching = '0;
+        if (int'(quote_count[index]) != passes + 1) begin
+            fail($sformatf("program gives %0d results for quote %0d of %0d passes", quote_count[index], index, passes));
+            return;
+        end
+
+        // find the first exit that sees the newer quote, and count the window edges met
+        judged = 0;
+        for (exit_number = 1; exit_number <= passes; exit_number++) begin
+            exit_cycle = taken + FIRST_EXIT + EXIT_STEP * (exit_number - 1);
+            if (newer >= 0) begin
+                if (exit_cycle - newer == SUPERSEDE_SEEN_AFTER) begin
+                    counter[12] = counter[12] + 1;
+                end
+                if (exit_cycle - newer == SUPERSEDE_SEEN_AFTER - 1) begin
+                    counter[13] = counter[13] + 1;
+                end
+                if (judged == 0 && exit_cycle - newer >= SUPERSEDE_SEEN_AFTER) begin
+                    judged = exit_number;
+                end
+            end
+        end
+        counter[18] = counter[18] + 1;
+        if (judged != 0) begin
+            counter[14] = counter[14] + 1;
+        end else if (newer >= 0) begin
+            counter[15] = counter[15] + 1;
+        end
+
+        // the base revision never supersedes
+        wanted = final_revision ? judged : 0;
+        if (wanted == 0) begin
+            expected_cycle = taken + FIRST_EXIT + EXIT_STEP * (passes - 1) + RESULT_AFTER_EXIT;
+        end else begin
+            expected_cycle = taken + FIRST_EXIT + EXIT_STEP * (wanted - 1) + SUPERSEDED_RESULT_AFTER;
+        end
+        offset_text = newer >= 0 ? $sformatf("newer quote taken at +%0d", newer - taken) :
+                                   "no newer quote on its context and side";
+        if (expect_memory[quote_first[index] + wanted] !== word) begin
+            fail($sformatf("quote %0d of %0d passes, %s: result %s", index, passes, offset_text, result_text(word)));
+            $display("    expected %s", result_text(expect_memory[quote_first[index] + wanted]));
+        end else begin
+            matching[wanted] = 1'b1;
+        end
+        if ((quote_trial[index] & TRIAL_TIMED) != 0 && cycle != expected_cycle) begin
+            fail($sformatf("quote %0d of %0d passes, %s: result taken at +%0d, expected +%0d", index,
+                           passes, offset_text, cycle - taken, expected_cycle - taken));
+        end
+        if (verbose) begin
+            $display("alone quote %0d of %0d passes, %s: status %0d passes %0d after %0d cycles", index, passes,
+                     offset_text, word[31:29], word[28:24], cycle - taken);
+        end
+    endtask
+
+    // a superseded result needs a newer quote on its context and side that one of its exits could see
+    task automatic check_superseded(input int index, input logic [95:0] word);
+        int passes;
+        int most;
+        int alternative;
+        longint taken;
+        longint newer;
+        longint earliest;
+
+        passes = int'(word[28:24]);
+        taken = quote_accepted_at[index];
+        newer = quote_newer_at[index];
+        most = 0;
+        for (alternative = 0; alternative < int'(quote_count[index]); alternative++) begin
+            if (int'(expect_memory[quote_first[index] + alternative][28:24]) > most) begin
+                most = int'(expect_memory[quote_first[index] + alternative][28:24]);
+            end
+        end
+        counter[16] = counter[16] + 1;
+        if (word[95:64] !== quote_sequence[index] || word[63:32] !== 32'd0 || word[23:12] !== quote_key[index] ||
+            word[11:0] !== 12'd0 || passes < 1 || passes > most) begin
+            fail($sformatf("quote %0d of at most %0d passes superseded with wrong fields: %s", index, most,
+                           result_text(word)));
+        end
+        if (newer < 0) begin
+            fail($sformatf("quote %0d superseded with no newer quote on its context and side: %s", index,
+                           result_text(word)));
+            return;
+        end
+
+        // the judging exit came after the window opened, and no earlier exit could have missed the newer quote
+        earliest = taken + FIRST_EXIT + EXIT_STEP * (passes - 1);
+        if (cycle < newer + SUPERSEDE_SEEN_AFTER + SUPERSEDED_RESULT_AFTER) begin
+            fail($sformatf("quote %0d superseded at +%0d, too early for the newer quote taken at +%0d: %s", index,
+                           cycle - taken, newer - taken, result_text(word)));
+        end
+        if (cycle < earliest + SUPERSEDED_RESULT_AFTER) begin
+            fail($sformatf("quote %0d superseded at +%0d, too early for pass %0d: %s", index, cycle - taken, passes,
+                           result_text(word)));
+        end
+        if (passes > 1 && earliest - EXIT_STEP >= newer + SUPERSEDE_SEEN_AFTER) begin
+            fail($sformatf("quote %0d superseded at exit %0d, but exit %0d saw the newer quote taken at +%0d: %s",
+                           index, passes, passes - 1, newer - taken, result_text(word)));
+        end
+    endtask
+
+    // a result that is not superseded had no newer quote that its last exit must have seen
+    task automatic check_kept(input int index, input logic [95:0] word);
+        longint last_exit;
+
+        if (quote_newer_at[index] < 0) begin
+            return;
+        end
+        counter[17] = counter[17] + 1;
+        last_exit = quote_accepted_at[index] + FIRST_EXIT + EXIT_STEP * (int'(word[28:24]) - 1);
+        if (last_exit >= quote_newer_at[index] + SUPERSEDE_SEEN_AFTER) begin
+            fail($sformatf("quote %0d kept, although a quote on its context and side was taken at +%0d: %s", index,
+                           quote_newer_at[index] - quote_accepted_at[index], result_text(word)));
+        end
     endtask
 
     // note the core reset's edges
@@ -899,6 +1084,10 @@ module laiwu_ive_tb;
             quote_count[index] = d[103:96];
             quote_group[index] = d[111:104];
             quote_flags[index] = d[119:112];
+            quote_trial[index] = d[127:120];
+            quote_key[index] = d[61:50];
+            quote_sequence[index] = d[93:62];
+            quote_newer_at[index] = -1;
             if (index + 1 > quotes_enqueued) begin
                 quotes_enqueued = index + 1;
             end
@@ -1588,6 +1777,11 @@ module laiwu_ive_tb;
             quote_state[index] = QUOTE_NONE;
             quote_matches[index] = '0;
             quote_passes[index] = '0;
+            quote_trial[index] = '0;
+            quote_newer_at[index] = -1;
+        end
+        for (index = 0; index < 4096; index++) begin
+            key_latest[index] = -1;
         end
         for (index = 0; index < GROUPS; index++) begin
             monotonic_position[index] = 0;
@@ -1615,9 +1809,14 @@ module laiwu_ive_tb;
             $display("BENCH FAIL: no program for test %s under %s", test_name, case_folder);
             $finish;
         end
+        if (revision != "base" && revision != "final") begin
+            $display("BENCH FAIL: unknown revision %s", revision);
+            $finish;
+        end
         quote_total = entry_a(0);
         expect_total = int'(entry_d(0)[31:0]);
-        $display("test %s: %0d quotes, ring_clk %0.3f ns, clk %0.3f ns", test_name, quote_total, ring_ns, period_ns);
+        $display("test %s, %s revision: %0d quotes, ring_clk %0.3f ns, clk %0.3f ns", test_name, revision, quote_total,
+                 ring_ns, period_ns);
         fork
             begin
                 repeat (8) @(posedge clk);
@@ -1659,6 +1858,11 @@ module laiwu_ive_tb;
         $display("writes after a ring reset with clk held: %0d busy, %0d accepted", counter[10], counter[11]);
         $display("quotes with several allowed results: %0d, %0d of them not on the first; reads that chose a later word: %0d",
                  counter[8], counter[9], counter[6]);
+        $display("alone quotes: %0d, %0d in a newer quote's window, %0d with a newer quote too late", counter[18],
+                 counter[14], counter[15]);
+        $display("window edges met: %0d at the last offset an exit sees, %0d one past it", counter[12], counter[13]);
+        $display("other quotes: %0d superseded, %0d kept with a newer quote on their context and side", counter[16],
+                 counter[17]);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
