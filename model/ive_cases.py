@@ -983,6 +983,77 @@ def bound_quotes(case, contexts):
     case.sync()
 
 
+def normalized_price(case, context, price):
+    """C/F or P/F as Q0.24, as the intake forms it from the forward word."""
+    forward = case.engine.forwards[ive_model.context_fields(case.engine.contexts[context])["forward"]]
+    return (price * (forward & ive_model.MASK24) << 1) >> (48 - (forward >> 24 & 0x3F))
+
+
+def price_reaching(case, context, normalized):
+    """The lowest price whose normalized price reaches normalized."""
+    low, high = 0, MASK32 + 1
+    while low < high:
+        middle = (low + high) // 2
+        if normalized_price(case, context, middle) >= normalized:
+            high = middle
+        else:
+            low = middle + 1
+    if low > MASK32:
+        raise ValueError(f"{case.name}: no price on context {context} reaches {normalized:#x}")
+    return low
+
+
+def upper_bound_contexts(case, contexts, each=2):
+    """Contexts whose r has bit 4 clear and set, each with 4r below 1 and at or above it."""
+    groups = collections.defaultdict(list)
+    Recorder.enabled = False
+    try:
+        for number in contexts:
+            context = case.engine.contexts[number]
+            forward = case.engine.forwards[ive_model.context_fields(context)["forward"]]
+            price = case.price(number, case.meta[number]["volatility"], 1)
+            quote = ive_model.intake(case.engine.tables, case.engine.limits, price, 1, context, forward)
+            if quote["bounds"]:
+                continue
+            ratio = quote["ratio"]
+            assert quote["cstar"] == normalized_price(case, number, price) + ive_model.ONE_Q24 - (ratio << 2)
+            group = groups[ratio >> 4 & 1, ratio << 2 >= ive_model.ONE_Q24]
+            if len(group) < each:
+                group.append((number, ratio))
+    finally:
+        Recorder.enabled = True
+    if len(groups) < 4 or min(len(group) for group in groups.values()) < each:
+        raise ValueError(f"{case.name}: too few contexts for the upper bounds")
+    return [chosen for key in sorted(groups) for chosen in groups[key]]
+
+
+def upper_bound_quotes(case, contexts):
+    """Puts at P/F = 4r and calls at C/F = 1, to the code, and calls at each value of C/F bits 25:24."""
+    case.phase("upper bounds")
+    rounds = collections.defaultdict(list)
+    for number, ratio in upper_bound_contexts(case, contexts):
+        bound = ratio << 2
+
+        # Place puts next to 4r on each side and up to 64 codes away, where bit 4 of r decides the compare.
+        puts = [price_reaching(case, number, bound - 64), price_reaching(case, number, bound) - 1,
+                price_reaching(case, number, bound), price_reaching(case, number, bound + 64) - 1]
+
+        # calls just under 1, at 1, at 2 and just under 4
+        one = ive_model.ONE_Q24
+        calls = [price_reaching(case, number, one) - 1, price_reaching(case, number, one),
+                 price_reaching(case, number, 2 * one), price_reaching(case, number, 4 * one) - 1]
+        for step, (put, call) in enumerate(zip(puts, calls)):
+            rounds[step] += [(number, 1, put, step >= 2), (number, 0, call, step >= 1)]
+
+    # Send one quote on each context and side in a round, then wait for the results. The final revision
+    # supersedes an older quote on the same context and side, and its result then shows no bounds check.
+    for step in sorted(rounds):
+        for number, side, price, outside in rounds[step]:
+            _, result = case.quote(number, side, price)
+            assert (result >> 29 & 7 == ive_model.STATUS_BOUNDS) == outside, (number, side, price)
+        case.sync()
+
+
 def boundary_quotes(case, contexts):
     case.phase("boundary strikes")
     for context in contexts:
@@ -1497,6 +1568,7 @@ def limits(case):
     case.sync()
     bound_quotes(case, contexts[8:14])
     boundary_quotes(case, boundary)
+    upper_bound_quotes(case, contexts)
 
 
 def table_writes(case):

@@ -3,3 +3,4 @@ base-r1,2026-12-22,1992829,placement,48,-422,-91.8,,0,,17124,96366,first placeme
 base-r2,2026-12-22,107c782,placement,40,10,0.0,,,,16406,92693,long paths split in the RTL; synthesis with a 700 ps ABC target; setup repair at placement
 base-r3,2026-12-23,9f21a21,detailed route stopped after its first iteration,40,-13.1,-0.034,-11.5,0,28487,18000,102802,stock clock tree with 5 ps hold margin; routed with ROUTE_END_ITERATION=0; sign-off timing on the dirty route; DRC and LVS fail on its violations
 base-r4,2026-12-23,9b9eef7,routed without the timing ECO stage,40,8.7,0.0,-5.9,0,0,17990,102665,cells padded one site in detailed placement; leaf clock buffers moved to their registers; detailed route clean after 5 iterations; M8 and M9 straps widened at finishing; ECO=0
+final-r1,2026-12-23,40384f0,placement,40,4.7,0.0,,,,16570,93671,final revision with IVE_SUPERSEDE on the base outline and flow of 7f7674e; floorplan check and pin identity pass
