@@ -288,5 +288,8 @@ Limit write while quotes are in flight           each stage sees the old or the 
 Result link held off                             finished quotes wait in their slots, and q_ready falls
                                                  once every slot is taken
 All slots taken                                  q_ready is low until a result leaves
-Two quotes on one context                        independent; both give results in the base revision
+Two quotes on one context                        independent; both give results in the base revision.
+                                                 In the final revision, a newer quote on the same side
+                                                 retires the older one as superseded (the
+                                                 specification, section Final revision)
 ================================================ =====================================================

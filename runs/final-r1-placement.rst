@@ -48,6 +48,9 @@ The worst path of the design, ``q_valid`` to the quote link's ready register, do
 new logic. The compare and the pick stay out of the decision stage (design review R4).
 
 Function (``signoff run signoff/ive_final.toml --only design,bench,coverage,mutants``): design, bench (11
-runs), coverage (99.6% of lines, 99.3% of branches) and mutants (28 of 30 and 19 of 20) passed. Bench
+runs), coverage (99.6% of lines, 99.3% of branches) and mutants (28 of 30 and 19 of 20) passed. The one
+new survivor, u_intake.ratio_s9[4] inverted in the put's upper-bound compare, was caught once the limits
+run sent its bound quotes spaced apart (commit ``b3da443``): mutants then 29 of 30 and 19 of 20, with only
+the two survivors that the base revision also has. Bench
 figures: 3.202 cycles a quote, 3.166 passes a quote, 52 and 24 cycles of latency. Routing and sign-off of
 the final revision were not run.

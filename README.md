@@ -13,8 +13,12 @@ The base revision is **not signed off**. Its RTL is frozen at commit 107c782 and
 (236.088 x 198.450 um core). Run base-r4 took it to a clean detailed route and a GDS. In the sign-off run
 on it, routing, DRC, LVS, setup, clock slew, power and static drop pass. Two misses remain, both listed
 in `signoff/pending`: hold by up to 5.9 ps at FF on 16 scan inputs, and signal slew on 35 pins at SS.
-The timing ECO stage that repairs them was stopped for time in that run. The final revision with
-superseded-quote retirement is not built yet.
+The timing ECO stage that repairs them was stopped for time in that run.
+
+The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
+(`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and run final-r1
+placed it in the base's outline with the same pins, meeting timing at placement. It is not routed or
+signed off yet.
 
 ## Targets and results
 
@@ -46,6 +50,9 @@ Each figure names the run that made it. Runs are recorded in `runs/`. Run base-r
 | Detailed route, DRC, LVS | clean | 0 router violations after 5 iterations; routing, DRC and LVS pass | base-r4 |
 | Power and static drop | at most 3% drop per rail | 109.3 mW (60.8 mW of it the SRAMs' stated power); drop 1.54% (VDD), 1.45% (VSS) | base-r4 sign-off, bench `+test=workload` with ring_clk at 10 ns |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
+| Final revision, placed | same outline and pins; near 54% | +4.7 ps at SS (placement parasitics); 50.1% (16,570 um2 of cells); pins equal to the base's | final-r1 |
+| Final revision, function | supersede window as specified; base results on every quote not superseded | bench 11 runs pass (`+test=supersede`, `+revision=final`); coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 | `signoff run signoff/ive_final.toml --only design,bench,coverage,mutants` at commit b3da443 |
+| Final revision, throughput | at most 4.0 cycles a quote | 3.202 (3.166 passes a quote) | final-r1, bench `+test=workload +revision=final` |
 
 The placed cell count is twice the plan's estimate. The exact-width multipliers and the pipeline flops
 that carry the loop's token account for most of it, and the planned size is corrected in the
@@ -70,6 +77,8 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks |
 | `make self-tests` | each own check run on broken inputs, where it must fail |
 | `make tables cases` | regenerate the tables and the bench's case files from the model |
+| `make place REV=final`, `make bench-final` | the final revision (define `IVE_SUPERSEDE`, `designs/final.json`) through placement; its bench |
+| `make check-pins` | places both revisions and compares their pins, then shows the check failing on a moved pin |
 
 Only SIGNOFF PASS from `signoff run` is signed off. Checks that are not met yet are listed in
 `signoff/pending` with their figures.
@@ -81,6 +90,7 @@ The project's own checks cover what `signoff` does not:
 | Scan shift | `scripts/scan_shift.py` | a pattern shifted through each of the 16 chains of the routed netlist in Icarus, with the inversion at each flop and each chain's length and order |
 | Four-state reset | `scripts/xcheck.py` | no control output unknown after reset, from an unknown state with traffic in flight, on the RTL and the routed netlist (design review R6) |
 | Floorplan and layout | `scripts/check_floorplan.tcl` | utilization (placed), aspect, keep-out, pin sides, macro orientation, routing and supply layers, chains, SLVT share |
+| Pin identity | `scripts/check_pins.py` | the two revisions' pins equal in name, net, direction, use, layer, shape and place |
 
 Timing is flat: the block is one level with no hardened sub-blocks, so `signoff`'s own timing of the
 whole layout is the block's timing, and no flat timing across a hierarchy applies.
