@@ -9,11 +9,14 @@ partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip car
 
 <img src="runs/images/base-r4-route.png" width="360" alt="Routed base revision, run base-r4: SRAMs in orange, flops in blue, the keep-out in red">
 
-The base revision is **not signed off**. Its RTL is frozen at commit 107c782 and its outline is fixed
+The base revision is **not signed off**. Its RTL is frozen at commit 107c782 (the final revision adds
+logic only under a define, and the base RTL preprocesses to the same text) and its outline is fixed
 (236.088 x 198.450 um core). Run base-r4 took it to a clean detailed route and a GDS. In the sign-off run
 on it, routing, DRC, LVS, setup, clock slew, power and static drop pass. Two misses remain, both listed
 in `signoff/pending`: hold by up to 5.9 ps at FF on 16 scan inputs, and signal slew on 35 pins at SS.
-The timing ECO stage that repairs them was stopped for time in that run.
+The timing ECO stage that repairs them was stopped for time in that run. Run base-r5 rebuilds the block
+from a clean checkout with fixes for both misses placed before routing; it had not reached sign-off
+when this was written (runs/base-r5-route.rst).
 
 The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
 (`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and run final-r1
@@ -101,8 +104,13 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
   hold endpoints and 6 slew nets on the routed SPEF and placed 68 buffers. Its changed-net detailed route
   then worked through the whole die at about 30 minutes an iteration and 42 GB, and it was stopped.
   Routing only the changed nets' regions is the next work on the flow.
-- `make signoff` has not run end to end from a clean checkout. Its stages and checks ran one at a time
-  on `build/base` for run base-r4.
+- `make signoff` has not yet run end to end from a clean checkout. Run base-r5
+  (runs/base-r5-route.rst) started it on a clean clone of commit 7f7674e with the fixes for base-r4's
+  misses: port buffers that a tie cell feeds now sit at their ports (12 of the 35 slew misses), and
+  global route repairs slew to 10% under the limit and hold to 12 ps. It reached a detailed route with
+  7 violations left after seven iterations when this was written; its sign-off had not run. The hold
+  repair at the larger margin took 67 minutes at global route and spent 5.4 ps of setup there; repairing
+  it at the clock-tree stage instead is the next change to judge.
 - Three SRAMs got a clock advance under 10 ps at FF in run base-r4 (u_intake.u_log, u_loop.u_dens,
   u_loop.u_rcpg; the aim is 40 ps). Setup still passes at sign-off.
 - Two mutants survive the bench, and the mutant check passes with them. In u_loop.u_normalize_v,
@@ -111,6 +119,17 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
   proof. In u_ring_core, `state == DECODE` in the bubble request only delays a loop-table access by one
   clk cycle. The interface leaves that timing open, so a test for it would pin behaviour that is not
   specified.
+- The final revision is placed (run final-r1) but not routed or signed off. It adds about 1% of cell
+  area, not the 8% that the plan assumed, so it fills the outline to 50.1%, not 54%. The pin check
+  compares placed databases, not routed ones.
+- In the final revision, the older bench phases that send quotes back to back on one context and side
+  (the limits run's first bound phases, much of the reset and table-write runs) see most results
+  superseded, and the bench then checks only that the supersede was allowed. The limits run's new
+  upper-bound phase spaces its quotes for that reason; the older phases were not respaced. The bench
+  checks exact supersede outcomes only for quotes alone in the loop, and no test combines a supersede
+  with a ring access that parks a returning token.
+- The case generator fails on the forward run with `--seed 8` (an empty list); the committed cases use
+  the default seed 7.
 - The M8 and M9 straps widen at finishing (`flow/finish.tcl`), not in the power-grid stage, so the
   route of run base-r4 stayed valid. The power-grid stage should build them at 4 um on the next full
   rebuild.
