@@ -14,9 +14,9 @@ logic only under a define, and the base RTL preprocesses to the same text) and i
 (236.088 x 198.450 um core). Run base-r4 took it to a clean detailed route and a GDS. In the sign-off run
 on it, routing, DRC, LVS, setup, clock slew, power and static drop pass. Two misses remain, both listed
 in `signoff/pending`: hold by up to 5.9 ps at FF on 16 scan inputs, and signal slew on 35 pins at SS.
-The timing ECO stage that repairs them was stopped for time in that run. Run base-r5 rebuilds the block
-from a clean checkout with fixes for both misses placed before routing; it had not reached sign-off
-when this was written (runs/base-r5-route.rst).
+The timing ECO stage that repairs them was stopped for time in that run. Run base-r5 rebuilt the block
+from a clean checkout with fixes placed before routing; on its routed parasitics setup now misses, and
+it had not reached sign-off when this was written (runs/base-r5-route.rst).
 
 The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
 (`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and run final-r1
@@ -107,10 +107,11 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
 - `make signoff` has not yet run end to end from a clean checkout. Run base-r5
   (runs/base-r5-route.rst) started it on a clean clone of commit 7f7674e with the fixes for base-r4's
   misses: port buffers that a tie cell feeds now sit at their ports (12 of the 35 slew misses), and
-  global route repairs slew to 10% under the limit and hold to 12 ps. It reached a detailed route with
-  7 violations left after seven iterations when this was written; its sign-off had not run. The hold
-  repair at the larger margin took 67 minutes at global route and spent 5.4 ps of setup there; repairing
-  it at the clock-tree stage instead is the next change to judge.
+  global route repairs slew to 10% under the limit and hold to 12 ps. Its detailed route came out clean after eight
+  iterations (3.2 hours). On the routed parasitics, before the ECO stage's repair, setup misses by 11 ps
+  (base-r4 met it by 8.4 ps), hold by 4.7 ps and slew on 14 pins. The port-buffer fix held; the larger
+  hold margin at global route cost setup and an hour of repair without closing hold. Its sign-off had
+  not run when this was written. Repairing hold at the clock-tree stage is the next change to judge.
 - Three SRAMs got a clock advance under 10 ps at FF in run base-r4 (u_intake.u_log, u_loop.u_dens,
   u_loop.u_rcpg; the aim is 40 ps). Setup still passes at sign-off.
 - Two mutants survive the bench, and the mutant check passes with them. In u_loop.u_normalize_v,
