@@ -28,9 +28,10 @@ repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_uti
 
 # Free the kit's hold buffers, which the platform's xp pattern bars, for hold repair only
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-# Repair hold to 12 ps, since in run base-r4 the routed parasitics took up to 11 ps from hold slack that
-# read +5.0 ps here (sign-off -5.9 ps at FF on scan inputs behind the slot file's clock gates)
-repair_timing -hold -hold_margin 12 -max_utilization 70
+# Repair hold to 5 ps. Run base-r5 repaired to 12 ps here: 2,778 buffers in 67 minutes, setup at this
+# stage fell from +5.8 to +0.4 ps and read -11 ps routed, and the routed hold still missed by 4.7 ps.
+# The misses that routing adds are left to the timing ECO stage, which times the extracted route.
+repair_timing -hold -hold_margin 5 -max_utilization 70
 set_dont_use $dont_use
 
 # Legalise and reroute what repair changed
