@@ -43,10 +43,11 @@ early: place
 ci: model-check bench bench-final mutants place early check-floorplan check-selftest
 	@echo "ci: every step passed"
 
-# the whole sign-off of a revision from a clean checkout: the command, then the project's own scripts
+# the whole sign-off of a revision from a clean checkout: the command, the hand-off views, then the project's own scripts
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) self-tests || status=1; \
 	exit $$status

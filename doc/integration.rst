@@ -98,19 +98,31 @@ Hand-off
 --------
 
 Each revision is delivered with the same outline and pins, so you can place either one in the same
-footprint.
+footprint. ``make handoff REV=base`` (or ``REV=final``) writes the views from the finished database into
+``build/REV/handoff/``, and ``make signoff`` writes them too.
 
-=========================== ====================================================================
-View                        Use
-=========================== ====================================================================
-GDS                         layout for the chip's assembly
-LEF                         abstract with pins, obstructions and supply pins, for placement and routing
-Liberty                     timing model of the ports, for the chip's timing
-Routed netlist              gate-level netlist, for simulation, equivalence and scan patterns
-SPEF                        parasitics of the routed block
-SDC                         the block's constraints, one file for each mode (func, shift)
-Sign-off reports            timing, layout, power and the checks of each revision
-=========================== ====================================================================
+=========================== ================================== ==========================================
+View                        File                               Use
+=========================== ================================== ==========================================
+GDS                         laiwu_ive.gds                      layout for the chip's assembly
+LEF                         laiwu_ive.lef                      abstract with pins, obstructions and
+                                                               supply pins, for placement and routing
+Liberty                     laiwu_ive_MODE_CORNER.lib          timing model of the ports, for func and
+                                                               shift at SS, FF and TT
+Routed netlist              laiwu_ive.v,                       gate-level netlist, for simulation,
+                            laiwu_ive_supplies.v               equivalence and scan patterns, the
+                                                               second with supply connections
+SPEF                        laiwu_ive.spef                     parasitics of the routed block
+SDC                         laiwu_ive_func.sdc,                the block's constraints, one file a mode,
+                            laiwu_ive_shift.sdc                with the port budgets resolved
+Sign-off reports            build/signoff/REV/                 timing, layout, power and the checks
+=========================== ================================== ==========================================
+
+Each Liberty view is written in an OpenROAD session that loads only its own corner, because a session
+with several corners gives the fast view the slow corner's clock-to-output delays. The views leave out
+the BUFx4_ASAP7_75t_R input driver that the SDC gives, so that your own driver is counted once. The SRAMs
+have a typical view only, so arcs that pass through an SRAM are estimates at SS and FF. The kit's
+extraction rules have one corner, so one SPEF serves every corner.
 
 The base revision never produces the superseded status. The final revision retires a quote as
 superseded when a newer quote on the same context and side arrives, and otherwise gives the base's

@@ -46,7 +46,7 @@ define stage
 	@echo "flow: $(1) of $(REV) started"
 	@start=$$(date +%s); \
 	if ! $(2) > $(BUILD)/logs/$(1).log 2>&1; then tail -40 $(BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; fi; \
-	grep -E '^(floorplan|scan|place|cts|route|global_route|eco|finish):|^(worst slack|tns|Design area)|Chip area for module|GRT-0018|RSZ-0032|RSZ-0062|RSZ-0064|DRT-0267|layout: wrote' $(BUILD)/logs/$(1).log || true; \
+	grep -E '^(floorplan|scan|place|cts|route|global_route|eco|finish|handoff):|^(worst slack|tns|Design area)|Chip area for module|GRT-0018|RSZ-0032|RSZ-0062|RSZ-0064|DRT-0267|layout: wrote' $(BUILD)/logs/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -120,3 +120,20 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.inputs
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Hand-off views: abstract, netlists, parasitics and SDC, then a Liberty view for each corner and mode
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/laiwu_ive.gds
+
+$(BUILD)/handoff.inputs: $(BUILD)/6_final.gds $(FLOW_COMMON) $(CONSTRAINTS) constraints/shift.sdc flow/handoff.tcl FORCE
+	$(call inputs,)
+$(HANDOFF)/laiwu_ive.gds: $(BUILD)/handoff.inputs
+	$(call stage,7_handoff_layout,env HANDOFF_VIEW=layout $(OPENROAD) flow/handoff.tcl)
+	$(call stage,7_handoff_slow_func,env HANDOFF_VIEW=slow:func $(OPENROAD) flow/handoff.tcl)
+	$(call stage,7_handoff_fast_func,env HANDOFF_VIEW=fast:func $(OPENROAD) flow/handoff.tcl)
+	$(call stage,7_handoff_typical_func,env HANDOFF_VIEW=typical:func $(OPENROAD) flow/handoff.tcl)
+	$(call stage,7_handoff_slow_shift,env HANDOFF_VIEW=slow:shift $(OPENROAD) flow/handoff.tcl)
+	$(call stage,7_handoff_fast_shift,env HANDOFF_VIEW=fast:shift $(OPENROAD) flow/handoff.tcl)
+	$(call stage,7_handoff_typical_shift,env HANDOFF_VIEW=typical:shift $(OPENROAD) flow/handoff.tcl)
+	cp $(BUILD)/6_final.gds $@

@@ -76,7 +76,8 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
 | `make final ECO=0` | passes the routed database through the timing ECO stage unrepaired (as in run base-r4) |
-| `make signoff` | the whole flow, the full sign-off run, the own checks and their self-tests |
+| `make signoff` | the whole flow, the full sign-off run, the hand-off views, the own checks and their self-tests |
+| `make handoff` | the hand-off views of the finished revision in `build/REV/handoff/`: GDS, LEF, Liberty for each mode at SS, FF and TT, netlists, SPEF and SDC (the integration notes, section Hand-off) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks |
 | `make self-tests` | each own check run on broken inputs, where it must fail |
 | `make tables cases` | regenerate the tables and the bench's case files from the model |
