@@ -59,7 +59,10 @@ their plusargs and flow runs by their stage.
        +1 to +104 around a three-pass quote's exits and at ±4 offsets around each window edge of a
        five-pass quote, each result checked against the window in the specification, section Final
        revision; every traffic test with ``+revision=final`` compares each result that is not superseded
-       with the base's word. The test fails on the base revision. Placed timing of the final revision at
+       with the base's word. A phase of the same test parks the older token with a ring access to a loop
+       table around its exits and checks that the newer quote supersedes it at the delayed exit. The
+       limits, reset and table-write runs send repeated quotes on distinct contexts, so that their results
+       are compared with the base's word in the final revision too. The test fails on the base revision. Placed timing of the final revision at
        SS: +4.7 ps, the compare and the pick at +438 ps or more (run final-r1). Routed timing of the final
        revision at SS and FF is not run yet.
    * - R5

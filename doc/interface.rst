@@ -292,4 +292,6 @@ Two quotes on one context                        independent; both give results 
                                                  In the final revision, a newer quote on the same side
                                                  retires the older one as superseded (the
                                                  specification, section Final revision)
+A quote on the context and side of a token that  in the final revision, supersedes it at the token's
+a ring access has parked                         next exit, like any token in flight
 ================================================ =====================================================

@@ -656,7 +656,8 @@ The older quote therefore retires at its first exit at or after a + 2, unless it
 You can place the exits from the pins. A quote taken at edge a0 while no other token waits for the
 loop head has its first exit at a0 + 44. Each further pass ends 24 edges after the one before, because a
 returning token enters the loop head at once, whatever else waits. Only a ring access to a loop table
-can park a returning token and delay its later exits. The result word of an exit, superseded or not,
+can park a returning token and delay its later exits. A parked token is queued as waiting (section
+Slot control), so each of its later exits comes as many edges later as it waits. The result word of an exit, superseded or not,
 is taken at edge e + 8 when the result link is idle (r_ready high and no other word waiting), and
 r_valid is first high at that edge. This gives the 52 cycles of a one-pass quote, 44 + 8.
 

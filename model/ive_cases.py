@@ -43,6 +43,7 @@ OP_VERIFY = 0x13
 OP_CLOCK = 0x14
 OP_HELD = 0x15
 OP_CORE_RESET = 0x16
+OP_AT = 0x17
 OP_HEADER = 0x20
 
 # message flags
@@ -57,6 +58,7 @@ MESSAGE_INFO = 0x40
 # supersede trial flags, in the byte above the message flags
 TRIAL_ALONE = 0x01
 TRIAL_TIMED = 0x02
+TRIAL_PARKED = 0x04
 
 # sync conditions
 SYNC_LINK = 1
@@ -150,13 +152,33 @@ EXIT_STEP = 24
 RESULT_AFTER_EXIT = 8
 SUPERSEDE_SEEN_AFTER = 2
 
-# bench counters of the supersede sweeps
+# bench counters of the supersede sweeps and the parked quotes, and count flags
 COUNT_WINDOW_EDGE = 12
 COUNT_PAST_EDGE = 13
+COUNT_PARK_DELAYED = 21
+COUNT_PARK_HELD = 22
+COUNT_FINAL = 0x100
+COUNT_CLEAR = 0x200
+
+# Parked quotes. A train of tokens returns right behind the older one, its first quote taken this many edges
+# after the older quote. The ring access frame's last byte leads the older token's exit by each of the leads,
+# from each of two phases of clk against ring_clk (clk edges that a ring edge leads by 0 to 140 ps and by 560
+# to 700 ps). The leads were placed from a measured run, in which the bubble reached the loop head 7 or 8
+# cycles after the frame's last byte, and one of the two phases always has a ring edge in the clk cycle that
+# a hit needs.
+PARK_TRAIN = 6
+PARK_TRAIN_AFTER = 22
+PARK_LEADS = (5, 6, 7, 8)
+PARK_PHASES_PS = (0, 560)
+PARK_PHASE_WIDTH_PS = 140
 
 # cycles that q_ready stays low after a forward update is taken, and the slots
 FORWARD_HOLD = 14
 SLOTS = 40
+
+# Keys of each pool quote in the reset runs' traffic, its context and clones of it. With four pool quotes a key
+# comes back only after twice the slots, so that a quote has nearly always finished before the next on its key.
+TRAFFIC_KEYS = SLOTS
 
 
 class ScratchConflict(Exception):
@@ -267,6 +289,14 @@ class Case:
     def wait(self, cycles, ring=False):
         self.op(OP_WAIT, cycles, 1 if ring else 0)
 
+    def align(self, lead_ps, width_ps):
+        """Wait for a clk edge that a ring_clk edge leads by lead_ps to lead_ps + width_ps."""
+        self.op(OP_WAIT, lead_ps, 2, width_ps)
+
+    def ring_at(self, quote, cycles):
+        """Send the next ring frame so that its last byte goes out cycles after the link took quote."""
+        self.op(OP_AT, quote, cycles)
+
     def ready(self, mode, parameter=0):
         self.op(OP_READY, mode, parameter)
 
@@ -324,8 +354,8 @@ class Case:
     def status(self, expected, poll=False):
         self.op(OP_STATUS, expected | (0x100 if poll else 0))
 
-    def count(self, counter, low, high=MASK32):
-        self.op(OP_COUNT, counter, low, high)
+    def count(self, counter, low, high=MASK32, clear=False, final=False):
+        self.op(OP_COUNT, counter | (COUNT_FINAL if final else 0) | (COUNT_CLEAR if clear else 0), low, high)
 
     def free_address(self, target, preferred):
         """The first of preferred table words that no earlier try found read."""
@@ -416,7 +446,7 @@ class Case:
         self.message(word, gap, flags, group, alternatives)
         return word, alternatives
 
-    def older_quote(self, context, side, price, gap=0, timed=True):
+    def older_quote(self, context, side, price, gap=0, timed=True, trial=None):
         """A quote alone in the loop: its normal result, then its result superseded at each of its exits."""
         self.note_quote(context)
         word = self.quote_word(context, side, price)
@@ -427,7 +457,9 @@ class Case:
         for exit_number in range(1, passes + 1):
             alternatives.append(ive_model.result_word(sequence, 0, ive_model.STATUS_SUPERSEDED, exit_number, context,
                                                       side))
-        self.message(word, gap, 0, 0, alternatives, TRIAL_ALONE | (TRIAL_TIMED if timed else 0))
+        if trial is None:
+            trial = TRIAL_ALONE | (TRIAL_TIMED if timed else 0)
+        self.message(word, gap, 0, 0, alternatives, trial)
         return passes
 
     def forward_update(self, number, value, gap=0, flags=0):
@@ -489,6 +521,26 @@ class Case:
                     self.draw_context(number, self.random.choice(forwards))
                 numbers.append(number)
         return numbers
+
+    def clone_contexts(self, number, count):
+        """Unused context numbers, two to a pair, that hold the same context word as number.
+
+        A quote on a clone reads the same table words as one on number and gives the same result but for the
+        context field, so that quotes can go back to back on distinct keys without loading more tables.
+        """
+        clones = []
+        for pair in self.free_pairs((count + 1) // 2):
+            for clone in (2 * pair, 2 * pair + 1):
+                self.engine.contexts[clone] = self.engine.contexts[number]
+                self.setup_contexts.add(clone)
+                self.meta[clone] = self.meta[number]
+                clones.append(clone)
+
+            # a pair cloned after the setup words were kept joins them
+            if hasattr(self, "setup_context_words"):
+                self.setup_context_words[pair] = (self.engine.contexts[2 * pair + 1] << 64 |
+                                                  self.engine.contexts[2 * pair])
+        return clones[:count]
 
     def free_pairs(self, count, generator=None):
         """Unused context pairs drawn over the whole range, outside the scratch words."""
@@ -934,21 +986,66 @@ def sweep_offsets(ring_ns, period_ns=1.111):
 def reset_setup(case, forwards_count=2, contexts_count=24):
     forwards = case.setup_forwards(forwards_count)
     contexts = case.context_pairs(contexts_count, forwards)
+    rotating_pool(case, contexts)
     return forwards, contexts
 
 
-def traffic(case, contexts, count, gap_high=2, pool_size=4):
+def draw_pool(case, contexts, pool_size):
+    case.pool = []
+    for _ in range(pool_size):
+        context = case.random.choice(contexts)
+        volatility = case.meta[context]["volatility"] * case.random.uniform(0.85, 1.15)
+        side = case.random.getrandbits(1)
+        case.pool.append((context, side, case.price(context, volatility, side)))
+
+
+def rotating_pool(case, contexts, pool_size=4, keys_each=TRAFFIC_KEYS):
+    """A small pool whose quotes go out on clones of their contexts, in a rotation of distinct keys."""
+    draw_pool(case, contexts, pool_size)
+    case.pool_keys = []
+    for context, side, price in case.pool:
+        for number in [context] + case.clone_contexts(context, keys_each - 1):
+            if (number, side) not in [(key[0], key[1]) for key in case.pool_keys]:
+                case.pool_keys.append((number, side, price))
+    case.random.shuffle(case.pool_keys)
+
+
+def traffic(case, contexts, count, gap_high=2, pool_size=4, flags=0):
     """Quotes drawn from a small pool, so that few table words need loading."""
     if not hasattr(case, "pool"):
-        case.pool = []
-        for _ in range(pool_size):
-            context = case.random.choice(contexts)
-            volatility = case.meta[context]["volatility"] * case.random.uniform(0.85, 1.15)
-            side = case.random.getrandbits(1)
-            case.pool.append((context, side, case.price(context, volatility, side)))
+        draw_pool(case, contexts, pool_size)
     for _ in range(count):
-        context, side, price = case.random.choice(case.pool)
-        case.quote(context, side, price, gap=case.random.randrange(gap_high + 1))
+        if hasattr(case, "pool_keys"):
+
+            # take a key from the older half of the rotation, so that it comes back after half the keys at least
+            key = case.pool_keys.pop(case.random.randrange(len(case.pool_keys) // 2))
+            case.pool_keys.append(key)
+            context, side, price = key
+        else:
+            context, side, price = case.random.choice(case.pool)
+        case.quote(context, side, price, gap=case.random.randrange(gap_high + 1), flags=flags)
+
+
+def distinct_keys(case, draws):
+    """The draws, each repeat of a context and side moved to a clone of the context.
+
+    A run keeps its clones, so that later streams on the same contexts need no more context words.
+    """
+    if not hasattr(case, "spare_clones"):
+        case.spare_clones = collections.defaultdict(list)
+    keys = set()
+    moved = []
+    for context, side, price in draws:
+        number = context
+        if (number, side) in keys:
+            free = [clone for clone in case.spare_clones[context] if (clone, side) not in keys]
+            if not free:
+                free = case.clone_contexts(context, 2)
+                case.spare_clones[context] += free
+            number = free[0]
+        keys.add((number, side))
+        moved.append((number, side, price))
+    return moved
 
 
 def boundary_pairs(case, count, first_forward=128):
@@ -967,7 +1064,11 @@ def boundary_pairs(case, count, first_forward=128):
 
 
 def bound_quotes(case, contexts):
-    """Prices across each no-arbitrage bound in steps of 2^-20 of the forward."""
+    """Prices across each no-arbitrage bound in steps of 2^-20 of the forward.
+
+    Each quote of a context and side goes out on a clone of the context of its own, so that the final revision
+    supersedes none of them.
+    """
     case.phase("at the bounds")
     for number in contexts:
         meta = case.meta[number]
@@ -975,11 +1076,14 @@ def bound_quotes(case, contexts):
         step = max(1, round(forward_value * 2.0 ** -4))
         bounds = [(0, forward_value), (1, meta["strike"]), (0, max(forward_value - meta["strike"], 0.0)),
                   (1, max(meta["strike"] - forward_value, 0.0))]
+        clones = [number] + case.clone_contexts(number, 2 * 17 - 1)
+        sent = [0, 0]
         for side, value in bounds:
             for offset in range(-8, 9):
                 price = ive_encode.money(value) + offset * step
                 if 0 <= price <= MASK32:
-                    case.quote(number, side, price)
+                    case.quote(clones[sent[side]], side, price)
+                    sent[side] += 1
     case.sync()
 
 
@@ -1142,9 +1246,7 @@ def reset_core(case):
     case.op(OP_FILL, 1, 300)
     case.ready(READY_HIGH)
     case.sync()
-    for _ in range(400):
-        context, side, price = generator.choice(case.pool)
-        case.quote(context, side, price, flags=MESSAGE_MEASURE)
+    traffic(case, contexts, 400, gap_high=0, flags=MESSAGE_MEASURE)
     case.sync()
     case.op(OP_FIGURES, 3)
     case.op(OP_VERIFY)
@@ -1250,6 +1352,12 @@ def forward(case):
     forwards = case.setup_forwards(6)
     generator = case.random
     contexts = case.context_pairs(12, forwards)
+
+    # Give a pair of contexts to each forward that a phase quotes on by its number and that the draw left
+    # without one. The fourth forward is only loaded, so it may stay bare.
+    for number in forwards[:3] + forwards[4:]:
+        if not any(case.meta[context]["forward"] == number for context in contexts):
+            contexts += case.context_pairs(2, [number], whole=True)
 
     # forwards of every leading-zero count, with wide and boundary strikes on those from 2^-10 up
     extra = case.extra
@@ -1491,37 +1599,44 @@ def limits(case):
     case.forward_update(zero_forward, 0)
     case.sync()
 
-    # low-vega quotes at and near k = 0.2 and total volatility 0.06
+    # Low-vega quotes at and near k = 0.2 and total volatility 0.06. Each factor goes out on a clone of the
+    # context, so that the final revision supersedes none of them.
     case.phase("low vega")
     for number in tiny:
-        for factor in (1.0, 0.9, 0.8, 1.2, 0.7):
+        clones = [number] + case.clone_contexts(number, 4)
+        for clone, factor in zip(clones, (1.0, 0.9, 0.8, 1.2, 0.7)):
             for side in (0, 1):
                 volatility = case.meta[number]["volatility"] * factor
-                case.quote(number, side, case.price(number, volatility, side))
+                case.quote(clone, side, case.price(number, volatility, side))
     case.sync()
 
-    # quotes out of bounds
+    # quotes out of bounds, a call and a put on each clone of a context
     case.phase("bounds")
     for number in contexts[:8]:
         meta = case.meta[number]
         forward_value = case.forward_values[meta["forward"]]
         intrinsic_call = max(forward_value - meta["strike"], 0.0)
         intrinsic_put = max(meta["strike"] - forward_value, 0.0)
-        case.quote(number, 0, ive_encode.money(forward_value * 1.01))
-        case.quote(number, 0, ive_encode.money(intrinsic_call * 0.99))
-        case.quote(number, 1, ive_encode.money(intrinsic_put * 0.99))
-        case.quote(number, 1, ive_encode.money(meta["strike"] * 1.01))
-        case.quote(number, 0, 0)
-        case.quote(number, 1, 0xFFFFFFFF)
+        clones = [number] + case.clone_contexts(number, 2)
+        case.quote(clones[0], 0, ive_encode.money(forward_value * 1.01))
+        case.quote(clones[1], 0, ive_encode.money(intrinsic_call * 0.99))
+        case.quote(clones[0], 1, ive_encode.money(intrinsic_put * 0.99))
+        case.quote(clones[1], 1, ive_encode.money(meta["strike"] * 1.01))
+        case.quote(clones[2], 0, 0)
+        case.quote(clones[2], 1, 0xFFFFFFFF)
     case.quote(zero_context, 0, ive_encode.money(10.0))
     case.quote(zero_context, 1, ive_encode.money(10.0))
     case.sync()
 
-    # quotes at the pass limit with the default limits
+    # quotes at the pass limit with the default limits, a key found twice moved to a clone
     case.phase("pass limit")
+    keys = set()
     for _ in range(6):
         context, side, price = case.find_quote(lambda s, p: s == ive_model.STATUS_PASS_LIMIT, contexts,
                                                volatility_range=(0.01, 3.0), tries=20000)
+        if (context, side) in keys:
+            context = case.clone_contexts(context, 1)[0]
+        keys.add((context, side))
         case.quote(context, side, price)
     case.sync()
 
@@ -1540,11 +1655,14 @@ def limits(case):
         {"k_limit": 0},
         {"k_limit": 0xFFFFFF, "sigma_max": 0xFFFFFF},
     ]
-    # the same quotes under every setting
+    # the same quotes under every setting, on distinct keys
     draws = []
     for _ in range(24):
         context = generator.choice(contexts)
         draws.append((context, generator.getrandbits(1), case.meta[context]["volatility"] * generator.uniform(0.4, 1.6)))
+    for index, (context, side, volatility) in enumerate(draws):
+        if (context, side) in [(draw[0], draw[1]) for draw in draws[:index]]:
+            draws[index] = (case.clone_contexts(context, 1)[0], side, volatility)
     for number, setting in enumerate(settings):
         case.phase(f"limit set {number}")
         for name, value in setting.items():
@@ -1627,14 +1745,16 @@ def table_writes(case):
         value, slope = list.__getitem__(getattr(case.engine.tables, table), address)
         new_word = ive_tables.word_bits(min(value + (3 << 22), MASK32), slope)
         results, new_tables = switch_results(table, address, new_word)
-        for number, (context, side, price) in enumerate(draws):
+
+        # Clones keep the stream on the hot word while every quote has a key of its own, so that the final
+        # revision supersedes none of them.
+        for number, (context, side, price) in enumerate(distinct_keys(case, draws)):
             case.quote_alternatives(context, side, price, results, gap=0 if number < 120 else 2)
         case.wait(120)
         case.write(target, address, new_word, apply=False)
         case.engine.tables = new_tables
         case.sync()
-        for _ in range(20):
-            context, side, price = generator.choice(pool)
+        for context, side, price in distinct_keys(case, [generator.choice(pool) for _ in range(20)]):
             case.quote(context, side, price)
         case.sync()
 
@@ -1646,8 +1766,7 @@ def table_writes(case):
     while len(slow) < 16:
         context, side, price = case.find_quote(lambda s, p: p >= 9, contexts, volatility_range=(0.08, 1.5))
         slow.append((context, side, price))
-    for _ in range(120):
-        context, side, price = generator.choice(slow)
+    for context, side, price in distinct_keys(case, [generator.choice(slow) for _ in range(120)]):
         case.quote(context, side, price)
     case.wait(150)
     for target in (RCPV, CDF, DENS, RCPG):
@@ -1875,6 +1994,56 @@ def supersede(case):
         newer(context, quote_side)(generator.randrange(8))
     case.sync()
     case.ready(READY_HIGH)
+
+    # A ring access to a loop table parks the older quote's returning token when its bubble meets it, and a train
+    # of tokens that return right behind it keeps it waiting until the train has passed. Every later exit is
+    # then delayed by the park, and the window applies to those exits. The bench finds the park from the
+    # result's edge. After each group, the counts show that the access parked the older quote at least once and,
+    # one edge after its exit, that the newer quote came while it waited.
+    case.phase("parked")
+    loaded = {target: sorted(case.counts[TARGET_TABLES[target][0]]) for target in (RCPV, CDF, DENS, RCPG)}
+
+    # short fillers for the train, so that each trial ends soon after the older quote
+    Recorder.enabled = False
+    train = [key for key in fillers if case.engine.solve(filler_prices[key], key[1], key[0])[2] <= 6]
+    Recorder.enabled = True
+    train = train[:PARK_TRAIN + 1]
+    assert len(train) == PARK_TRAIN + 1
+    park = PARK_TRAIN + 1
+    step = 0
+    for exit_number in (2, 4):
+        exit_offset = FIRST_EXIT + EXIT_STEP * (exit_number - 1)
+        groups = [(offset, True) for offset in (-1, 0, 1, park, park + 1, EXIT_STEP - 2 + park, EXIT_STEP - 1 + park)]
+        for offset, same in groups + [(1, False)]:
+            for phase, lead in [(phase, lead) for phase in PARK_PHASES_PS for lead in PARK_LEADS]:
+                case.align(phase, PARK_PHASE_WIDTH_PS)
+                older = case.quotes
+                case.older_quote(base, 1 - side, five, trial=TRIAL_PARKED)
+
+                # The first of a back-to-back burst enters the loop two cycles ahead of the rest (measured), so
+                # the rest of this one follow the older token's return through the loop head.
+                for number, (context, quote_side) in enumerate(train):
+                    gap = PARK_TRAIN_AFTER - 1 if number == 0 else 0
+                    case.quote(context, quote_side, filler_prices[context, quote_side], gap=gap)
+                gap = exit_offset + offset - (PARK_TRAIN_AFTER + PARK_TRAIN) - 1
+                if same:
+                    newer(base, 1 - side)(gap)
+                else:
+                    case.quote(base, side, outside, gap=gap)
+
+                # Alternate reads and writes of the word that is already there, so that no result changes. The
+                # frame's last byte goes out lead cycles before the older token's exit.
+                case.ring_at(older, exit_offset - lead)
+                target = (RCPV, CDF, DENS, RCPG)[step % 4]
+                address = loaded[target][step % len(loaded[target])]
+                if step % 2:
+                    case.write(target, address, case.word_of(target, address))
+                else:
+                    case.read(target, address)
+                step += 1
+                case.sync()
+            case.count(COUNT_PARK_DELAYED, 1, clear=True)
+            case.count(COUNT_PARK_HELD, 1 if same and offset == 1 else 0, clear=True, final=True)
 
     # slow quotes on distinct keys, as many as the loop's stages, fill it while each loop table is written
     case.phase("loop full")

@@ -28,6 +28,7 @@ module laiwu_ive_tb;
     localparam int OP_CLOCK = 32'h14;
     localparam int OP_HELD = 32'h15;
     localparam int OP_CORE_RESET = 32'h16;
+    localparam int OP_AT = 32'h17;
     localparam int OP_HEADER = 32'h20;
 
     // message flags
@@ -88,6 +89,7 @@ module laiwu_ive_tb;
     localparam int RESULT_SUPERSEDED = 3;
     localparam int TRIAL_ALONE = 32'h01;
     localparam int TRIAL_TIMED = 32'h02;
+    localparam int TRIAL_PARKED = 32'h04;
 
     // Exits of a quote alone in the loop, in clk edges from the edge that takes it, and the result word taken
     // at an idle result link after its exit. Under contention these are the earliest edges.
@@ -116,7 +118,7 @@ module laiwu_ive_tb;
     localparam int QUOTE_LIMIT = 16384;
     localparam int SHADOW_WORDS = 64;
     localparam int GROUPS = 256;
-    localparam int COUNTERS = 20;
+    localparam int COUNTERS = 24;
 
     // ports
     logic          clk = 1'b0;
@@ -218,6 +220,7 @@ module laiwu_ive_tb;
 
     // core side state
     longint       cycle = 0;
+    realtime      cycle_time = 0.0;
     bit           checks_on = 1'b0;
     int           core_low_edges = 0;
     int           core_high_edges = 0;
@@ -262,6 +265,10 @@ module laiwu_ive_tb;
     int           frames_seen = 0;
     int           received_kind = FRAME_CHECKED;
     int           received_length = 0;
+    longint       frame_end_cycle = 0;
+    longint       loop_access_cycle = 0;
+    realtime      frame_due = 0.0;
+    realtime      ring_edge_time = 0.0;
     logic [7:0]   received_status = '0;
     logic [127:0] received_data = '0;
 
@@ -270,6 +277,8 @@ module laiwu_ive_tb;
     logic [31:0]  shadow_header [0:SHADOW_WORDS-1];
     bit           shadow_defined [0:SHADOW_WORDS-1];
     int           counter [0:COUNTERS-1];
+    int           parks_delayed = 0;
+    int           parks_held = 0;
 
     // report a failure and stop after a few
     task automatic fail(input string text);
@@ -328,6 +337,7 @@ module laiwu_ive_tb;
         bit result_taken;
 
         cycle = cycle + 1;
+        cycle_time = $realtime;
         result_taken = 1'b0;
 
         // follow the core reset as a two-flop synchronizer sees it
@@ -520,7 +530,12 @@ module laiwu_ive_tb;
         if (superseded && !final_revision) begin
             fail($sformatf("quote %0d superseded in the base revision: %s", index, result_text(word)));
         end
-        if ((quote_trial[index] & TRIAL_ALONE) != 0) begin
+        if (superseded) begin
+            counter[20] = counter[20] + 1;
+        end
+        if ((quote_trial[index] & TRIAL_PARKED) != 0) begin
+            check_parked(index, word, matching);
+        end else if ((quote_trial[index] & TRIAL_ALONE) != 0) begin
             check_alone(index, word, matching);
         end else if (superseded) begin
             if (final_revision) begin
@@ -559,6 +574,8 @@ module laiwu_ive_tb;
                 if (!matching[0]) begin
                     counter[9] = counter[9] + 1;
                 end
+            end else if (matched) begin
+                counter[19] = counter[19] + 1;
             end
             if (final_revision) begin
                 check_kept(index, word);
@@ -632,6 +649,9 @@ module laiwu_ive_tb;
             $display("    expected %s", result_text(expect_memory[quote_first[index] + wanted]));
         end else begin
             matching[wanted] = 1'b1;
+            if (wanted == 0) begin
+                counter[19] = counter[19] + 1;
+            end
         end
         if ((quote_trial[index] & TRIAL_TIMED) != 0 && cycle != expected_cycle) begin
             fail($sformatf("quote %0d of %0d passes, %s: result taken at +%0d, expected +%0d", index,
@@ -640,6 +660,106 @@ module laiwu_ive_tb;
         if (verbose) begin
             $display("alone quote %0d of %0d passes, %s: status %0d passes %0d after %0d cycles", index, passes,
                      offset_text, word[31:29], word[28:24], cycle - taken);
+        end
+    endtask
+
+    // A quote taken with no token waiting for the loop head, whose exits only one ring access to a loop table can
+    // move, because a returning token enters the head at once. The access's bubble may park it once, which delays
+    // every later exit by one amount and leaves the earlier exits where they were, so the result must fit the
+    // window for some park and that delay. The node acts on a frame only once it has all 21 bytes, so no park
+    // comes before the loop head entry that follows the access frame's last byte.
+    task automatic check_parked(input int index, input logic [95:0] word, output logic [31:0] matching);
+        int passes;
+        int finished;
+        int first_park;
+        int last_park;
+        int park;
+        int exit_number;
+        int judged;
+        int fits;
+        int held;
+        longint taken;
+        longint newer;
+        longint delay;
+        longint park_exit;
+        longint exit_cycle;
+        bit superseded;
+        string offset_text;
+
+        passes = int'(expect_memory[quote_first[index]][28:24]);
+        taken = quote_accepted_at[index];
+        newer = quote_newer_at[index];
+        matching = '0;
+        offset_text = newer >= 0 ? $sformatf("newer quote taken at +%0d", newer - taken) :
+                                   "no newer quote on its context and side";
+        if (int'(quote_count[index]) != passes + 1) begin
+            fail($sformatf("program gives %0d results for quote %0d of %0d passes", quote_count[index], index, passes));
+            return;
+        end
+
+        // the word itself, the base's or superseded at one exit
+        superseded = word[31:29] == 3'(RESULT_SUPERSEDED);
+        finished = superseded ? int'(word[28:24]) : passes;
+        if (finished < 1 || finished > passes ||
+            expect_memory[quote_first[index] + (superseded ? finished : 0)] !== word) begin
+            fail($sformatf("parked quote %0d of %0d passes, %s: result %s", index, passes, offset_text,
+                           result_text(word)));
+            $display("    base result %s", result_text(expect_memory[quote_first[index]]));
+            return;
+        end
+        matching[superseded ? finished : 0] = 1'b1;
+        if (!superseded) begin
+            counter[19] = counter[19] + 1;
+        end
+
+        // Entry 0 is the first, entry n follows exit n. With no delay only the plain schedule is tried.
+        delay = cycle - RESULT_AFTER_EXIT - (taken + FIRST_EXIT + EXIT_STEP * (finished - 1));
+        first_park = delay == 0 ? passes : 0;
+        last_park = delay == 0 ? passes : finished - 1;
+        fits = 0;
+        held = 0;
+        for (park = first_park; park <= last_park; park++) begin
+            park_exit = taken + FIRST_EXIT + EXIT_STEP * (park - 1);
+            if (delay > 0 && park_exit + 1 <= loop_access_cycle) begin
+                continue;
+            end
+            judged = 0;
+            for (exit_number = 1; exit_number <= passes; exit_number++) begin
+                exit_cycle = taken + FIRST_EXIT + EXIT_STEP * (exit_number - 1) + (exit_number > park ? delay : 0);
+                if (final_revision && newer >= 0 && judged == 0 && exit_cycle - newer >= SUPERSEDE_SEEN_AFTER) begin
+                    judged = exit_number;
+                end
+            end
+            if ((judged != 0) == superseded && (judged != 0 ? judged : passes) == finished) begin
+                fits = fits + 1;
+
+                // the newer quote was taken while the token waited in its slot
+                if (delay > 0 && park > 0 && newer > park_exit && newer <= park_exit + delay) begin
+                    held = held + 1;
+                end
+            end
+        end
+        if (delay < 0 || fits == 0) begin
+            fail($sformatf("parked quote %0d of %0d passes, %s: result %s taken at +%0d fits no single park %s",
+                           index, passes, offset_text, result_text(word), cycle - taken,
+                           $sformatf("after the access at +%0d", loop_access_cycle - taken)));
+            return;
+        end
+        if (delay > 0) begin
+            counter[21] = counter[21] + 1;
+            parks_delayed = parks_delayed + 1;
+        end
+        if (held > 0 && held == fits) begin
+            counter[22] = counter[22] + 1;
+            parks_held = parks_held + 1;
+        end else if (held > 0) begin
+            counter[23] = counter[23] + 1;
+        end
+        if (verbose) begin
+            $display("parked quote %0d of %0d passes, %s, access frame ended at +%0d: status %0d passes %0d %s",
+                     index, passes, offset_text, loop_access_cycle - taken, word[31:29], word[28:24],
+                     $sformatf("after %0d cycles, delay %0d, %0d parks fit, %0d of them with the newer quote %s",
+                               cycle - taken, delay, fits, held, "taken while parked"));
         end
     endtask
 
@@ -790,6 +910,7 @@ module laiwu_ive_tb;
         previous_state = node_state;
         previous_low_edges = ring_low_edges;
         ring_last_valid = in_valid;
+        ring_edge_time = $realtime;
         ring_edges = ring_edges + 1;
     end
 
@@ -869,6 +990,15 @@ module laiwu_ive_tb;
         while (!now && ring_last_valid) begin
             ring_step();
         end
+
+        // a frame that is due starts at the first ring edge that puts its last byte at or after that time
+        if (frame_due > 0.0) begin
+            ring_step();
+            while ($realtime + real'(transmit_length - 1) * ring_ns < frame_due) begin
+                ring_step();
+            end
+            frame_due = 0.0;
+        end
         target_count = frames_seen + 1;
         transmit_busy = 1'b1;
         for (index = 0; index < transmit_length; index++) begin
@@ -879,6 +1009,9 @@ module laiwu_ive_tb;
             end
             ring_in_valid <= 1'b1;
             ring_in_data <= transmit[index];
+            if (index == transmit_length - 1) begin
+                frame_end_cycle = cycle;
+            end
             ring_step();
         end
         transmit_position = -1;
@@ -923,6 +1056,12 @@ module laiwu_ive_tb;
             status = 8'hFF;
         end else begin
             status = received_status;
+        end
+
+        // note where an accepted access to a loop table may first take a bubble
+        if (status == 8'(STATUS_ACCEPTED) && header[31:24] == 8'd0 && header[19:16] >= 4'd4 &&
+            header[19:16] <= 4'd8 && (header[23:22] == 2'(RING_WRITE) || header[23:22] == 2'(RING_READ))) begin
+            loop_access_cycle = frame_end_cycle;
         end
     endtask
 
@@ -1630,8 +1769,22 @@ module laiwu_ive_tb;
             OP_WAIT: begin
                 if (b == 0) begin
                     repeat (a) @(posedge clk);
-                end else begin
+                end else if (b == 1) begin
                     repeat (a) @(posedge ring_clk);
+                end else begin
+
+                    // The clocks' phase comes back every few cycles, so wait for a clk edge that a ring edge leads
+                    // by a ps to a + d ps.
+                    count = 0;
+                    do begin
+                        @(posedge clk);
+                        #0;
+                        count = count + 1;
+                    end while (count < 100 && !($realtime - ring_edge_time >= real'(a) / 1000.0 &&
+                                                $realtime - ring_edge_time < real'(a + int'(d[31:0])) / 1000.0));
+                    if (count >= 100) begin
+                        fail($sformatf("no clk edge %0d to %0d ps after a ring edge", a, a + int'(d[31:0])));
+                    end
                 end
             end
             OP_WRITE: ring_write(b, d, a & 8'hFF, (a >> 8) & 8'hFF, (a >> 16) & 8'hFF);
@@ -1757,12 +1910,23 @@ module laiwu_ive_tb;
             end
             OP_PHASE: $display("[%0.1f ns] phase %s", $realtime, d);
             OP_COUNT: begin
-                $display("counter %0d is %0d", a, counter[a]);
-                if (longint'(counter[a]) < longint'(b) || longint'(counter[a]) > longint'(d[31:0])) begin
-                    fail($sformatf("counter %0d is %0d, outside %0d to %0d", a, counter[a], b, d[31:0]));
+                index = a & 8'hFF;
+                $display("counter %0d is %0d", index, counter[index]);
+                if ((a & 32'h100) && !final_revision) begin
+                    $display("counter %0d is bounded in the final revision only", index);
+                end else if (longint'(counter[index]) < longint'(b) ||
+                             longint'(counter[index]) > longint'(d[31:0])) begin
+                    fail($sformatf("counter %0d is %0d, outside %0d to %0d", index, counter[index], b, d[31:0]));
+                end
+                if (a & 32'h200) begin
+                    counter[index] = 0;
                 end
             end
             OP_VERIFY: verify_shadows();
+            OP_AT: begin
+                wait (quote_state[a] == QUOTE_ACCEPTED || quote_state[a] == QUOTE_DONE);
+                frame_due = cycle_time + real'(quote_accepted_at[a] + longint'(b) - cycle) * period_ns + 0.001;
+            end
             OP_CANDIDATE: ;
             default: fail($sformatf("unknown program entry %02h at %0d", code, position - 1));
         endcase
@@ -1863,6 +2027,10 @@ module laiwu_ive_tb;
         $display("window edges met: %0d at the last offset an exit sees, %0d one past it", counter[12], counter[13]);
         $display("other quotes: %0d superseded, %0d kept with a newer quote on their context and side", counter[16],
                  counter[17]);
+        $display("parked quotes: %0d delayed by a ring access, %0d with the newer quote taken while parked, %0d %s",
+                 parks_delayed, parks_held, counter[23], "where that depends on the park");
+        $display("results against the base revision: %0d equal to its only word, %0d %s, %0d superseded",
+                 counter[19], counter[8], "among several allowed words", counter[20]);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -124,14 +124,14 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
 - The final revision is placed (run final-r1) but not routed or signed off. It adds about 1% of cell
   area, not the 8% that the plan assumed, so it fills the outline to 50.1%, not 54%. The pin check
   compares placed databases, not routed ones.
-- In the final revision, the older bench phases that send quotes back to back on one context and side
-  (the limits run's first bound phases, much of the reset and table-write runs) see most results
-  superseded, and the bench then checks only that the supersede was allowed. The limits run's new
-  upper-bound phase spaces its quotes for that reason; the older phases were not respaced. The bench
-  checks exact supersede outcomes only for quotes alone in the loop, and no test combines a supersede
-  with a ring access that parks a returning token.
-- The case generator fails on the forward run with `--seed 8` (an empty list); the committed cases use
-  the default seed 7.
+- In the final revision, the ring, forward, stress and workload runs send repeated quotes on one context
+  and side, so most of their results are superseded and the bench checks only that each supersede was
+  allowed. The limits, reset and table-write runs send such quotes on copies of a context (unused context
+  numbers loaded with the same word), so every result there is compared with the base's word. A fault
+  that mixes two contexts with equal words would not show in those runs. The bench checks exact supersede
+  outcomes only for quotes alone in the loop and for the parked phase of `+test=supersede`, whose timing
+  rests on two measured delays (a burst's first quote enters the loop 2 cycles ahead of the rest, and a
+  ring access reaches the loop head 7 to 8 clk cycles after its frame's last byte).
 - The M8 and M9 straps widen at finishing (`flow/finish.tcl`), not in the power-grid stage, so the
   route of run base-r4 stayed valid. The power-grid stage should build them at 4 um on the next full
   rebuild.
