@@ -38,8 +38,7 @@ proc snapshot {} {
 lassign [snapshot] nets_before cells_before
 
 # Pass a capped route through unchanged, since rerouting would first clear all its violations, and pass
-# any route through when asked (ECO=0): the router's changed-net pass visits the whole die, about 30 minutes
-# an iteration at 12 threads
+# any route through when asked (ECO=0)
 set eco_wanted [expr {![info exists ::env(ECO)] || $::env(ECO) ne "0"}]
 if {$route_end_iteration ne "" || !$eco_wanted} {
     if {$route_end_iteration ne ""} {
@@ -91,9 +90,53 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed_cells] cells added, moved or resized, $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 
-# Route the changed nets in detail
+# Route the changed nets in detail, stepping the router. A plain detailed_route visits every tile of the die
+# in its first two iterations (18 minutes each in run base-r6). One incremental pass in tiles of 14 gcells
+# (ripup mode 3) routes only the open nets, and the later passes (mode 0) visit only tiles with violations.
+# The fields are tile size, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay,
+# ripup mode and guide following.
+set route_steps {
+    {14 0 3 8 0 8 0.95 3 1}
+    {7 -2 3 8 32 8 0.95 0 1}
+    {7 -5 3 8 32 8 0.95 0 1}
+    {7 0 8 8 32 8 0.95 0 1}
+    {7 -3 8 8 32 8 0.95 0 1}
+    {7 -1 8 8 32 8 0.95 0 1}
+    {7 -4 8 8 32 8 0.95 0 1}
+    {7 -2 8 8 32 8 0.95 0 1}
+}
+proc route_steps {steps drc_file} {
+    detailed_route -single_step_dr -output_drc $drc_file -verbose 1
+    foreach step $steps {
+        drt::step_dr {*}$step
+        puts "eco: [drt::detailed_route_num_drvs] routing violations after step {$step}"
+        if {[drt::detailed_route_num_drvs] == 0} break
+    }
+    drt::step_end
+}
+
+# Unroute the nets of pins that lost their access points and route again. In run base-r6 the router stopped
+# with DRT-1231 on a flop's scan-enable pin whose net it was rerouting.
 if {$rerouted > 0} {
-    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    set attempt 0
+    while {[catch {tee -variable route_log {route_steps $route_steps $build_dir/eco_drc.rpt}} message]} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        incr attempt
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 3} { error "eco: detailed route failed: $message" }
+        foreach {line pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "eco: unrouted [$net getName], whose pin $pin had no access point"
+        }
+    }
+    set left [drt::detailed_route_num_drvs]
+    puts "eco: $left routing violations left"
+    if {$left > 0} {
+        detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    }
 }
 puts "eco: took [expr {[clock seconds] - $started}] s"
 
