@@ -119,7 +119,7 @@ proc route_steps {steps drc_file} {
 # with DRT-1231 on a flop's scan-enable pin whose net it was rerouting.
 if {$rerouted > 0} {
     set attempt 0
-    while {[catch {tee -variable route_log {route_steps $route_steps $build_dir/eco_drc.rpt}} message]} {
+    while {[catch {tee -variable route_log [list route_steps $route_steps $build_dir/eco_drc.rpt]} message]} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
         incr attempt
         if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 3} { error "eco: detailed route failed: $message" }
