@@ -62,7 +62,21 @@ repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_uti
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 2 -max_utilization 75
 set_dont_use $dont_use
+
+# Legalise only the new and resized cells. In run base-r6 the legaliser also moved 84 untouched cells, and
+# the router stopped twice on pins without access points (DRT-1231) near the changes.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # Unroute every net whose pins changed, or whose cells moved or changed size
 set changed_cells {}
