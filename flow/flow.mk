@@ -15,8 +15,9 @@ OPENROAD = openroad -no_init -exit
 ROUTE_END_ITERATION ?=
 export ROUTE_END_ITERATION
 
-# Timing ECO on the routed database, 0 to pass the route through
-ECO ?= 1
+# Timing ECO on the routed database, 1 to repair and reroute. It is off by default because its reroute of
+# the routed database did not converge within an hour in run base-r6 (about 1,400 violations a pass).
+ECO ?= 0
 export ECO
 
 # Outline, fixed at RTL freeze from the measured cell area and shared by both revisions
