@@ -45,12 +45,13 @@ set corners [list $corner]
 load_design $database
 read_spef -corner $corner $handoff_dir/$top.spef
 
-# Leave out the input driving cell, or the model counts the test bench's driver into every input arc
-set sdc_copy $handoff_dir/${top}_${mode}_$corner.view.sdc
+# Leave out the SDC's input driving cell, or the model counts that driver into every input arc
+file mkdir $build_dir/handoff_work
+set sdc_copy $build_dir/handoff_work/${top}_${mode}_$corner.sdc
 set input [open constraints/interfaces.sdc]
 set text [read $input]
 close $input
-set interfaces_copy $handoff_dir/${top}_${mode}_$corner.interfaces.sdc
+set interfaces_copy $build_dir/handoff_work/${top}_${mode}_$corner.interfaces.sdc
 set output [open $interfaces_copy w]
 puts $output [regsub -line -all {^set_driving_cell .*$} $text {}]
 close $output
