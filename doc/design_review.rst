@@ -45,7 +45,8 @@ their plusargs and flow runs by their stage.
        stage was sized on the larger figure.
      - The stages, the decision stage and the slot file's read are sized on 860 ps.
      - First placement (timing at SS with scan flops, clock gates, OCV and uncertainty, the decision
-       stage's path reported), sign-off timing of runs base-r3 and base-r4 at SS, TT and FF in both modes (setup met in base-r4),
+       stage's path reported), sign-off timing of runs base-r3, base-r4 and base-r6 at SS, TT and FF in both modes (setup met in base-r4,
+       missed by 5.6 ps on one endpoint in base-r6 without the timing ECO stage),
        ``+test=latency``.
    * - R4
      - serious
@@ -73,7 +74,7 @@ their plusargs and flow runs by their stage.
      - Macros stand in pairs with their pin edges facing a shared pocket of about 20 um, which holds
        each memory's registers, interpolation and hold buffers. Six pairs take about 320 um of the
        north and south edges. If the band does not route, the floorplan changes, not the utilization.
-     - First placement (congestion map and layout picture), global route of runs base-r3 and base-r4 (no overflow), the clean detailed route of run base-r4
+     - First placement (congestion map and layout picture), global route of runs base-r3 and base-r4 (no overflow), the clean detailed routes of runs base-r4 and base-r6
        and the floorplan check (utilization, keep-out, pin sides, macro orientation).
    * - R6
      - minor
@@ -109,8 +110,8 @@ their plusargs and flow runs by their stage.
      - The advance is set and checked at FF, and hold buffers on SRAM inputs are counted in the
        estimates.
      - The clock-tree stage (advance at FF and the SRAM input pins' worst hold slack reported, run
-       base-r3: advance 5.5 to 47.7 ps, SRAM input hold at least +9.2 ps; run base-r4: advance -2.8 to 54.6 ps),
-       global route, and sign-off timing of runs base-r3 and base-r4 at SS, TT and FF.
+       base-r3: advance 5.5 to 47.7 ps, SRAM input hold at least +9.2 ps; runs base-r4 and base-r6: advance -2.8 to 54.6 ps),
+       global route, and sign-off timing of runs base-r3, base-r4 and base-r6 at SS, TT and FF.
    * - R10
      - serious
      - Found while applying the fixes. A returning token always took the loop head, so with the loop

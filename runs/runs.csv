@@ -4,4 +4,6 @@ base-r2,2026-12-22,107c782,placement,40,10,0.0,,,,16406,92693,long paths split i
 base-r3,2026-12-23,9f21a21,detailed route stopped after its first iteration,40,-13.1,-0.034,-11.5,0,28487,18000,102802,stock clock tree with 5 ps hold margin; routed with ROUTE_END_ITERATION=0; sign-off timing on the dirty route; DRC and LVS fail on its violations
 base-r4,2026-12-23,9b9eef7,routed without the timing ECO stage,40,8.7,0.0,-5.9,0,0,17990,102665,cells padded one site in detailed placement; leaf clock buffers moved to their registers; detailed route clean after 5 iterations; M8 and M9 straps widened at finishing; ECO=0
 final-r1,2026-12-23,40384f0,placement,40,4.7,0.0,,,,16570,93671,final revision with IVE_SUPERSEDE on the base outline and flow of 7f7674e; floorplan check and pin identity pass
-base-r5,2026-12-23,7f7674e,routed; ECO stage running (make signoff from a clean checkout),40,-11.0,-0.011,-4.7,0,0,,107553,tie-fed port buffers at their ports; slew margin 10% and hold margin 12 ps at global route; slacks are the ECO stage's reading of the routed SPEF before repair; 14 slew pins; route clean after 8 iterations
+base-r5,2026-12-23,7f7674e,routed; stopped in the ECO stage, not finished (make signoff from a clean checkout),40,-11.0,-0.011,-4.7,0,0,,107553,tie-fed port buffers at their ports; slew margin 10% and hold margin 12 ps at global route; slacks are the ECO stage's reading of the routed SPEF before repair; 14 slew pins; route clean after 8 iterations
+final-r2,2026-12-23,4898330,global route,40,1.9,0.0,5.0,0,,18400,104044,final revision through clock tree and global route on the flow of 4898330 at 3 threads; 5970 hold buffers at the clock tree; SRAM u_intake.u_ctx2 clocked 18 ps late at FF
+base-r6,2026-12-24,7019f57,sign-off run without the timing ECO stage (make signoff from a clean checkout),40,-5.6,-0.006,-5.3,0,0,18010,102797,clean clone of 4898330; global-route hold margin back to 5 ps; detailed route clean after 7 iterations (79 min); ECO reroute stopped twice by DRT-1231 and did not converge; SIGNOFF OPEN with setup; hold and slew pending

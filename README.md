@@ -7,16 +7,16 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r4-route.png" width="360" alt="Routed base revision, run base-r4: SRAMs in orange, flops in blue, the keep-out in red">
+<img src="runs/images/base-r6-route.png" width="360" alt="Routed base revision, run base-r6: SRAMs in orange, flops in blue, the keep-out in red">
 
 The base revision is **not signed off**. Its RTL is frozen at commit 107c782 (the final revision adds
 logic only under a define, and the base RTL preprocesses to the same text) and its outline is fixed
-(236.088 x 198.450 um core). Run base-r4 took it to a clean detailed route and a GDS. In the sign-off run
-on it, routing, DRC, LVS, setup, clock slew, power and static drop pass. Two misses remain, both listed
-in `signoff/pending`: hold by up to 5.9 ps at FF on 16 scan inputs, and signal slew on 35 pins at SS.
-The timing ECO stage that repairs them was stopped for time in that run. Run base-r5 rebuilt the block
-from a clean checkout with fixes placed before routing; on its routed parasitics setup now misses, and
-it had not reached sign-off when this was written (runs/base-r5-route.rst).
+(236.088 x 198.450 um core). Run base-r6 is `make signoff` from a clean checkout, through GDS, the
+sign-off command, the hand-off views and the own checks (runs/base-r6.rst). Its verdict is SIGNOFF
+OPEN: 25 checks pass, among them routing, DRC, LVS, clocks, power and static drop, and the three misses
+are listed in `signoff/pending`. Setup misses by 5.6 ps on one endpoint, hold by up to 5.3 ps at FF on
+15 scan inputs, and signal slew on 6 pins. The timing ECO stage that would repair them is off by
+default, because its reroute of the routed database did not converge within an hour in that run.
 
 The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
 (`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and run final-r1
@@ -25,33 +25,34 @@ signed off yet.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. Run base-r4 is the flow of commit
-9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 was routed with `ROUTE_END_ITERATION=0`.
+Each figure names the run that made it. Runs are recorded in `runs/`. Run base-r6 is `make signoff` from a
+clean checkout, finished at commit 7019f57 with the timing ECO stage off (runs/base-r6.rst). Run base-r4 is
+the flow of commit 9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 was routed with `ROUTE_END_ITERATION=0`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | 1.111 ns at SS, setup slack >= 0 | +9.1 ps, TNS 0 (placement parasitics, ideal clocks) | base-r4, `make place` |
-| Setup, routed | slack >= 0 in func and shift, SS | +8.7 ps | base-r4 sign-off |
-| Hold, routed | slack >= 0 at SS, TT and FF | -3.0, -1.7 and -5.9 ps; 2, 3 and 16 endpoints (no ECO stage) | base-r4 sign-off |
-| Clock-pin slew at TT | at most 60 ps | pass | base-r4 sign-off |
-| Signal slew at SS | at most 0.32 ns | 35 pins over, worst 0.469 ns (no ECO stage) | base-r4 sign-off |
-| Throughput | at most 4.0 cycles a quote | 3.276 | base-r4 sign-off, bench `+test=workload` |
-| Passes a quote | about three (at least 2.7) | 3.243 | base-r4 sign-off, bench `+test=workload` |
-| Latency, one pass | at most 60 cycles | 52 | base-r4 sign-off, bench `+test=latency` |
-| Latency, each further pass | at most 30 cycles | 24 | base-r4 sign-off, bench `+test=latency` |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; pass; 29 of 30 and 19 of 20 | base-r4 sign-off |
-| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r4 sign-off |
+| Core clock, placed | 1.111 ns at SS, setup slack >= 0 | +9.1 ps, TNS 0 (placement parasitics, ideal clocks) | base-r6, `make place` |
+| Setup, routed | slack >= 0 in func and shift, SS | -5.6 ps in func (1 endpoint), +473 ps in shift (no ECO stage) | base-r6 sign-off |
+| Hold, routed | slack >= 0 at SS, TT and FF | -2.2, -0.5 and -5.3 ps; 3, 1 and 15 endpoints (no ECO stage) | base-r6 sign-off |
+| Clock-pin slew at TT | at most 60 ps | pass, 37.7 ps | base-r6 sign-off |
+| Signal slew at SS | at most 0.32 ns | 6 pins over, worst 0.342 ns (no ECO stage) | base-r6 sign-off |
+| Throughput | at most 4.0 cycles a quote | 3.276 | base-r6 sign-off, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | base-r6 sign-off, bench `+test=workload` |
+| Latency, one pass | at most 60 cycles | 52 | base-r6 sign-off, bench `+test=latency` |
+| Latency, each further pass | at most 30 cycles | 24 | base-r6 sign-off, bench `+test=latency` |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r6 sign-off |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r6 sign-off |
 | Slots | 40 to 64 | 40 | base-r4 |
-| Cells | about 48,000 placed (plan) | 90,110 synthesized, 92,693 placed, 102,665 routed | base-r4 |
+| Cells | about 48,000 placed (plan) | 90,110 synthesized, 92,704 placed, 102,797 routed | base-r6 |
 | Utilization | 50% at placement | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | base-r4, `make check-floorplan` |
 | Aspect | 1.0 to 1.3 | 1.190 (236.088 x 198.450 um core) | base-r4 |
 | Keep-out, pin sides, macro orientation | as specified | pass, placed and routed | base-r4, floorplan check on the placed and routed databases |
 | Scan | 16 chains, each shifts | 16 chains (15 of 1,504-1,505 flops, 1 of 455); all 16 shift in the routed netlist | base-r4, `scripts/scan_shift.py` |
 | Reset from an unknown state | no control output unknown | none in 6 runs (RTL and routed netlist) | base-r4, `scripts/xcheck.py` |
 | SLVT share | at most 25% | 0.4% of routed cells | base-r4 |
-| Global route | no overflow | 0 overflow, 24.5% of resources | base-r4 |
-| Detailed route, DRC, LVS | clean | 0 router violations after 5 iterations; routing, DRC and LVS pass | base-r4 |
-| Power and static drop | at most 3% drop per rail | 109.3 mW (60.8 mW of it the SRAMs' stated power); drop 1.54% (VDD), 1.45% (VSS) | base-r4 sign-off, bench `+test=workload` with ring_clk at 10 ns |
+| Global route | no overflow | 0 overflow, 24.4% of resources | base-r6 |
+| Detailed route, DRC, LVS | clean | 0 router violations after 7 iterations; routing, DRC and LVS pass | base-r6 |
+| Power and static drop | at most 3% drop per rail | 109.3 mW (60.8 mW of it the SRAMs' stated power); drop 1.54% (VDD), 1.45% (VSS) | base-r6 sign-off, bench `+test=workload` with ring_clk at 10 ns |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
 | Final revision, placed | same outline and pins; near 54% | +4.7 ps at SS (placement parasitics); 50.1% (16,570 um2 of cells); pins equal to the base's | final-r1 |
 | Final revision, function | supersede window as specified; base results on every quote not superseded | bench 11 runs pass (`+test=supersede`, `+revision=final`); coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 | `signoff run signoff/ive_final.toml --only design,bench,coverage,mutants` at commit b3da443 |
@@ -75,7 +76,7 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, timing ECO on the routed database |
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
-| `make final ECO=0` | passes the routed database through the timing ECO stage unrepaired (as in run base-r4) |
+| `make final ECO=1` | repairs timing on the routed database and reroutes it (off by default, see Open points) |
 | `make signoff` | the whole flow, the full sign-off run, the hand-off views, the own checks and their self-tests |
 | `make handoff` | the hand-off views of the finished revision in `build/REV/handoff/`: GDS, LEF, Liberty for each mode at SS, FF and TT, netlists, SPEF and SDC (the integration notes, section Hand-off) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks |
@@ -101,20 +102,25 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
 
 ## Open points
 
-- Hold and signal slew (see `signoff/pending`) wait for the timing ECO stage. In run base-r4 it found 62
-  hold endpoints and 6 slew nets on the routed SPEF and placed 68 buffers. Its changed-net detailed route
-  then worked through the whole die at about 30 minutes an iteration and 42 GB, and it was stopped.
-  Routing only the changed nets' regions is the next work on the flow.
-- `make signoff` has not yet run end to end from a clean checkout. Run base-r5
-  (runs/base-r5-route.rst) started it on a clean clone of commit 7f7674e with the fixes for base-r4's
-  misses: port buffers that a tie cell feeds now sit at their ports (12 of the 35 slew misses), and
-  global route repairs slew to 10% under the limit and hold to 12 ps. Its detailed route came out clean after eight
-  iterations (3.2 hours). On the routed parasitics, before the ECO stage's repair, setup misses by 11 ps
-  (base-r4 met it by 8.4 ps), hold by 4.7 ps and slew on 14 pins. The port-buffer fix held; the larger
-  hold margin at global route cost setup and an hour of repair without closing hold. Its sign-off had
-  not run when this was written. Repairing hold at the clock-tree stage is the next change to judge.
-- Three SRAMs got a clock advance under 10 ps at FF in run base-r4 (u_intake.u_log, u_loop.u_dens,
-  u_loop.u_rcpg; the aim is 40 ps). Setup still passes at sign-off.
+- Setup, hold and signal slew (see `signoff/pending`) wait for a timing ECO stage that converges. In
+  run base-r6 the stage read setup -5.35 ps, hold -8.24 ps and 6 slew pins on the routed SPEF, and its
+  repair added 52 buffers and resized 2 cells. Its reroute of the routed database did not finish. The
+  router stopped twice with DRT-1231 on pins of nets that the ECO had not touched (a scan-enable net and a
+  scan-chain net). The stage now unroutes such nets and routes again. Even with only the new and resized
+  cells allowed to move, the router's incremental pass left about 1,400 violations over the whole die,
+  and each later pass took 10 to 20 minutes at about 40 GB. It was stopped after an hour, and the stage
+  is off by default (`ECO=1` turns it on). What those violations are has not been read yet, since the
+  router writes its report only at the end. A small test design, routed and repaired the same way, kept
+  its untouched nets and converged in a few minutes.
+- Run base-r6's global route repaired hold to 5 ps and slew to 10% under the limit. After routing, hold
+  read 10 to 13 ps worse, a few nets that met 0.288 ns there read up to 0.342 ns, and setup moved from
+  +0.42 ps to -5.6 ps.
+  Margins that cover those shifts before routing, on the register groups that the reports name
+  (u_slots.u_file.result_all scan inputs, u_slots.result_select), are the other way to close without
+  the ECO stage.
+- Three SRAMs got a clock advance under 10 ps at FF in runs base-r4 and base-r6 (u_intake.u_log,
+  u_loop.u_dens, u_loop.u_rcpg; the aim is 40 ps). In the final revision's clock tree (run final-r2) one
+  SRAM, u_intake.u_ctx2, is clocked 18 ps after the flops' mean.
 - Two mutants survive the bench, and the mutant check passes with them. In u_loop.u_normalize_v,
   `value == 0` cannot be reached by a valid token: a token's v is at least 2 on entry and stays at least 1
   on every pass. This was argued by hand and held in simulation over 47,321 head tokens; it has no formal
