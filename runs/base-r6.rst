@@ -98,3 +98,29 @@ Hand-off views
 ``make handoff`` wrote the LEF, both netlists, the SPEF, one SDC a mode and six Liberty views in about
 eight minutes. At SS the view gives 747 ps from clk to r_valid at the smallest load, and at FF 425 ps,
 so each view carries its own corner's delays.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   SCAN SHIFT PASS (16 chains on 6_final.v, 306 s)
+   xcheck: PASS, 6 runs without an unknown control output (RTL and 6_final.v, 144 s)
+   check_floorplan on 3_place.odb and 6_final.odb: all items passed (utilisation judged on the placed
+   database only: 49.6%)
+   self-tests: check_floorplan, scan_shift (chains 3 and 9 broken, both found) and xcheck (2 of 2
+   mutants caught) each failed on their bad inputs as expected
+
+``make signoff`` ended with exit status 0, since SIGNOFF OPEN leaves every miss on the pending list.
+The hand-off views were written again at commit ``d26daeb``, which only moved the Liberty sessions'
+SDC copies out of the hand-off folder.
+
+Reading
+-------
+
+- From a clean checkout, the target now builds, signs off, writes the hand-off views and runs the own
+  checks without a hand step, in about two hours at 12 threads without the ECO stage.
+- The misses are small and sit in the same register groups as in base-r4. Routing moved hold by 10 to
+  13 ps and setup by 6 ps against the global-route reading. The ECO stage repairs them on the routed
+  SPEF in minutes, but its reroute does not yet finish, so it is off by default.
+- Not run: the ECO stage's reroute to the end, and any route of the final revision.

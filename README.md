@@ -20,8 +20,9 @@ default, because its reroute of the routed database did not converge within an h
 
 The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
 (`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and run final-r1
-placed it in the base's outline with the same pins, meeting timing at placement. It is not routed or
-signed off yet.
+placed it in the base's outline with the same pins, meeting timing at placement. Run final-r2 took it
+through the clock tree and global route (setup +1.9 ps, hold +5.0 ps, no overflow). It is not routed in
+detail or signed off yet.
 
 ## Targets and results
 
@@ -44,12 +45,12 @@ the flow of commit 9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 wa
 | Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r6 sign-off |
 | Slots | 40 to 64 | 40 | base-r4 |
 | Cells | about 48,000 placed (plan) | 90,110 synthesized, 92,704 placed, 102,797 routed | base-r6 |
-| Utilization | 50% at placement | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | base-r4, `make check-floorplan` |
-| Aspect | 1.0 to 1.3 | 1.190 (236.088 x 198.450 um core) | base-r4 |
-| Keep-out, pin sides, macro orientation | as specified | pass, placed and routed | base-r4, floorplan check on the placed and routed databases |
-| Scan | 16 chains, each shifts | 16 chains (15 of 1,504-1,505 flops, 1 of 455); all 16 shift in the routed netlist | base-r4, `scripts/scan_shift.py` |
-| Reset from an unknown state | no control output unknown | none in 6 runs (RTL and routed netlist) | base-r4, `scripts/xcheck.py` |
-| SLVT share | at most 25% | 0.4% of routed cells | base-r4 |
+| Utilization | 50% at placement | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | base-r6, `make check-floorplan` |
+| Aspect | 1.0 to 1.3 | 1.190 (236.088 x 198.450 um core) | base-r6 |
+| Keep-out, pin sides, macro orientation | as specified | pass, placed and routed | base-r6, floorplan check on the placed and routed databases |
+| Scan | 16 chains, each shifts | 16 chains (15 of 1,504-1,505 flops, 1 of 455); all 16 shift in the routed netlist | base-r6, `scripts/scan_shift.py` |
+| Reset from an unknown state | no control output unknown | none in 6 runs (RTL and routed netlist) | base-r6, `scripts/xcheck.py` |
+| SLVT share | at most 25% | 0.4% of routed cells (384 of 102,797) | base-r6 |
 | Global route | no overflow | 0 overflow, 24.4% of resources | base-r6 |
 | Detailed route, DRC, LVS | clean | 0 router violations after 7 iterations; routing, DRC and LVS pass | base-r6 |
 | Power and static drop | at most 3% drop per rail | 109.3 mW (60.8 mW of it the SRAMs' stated power); drop 1.54% (VDD), 1.45% (VSS) | base-r6 sign-off, bench `+test=workload` with ring_clk at 10 ns |
@@ -73,7 +74,7 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make ci` | the test command: generated files against their generators, model accuracy, the bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and its self-test |
 | `make bench` | `signoff run signoff/ive_base.toml --only lock,design,bench` |
 | `make place REV=base THREADS=8` | synthesis, floorplan, power grid and placement, one database a stage under `build/base/` |
-| `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, timing ECO on the routed database |
+| `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, and the timing ECO stage, which passes the routed database through unless `ECO=1` |
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
 | `make final ECO=1` | repairs timing on the routed database and reroutes it (off by default, see Open points) |
@@ -127,7 +128,7 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
   proof. In u_ring_core, `state == DECODE` in the bubble request only delays a loop-table access by one
   clk cycle. The interface leaves that timing open, so a test for it would pin behaviour that is not
   specified.
-- The final revision is placed (run final-r1) but not routed or signed off. It adds about 1% of cell
+- The final revision is globally routed (run final-r2) but not routed in detail or signed off. It adds about 1% of cell
   area, not the 8% that the plan assumed, so it fills the outline to 50.1%, not 54%. The pin check
   compares placed databases, not routed ones.
 - In the final revision, the ring, forward, stress and workload runs send repeated quotes on one context
