@@ -111,7 +111,8 @@ Own checks
    self-tests: check_floorplan, scan_shift (chains 3 and 9 broken, both found) and xcheck (2 of 2
    mutants caught) each failed on their bad inputs as expected
 
-``make signoff`` ended with exit status 0, since SIGNOFF OPEN leaves every miss on the pending list.
+``make signoff`` ended without an error from make, since SIGNOFF OPEN leaves every miss on the pending
+list (exit 0).
 The hand-off views were written again at commit ``d26daeb``, which only moved the Liberty sessions'
 SDC copies out of the hand-off folder.
 
@@ -119,7 +120,8 @@ Reading
 -------
 
 - From a clean checkout, the target now builds, signs off, writes the hand-off views and runs the own
-  checks without a hand step, in about two hours at 12 threads without the ECO stage.
+  checks without a hand step, in about two and a half hours at 12 threads without the ECO stage (79
+  minutes of it detailed routing).
 - The misses are small and sit in the same register groups as in base-r4. Routing moved hold by 10 to
   13 ps and setup by 6 ps against the global-route reading. The ECO stage repairs them on the routed
   SPEF in minutes, but its reroute does not yet finish, so it is off by default.
