@@ -101,3 +101,9 @@ max = 60
 [[goal]]
 figure = "bench_latency_step_cycles"
 max = 30
+
+# outline frozen with the base RTL for 50% utilization: die 240.408 x 202.770 um, one for both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 48700
+max = 48750
