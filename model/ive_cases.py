@@ -180,6 +180,16 @@ SLOTS = 40
 # comes back only after twice the slots, so that a quote has nearly always finished before the next on its key.
 TRAFFIC_KEYS = SLOTS
 
+# A quote on a key that one of the last SLOTS quotes used may find the older one still in a slot, so a run that
+# spreads its keys moves it to a clone. Each clone's 1/sqrt(T) is this many codes from the last one's, which
+# changes sigma but no table read, so that a result taken from the wrong context differs from the base's word.
+CLONE_RSQRT_STEP = 3
+
+# Runs that spread their keys still repeat one quote in this many on a key of the last few, which the final
+# revision may supersede.
+REPEAT_EVERY = 8
+REPEAT_FROM = 6
+
 
 class ScratchConflict(Exception):
     """Scratch words that quotes read, to be moved on the next try."""
@@ -253,6 +263,13 @@ class Case:
 
         # draws of the later phases, which leave the earlier phases' draws as they were
         self.extra = random.Random(seed + 1000003)
+
+        # draws of the spread clones, which leave the other draws as they were
+        self.spread_random = random.Random(seed + 2000003)
+        self.spread_keys = False
+        self.recent = collections.deque(maxlen=SLOTS)
+        self.variants = collections.Counter()
+        self.spread_clones = collections.defaultdict(list)
         self.ring_ns = ring_ns
         self.engine = ive_model.Engine()
         self.counts = {name: collections.Counter() for name in TABLE_NAMES}
@@ -285,6 +302,10 @@ class Case:
 
     def sync(self, what=SYNC_LINK | SYNC_RESULTS, timeout=50000):
         self.op(OP_SYNC, what, timeout)
+
+        # every quote has its result, so none can be superseded
+        if what & SYNC_RESULTS:
+            self.recent.clear()
 
     def wait(self, cycles, ring=False):
         self.op(OP_WAIT, cycles, 1 if ring else 0)
@@ -416,6 +437,7 @@ class Case:
         return self.random.getrandbits(16) << 16 | index
 
     def quote_word(self, context, side, price):
+        self.recent.append((context, side, price))
         word = ive_model.quote_word(self.next_sequence(), context, side, price)
         return word | self.random.getrandbits(10) << 40
 
@@ -426,8 +448,10 @@ class Case:
             raise ValueError(f"{self.name}: context {context} reads forward {forward} before it is written")
         self.read_forwards.add(forward)
 
-    def quote(self, context, side, price, gap=0, flags=0, group=0):
+    def quote(self, context, side, price, gap=0, flags=0, group=0, repeat=False):
         """A quote whose result the model gives in link order."""
+        if self.spread_keys and not repeat:
+            context = self.spread(context, side)
         self.note_quote(context)
         word = self.quote_word(context, side, price)
         result = self.engine.message(word)
@@ -522,16 +546,39 @@ class Case:
                 numbers.append(number)
         return numbers
 
-    def clone_contexts(self, number, count):
-        """Unused context numbers, two to a pair, that hold the same context word as number.
+    def spread(self, context, side):
+        """The context, or a clone of it when one of the last SLOTS quotes used its key."""
+        used = {(number, quote_side) for number, quote_side, _ in self.recent}
+        if (context, side) not in used:
+            return context
+        free = [clone for clone in self.spread_clones[context] if (clone, side) not in used]
+        if not free:
+            free = self.clone_contexts(context, 2, self.spread_random)
+            self.spread_clones[context] += free
+        return free[0]
 
-        A quote on a clone reads the same table words as one on number and gives the same result but for the
-        context field, so that quotes can go back to back on distinct keys without loading more tables.
+    def variant(self, number):
+        """The context word of number with 1/sqrt(T) moved by steps until no context holds the word."""
+        word = self.engine.contexts[number]
+        taken = set(self.engine.contexts)
+        while True:
+            self.variants[number] += 1
+            rsqrt_t = (word & 0x3FFFFF) + CLONE_RSQRT_STEP * self.variants[number]
+            assert rsqrt_t < 1 << 22, (number, rsqrt_t)
+            if word & ~0x3FFFFF | rsqrt_t not in taken:
+                return word & ~0x3FFFFF | rsqrt_t
+
+    def clone_contexts(self, number, count, generator=None):
+        """Unused context numbers, two to a pair, that hold the context word of number but its 1/sqrt(T).
+
+        A quote on a clone reads the same table words as one on number and makes the same passes, so that
+        quotes can go back to back on distinct keys without loading more tables. Its sigma and context field
+        differ, so a result taken from another context does not match.
         """
         clones = []
-        for pair in self.free_pairs((count + 1) // 2):
+        for pair in self.free_pairs((count + 1) // 2, generator):
             for clone in (2 * pair, 2 * pair + 1):
-                self.engine.contexts[clone] = self.engine.contexts[number]
+                self.engine.contexts[clone] = self.variant(number)
                 self.setup_contexts.add(clone)
                 self.meta[clone] = self.meta[number]
                 clones.append(clone)
@@ -807,6 +854,9 @@ def ring(case):
     case.load_forwards(forwards)
     case.sync()
 
+    # Spread the keys, so that the final revision supersedes no quote and cuts the same quotes at each reset.
+    case.spread_keys = True
+
     # every target read back
     case.phase("read targets")
     case.read(CTX, min(contexts) // 2)
@@ -1010,7 +1060,7 @@ def rotating_pool(case, contexts, pool_size=4, keys_each=TRAFFIC_KEYS):
     case.random.shuffle(case.pool_keys)
 
 
-def traffic(case, contexts, count, gap_high=2, pool_size=4, flags=0):
+def traffic(case, contexts, count, gap_high=2, pool_size=4, flags=0, repeat_every=0):
     """Quotes drawn from a small pool, so that few table words need loading."""
     if not hasattr(case, "pool"):
         draw_pool(case, contexts, pool_size)
@@ -1023,7 +1073,12 @@ def traffic(case, contexts, count, gap_high=2, pool_size=4, flags=0):
             context, side, price = key
         else:
             context, side, price = case.random.choice(case.pool)
-        case.quote(context, side, price, gap=case.random.randrange(gap_high + 1), flags=flags)
+
+        # repeat a recent quote now and then
+        repeat = repeat_every and case.quotes % repeat_every == 0 and len(case.recent) >= REPEAT_FROM
+        if repeat:
+            context, side, price = case.recent[-1 - case.spread_random.randrange(REPEAT_FROM)]
+        case.quote(context, side, price, gap=case.random.randrange(gap_high + 1), flags=flags, repeat=repeat)
 
 
 def distinct_keys(case, draws):
@@ -1380,6 +1435,9 @@ def forward(case):
     case.freeze_setup()
     case.load_forwards(forwards)
     case.sync()
+
+    # spread the keys of the quotes that need no particular context number
+    case.spread_keys = True
     by_forward = collections.defaultdict(list)
     for number in contexts:
         by_forward[case.meta[number]["forward"]].append(number)
@@ -1470,8 +1528,10 @@ def forward(case):
         case.write(FWD, number, link_word)
     case.sync()
 
-    # a ring write to a context between quotes on it
+    # A ring write to a context between quotes on it. The quotes stay on that context, so the final revision
+    # supersedes most of them.
     case.phase("context write")
+    case.spread_keys = False
     for step in range(4):
         context = by_forward[forwards[step % 3]][0]
         address = context // 2
@@ -1506,6 +1566,7 @@ def forward(case):
         case.sync()
 
     # a zero forward puts its quotes out of bounds
+    case.spread_keys = True
     case.phase("zero forward")
     number = forwards[5]
     case.forward_update(number, 0)
@@ -1538,6 +1599,9 @@ def stress(case):
     case.load_forwards(forwards)
     case.sync()
 
+    # spread the keys, with one quote in REPEAT_EVERY on a recent key
+    case.spread_keys = True
+
     # random back-pressure with updates and reserved words mixed in
     case.phase("back-pressure")
     case.ready(READY_RANDOM, 0x5000)
@@ -1548,13 +1612,13 @@ def stress(case):
         elif choice < 0.06:
             case.move_forward(generator.choice(forwards), gap=generator.randrange(3))
         else:
-            traffic(case, contexts, 1, gap_high=2, pool_size=96)
+            traffic(case, contexts, 1, gap_high=2, pool_size=96, repeat_every=REPEAT_EVERY)
     case.sync()
 
     # every slot taken, then one result at a time
     case.phase("slots full")
     case.ready(READY_LOW)
-    traffic(case, contexts, 90, gap_high=0)
+    traffic(case, contexts, 90, gap_high=0, repeat_every=REPEAT_EVERY)
     case.op(OP_FILL, 0, 400)
     for _ in range(4):
         case.ready(READY_PULSE)
@@ -1568,7 +1632,7 @@ def stress(case):
     for step in range(700):
         if step % 50 == 10:
             case.reserved_message()
-        traffic(case, contexts, 1, gap_high=0)
+        traffic(case, contexts, 1, gap_high=0, repeat_every=REPEAT_EVERY)
     case.sync()
     case.ready(READY_HIGH)
 

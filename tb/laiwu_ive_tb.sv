@@ -169,6 +169,7 @@ module laiwu_ive_tb;
     int          errors = 0;
     int          error_limit = 5;
     bit          verbose = 1'b0;
+    bit          log_results = 1'b0;
     bit          finished = 1'b0;
     bit          clock_held = 1'b0;
     string       revision;
@@ -310,6 +311,7 @@ module laiwu_ive_tb;
         void'($value$plusargs("revision=%s", revision));
         final_revision = revision == "final";
         verbose = $test$plusargs("verbose");
+        log_results = $test$plusargs("log_results");
         clk_low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
         clk_high_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_low_ns;
         fork
@@ -335,6 +337,7 @@ module laiwu_ive_tb;
     // core side of the bench
     always @(posedge clk) begin
         bit result_taken;
+        int errors_before;
 
         cycle = cycle + 1;
         cycle_time = $realtime;
@@ -387,7 +390,14 @@ module laiwu_ive_tb;
             // take a result
             if (r_valid && r_ready) begin
                 result_taken = 1'b1;
+                errors_before = errors;
                 take_result(r_data);
+
+                // log the word for the comparison of the two revisions
+                if (log_results) begin
+                    $display("RESULT seq %08h word %024h cycle %0d checks %s", r_data[95:64], r_data, cycle,
+                             errors == errors_before ? "pass" : "fail");
+                end
             end
         end
 
