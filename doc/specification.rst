@@ -471,9 +471,11 @@ The SRAM clock-to-output of 218 ps becomes 240 ps under the 10% derate that appl
 typical view only. A table read therefore takes an address stage and a data stage, and the data stage
 has about 750 ps left for the wire to the interpolation. A 24 x 24 multiply takes two stages. The
 decision stage and the slot file's 48-way read are the paths to watch. Hold uses an uncertainty of 8 ps
-and is checked at FF. The SRAMs' hold of 50 ps (55 ps with derate) is met at FF, and any clock advance
-of the SRAMs is set and checked at FF, because an advance built from buffers at SS shrinks to about half
-at FF. Flops and clock buffers are RVT. LVT and SLVT serve timing repair, and SLVT stays at or below 25%
+and is checked at FF. The SRAMs' hold of 50 ps (55 ps with derate) is met at FF. Each SRAM's clock
+advance over the flops' mean arrival is held between 20 and 100 ps at both FF and SS, because an advance
+built from buffers at SS shrinks to about half at FF. At FF, 20 ps and the 60 ps from a register's clock
+to the SRAM pin cover the derated hold and the uncertainty. At SS, 100 ps still leaves the address stage
+the data stage's 750 ps. Flops and clock buffers are RVT. LVT and SLVT serve timing repair, and SLVT stays at or below 25%
 of cells.
 
 The budgets count from the mean clock arrival at the port registers, and every port meets a flop with
@@ -569,7 +571,9 @@ utilization stays.
 
 Signals use M1 to M7. The grid has M1 and M2 rails on every row, M5 straps (0.12 um wide) and M6 straps
 (0.288 um) every 5.4 um, which also cross the SRAMs' M4 supply pins, M7 straps (0.544 um) every 5.4 um
-that join M6 to M8, and M8 and M9 straps (1.6 um) every 10.8 um, with the block's supply pins on M9.
+that join M6 to M8, M8 straps (1.7 um, two of each net every 10.8 um) and M9 straps (4 um) every
+10.8 um, with the block's supply pins on M9. The kit's LEF caps M8 at 2 um, and sign-off takes M8 and M9
+at the same sheet resistance as M7, so the top straps are as wide as the rules allow.
 Sign-off feeds the grid at the chip's bump points, given in the integration notes, section Supplies and
 keep-out. The static drop stays within 3%
 per rail at the workload's power, with 2 mW per 256x64 and 3.5 mW per 256x128 macro (30 mW for the 12).

@@ -23,9 +23,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 straps join M6 to M8, since both run east-west. Sparse M7 straps dominated the static drop.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
 
-# M8 and M9 straps carry the current from the block pins
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# M8 and M9 straps carry the current from the block pins. Sign-off takes both at 0.401 ohm/sq, as thin
+# as M7, so they are wide. M8 gets two 1.7 um straps a net every 10.8 um, since the kit's LEF caps M8 at
+# 2 um and straps this wide need 1 um between them.
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
+
+# Offset the 4 um M9 straps so that each bump point of the integration notes lies 0.9 um inside its strap.
+# The westmost VSS strap then reaches 1.1 um past the core into the pin margin.
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.4 -pitch 10.8 -offset 0.9
 
 # Vias between the layers, spaced out above M6 where the default arrays break the V6 and V8 cut spacing
 add_pdn_connect -grid core -layers {M1 M2}
