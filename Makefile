@@ -7,7 +7,7 @@ CONFIG = signoff/ive_$(REV).toml
 # extra arguments to the sign-off command, such as --record to keep the run's record in runs/
 SIGNOFF_ARGS ?=
 
-.PHONY: all tables cases model-check bench bench-final mutants ci early signoff own-checks self-tests check-selftest check-pins clean pictures report-paths
+.PHONY: all tables cases model-check bench bench-final mutants ci early signoff signoff-base signoff-final signoff-revision check-pins-routed own-checks self-tests check-selftest check-pins clean pictures report-paths compare-revisions compare-netlists
 
 all: place
 
@@ -38,13 +38,40 @@ mutants:
 early: place
 	signoff run $(CONFIG) --early build/$(REV)/3_place.odb -j $(THREADS) --out build/signoff-early/$(REV)
 
-# what every landing runs: model, bench, mutants, the flow through placement and its checks, and the
-# floorplan check's failure on broken databases
-ci: model-check bench bench-final mutants place early check-floorplan check-selftest
+# every bench test on both revisions, each result compared with the base's by sequence number, and the
+# comparison failing on broken logs
+compare-revisions:
+	$(PYTHON) scripts/compare_revisions.py --threads $(THREADS) --work build/compare/rtl
+	$(PYTHON) scripts/compare_revisions.py --self-test --threads $(THREADS) --work build/compare/rtl
+
+# the same on both routed netlists
+compare-netlists:
+	$(MAKE) final REV=base
+	$(MAKE) final REV=final
+	$(PYTHON) scripts/compare_revisions.py --base build/base/6_final.v --final build/final/6_final.v --threads $(THREADS) --work build/compare/netlists
+
+# what every landing runs: model, bench, mutants, the comparison of the two revisions, the flow of both
+# through placement with the early sign-off and the pin comparison, and the floorplan check's failure on
+# broken databases
+ci: model-check bench bench-final mutants compare-revisions place early check-floorplan check-selftest
+	$(MAKE) early REV=final
+	$(MAKE) check-pins
 	@echo "ci: every step passed"
 
-# the whole sign-off of a revision from a clean checkout: the command, the hand-off views, then the project's own scripts
-signoff: final
+# the whole sign-off of both revisions from a clean checkout, side by side, then the comparisons between
+# their layouts and netlists
+signoff:
+	status=0; \
+	$(MAKE) -j2 signoff-base signoff-final || status=1; \
+	$(MAKE) check-pins-routed || status=1; \
+	$(MAKE) compare-netlists || status=1; \
+	exit $$status
+
+signoff-base signoff-final:
+	$(MAKE) -j1 signoff-revision REV=$(@:signoff-%=%)
+
+# one revision's flow to GDS with its ECO stage, the command, the hand-off views, then the own scripts
+signoff-revision: final
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -58,6 +85,15 @@ own-checks: final
 	$(PYTHON) scripts/xcheck.py --netlist build/$(REV)/6_final.v
 	$(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=build/$(REV)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+
+# identical pins between the revisions, on their routed databases and abstracts
+check-pins-routed:
+	$(MAKE) handoff REV=base
+	$(MAKE) handoff REV=final
+	$(PYTHON) scripts/check_pins.py build/base/6_final.def build/final/6_final.def
+	$(PYTHON) scripts/check_pins.py --self-test build/base/6_final.def build/final/6_final.def
+	$(PYTHON) scripts/check_pins.py build/base/handoff/laiwu_ive.lef build/final/handoff/laiwu_ive.lef
+	$(PYTHON) scripts/check_pins.py --self-test build/base/handoff/laiwu_ive.lef build/final/handoff/laiwu_ive.lef
 
 # identical pins between the revisions, on their placed databases, and the check failing on a moved pin
 check-pins:

@@ -10,14 +10,27 @@ set started [clock seconds]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : ""}]
 set block [ord::get_db_block]
 
-# Time on the routed database's extracted parasitics, read from the extraction stage's SPEF so that the
-# router's patches stay on the wires
+# Time on the extraction stage's SPEF. Estimate first, so that nets which the repair splits get placement
+# estimates: without them the split nets of run base-r6 had no wire at all, and a slew repair that read clean
+# still missed by 8 ps once routed.
+estimate_parasitics -placement
 read_spef $build_dir/5_route.spef
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Count the misses that the repair works on
+proc misses {} {
+    set slack_max [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set slack_min [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slews [sta::max_slew_violation_count]
+    set capacitances [sta::max_capacitance_violation_count]
+    puts [format "eco: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" \
+        $slack_max $slack_min $slews $capacitances]
+    expr {($slack_max < 0.0) + ($slack_min < 0.0) + $slews + $capacitances}
+}
 
 # Record each net's pins and each cell's master and place
 proc net_pins {net} {
@@ -35,7 +48,6 @@ proc snapshot {} {
     }
     return [list $nets $cells]
 }
-lassign [snapshot] nets_before cells_before
 
 # Pass a capped route through unchanged, since rerouting would first clear all its violations, and pass
 # any route through when asked (ECO=0)
@@ -51,58 +63,12 @@ if {$route_end_iteration ne "" || !$eco_wanted} {
     exit
 }
 
-# Repair on the extracted timing, with the global router's grid open for the changes
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_utilization 75
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 2 -max_utilization 75
-set_dont_use $dont_use
-
-# Legalise only the new and resized cells. In run base-r6 the legaliser also moved 84 untouched cells, and
-# the router stopped twice on pins without access points (DRT-1231) near the changes.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Unroute every net whose pins changed, or whose cells moved or changed size
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-        dict set changed_cells $name 1
-    }
-}
-set rerouted 0
+# Drop the clock tree's non-default rules before rerouting. Read back from the database, the router holds the
+# pin vias of the tree's root nets to the rule's double spacing, and on run base-r6's route it marked 1,348
+# spacing violations against the M1 and M2 rails that the deck does not have. Without the rules it found none.
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set pins [net_pins $net]
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-    foreach pin $pins {
-        if {[dict exists $changed_cells [lindex $pin 0]]} { set touched 1 }
-    }
-    if {!$touched} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
-puts "eco: [dict size $changed_cells] cells added, moved or resized, $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 
 # Route the changed nets in detail, stepping the router. A plain detailed_route visits every tile of the die
 # in its first two iterations (18 minutes each in run base-r6). One incremental pass in tiles of 14 gcells
@@ -129,12 +95,69 @@ proc route_steps {steps drc_file} {
     drt::step_end
 }
 
-# Unroute the nets of pins that lost their access points and route again. In run base-r6 the router stopped
-# with DRT-1231 on a flop's scan-enable pin whose net it was rerouting.
-if {$rerouted > 0} {
+# One round: repair on the present parasitics, legalise, unroute what changed, route it and extract again
+proc repair_round {round} {
+    global block build_dir repair_iterations dont_use route_steps
+    lassign [snapshot] nets_before cells_before
+
+    # Repair with the global router's grid open for the changes
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.2
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_utilization 75
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+    repair_timing -hold -hold_margin 2 -max_utilization 75
+    set_dont_use $dont_use
+
+    # Legalise only the new and resized cells. In run base-r6 the legaliser also moved 84 untouched cells.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Unroute every net whose pins changed, or whose cells moved or changed size
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+            dict set changed_cells $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins [net_pins $net]
+        set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+        foreach pin $pins {
+            if {[dict exists $changed_cells [lindex $pin 0]]} { set touched 1 }
+        }
+        if {!$touched} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    puts "eco: round $round, [dict size $changed_cells] cells added, moved or resized, $rerouted nets to reroute"
+    global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+    if {$rerouted == 0} { return 0 }
+
+    # Unroute the nets of pins that lost their access points and route again. The router stopped so on a
+    # scan-enable pin of run base-r6 that the ECO had not touched, as it also does on that database unchanged.
     set attempt 0
-    while {[catch {tee -variable route_log [list route_steps $route_steps $build_dir/eco_drc.rpt]} message]} {
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    while {[catch {tee -variable ::route_log [list route_steps $route_steps $build_dir/eco_drc.rpt]} message]} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]
         incr attempt
         if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 3} { error "eco: detailed route failed: $message" }
         foreach {line pin} $pins {
@@ -147,21 +170,39 @@ if {$rerouted > 0} {
         }
     }
     set left [drt::detailed_route_num_drvs]
-    puts "eco: $left routing violations left"
+    puts "eco: round $round, $left routing violations left"
     if {$left > 0} {
         detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
     }
+
+    # Write the database, and extract it in a session of its own, which keeps the router's patches on the
+    # wires here. Placement estimates stay under the extraction for the next round's new nets.
+    global_connect
+    write_db $build_dir/5_3_eco.odb
+    exec env EXTRACT_DB=$build_dir/5_3_eco.odb EXTRACT_SPEF=$build_dir/5_3_eco.spef \
+        openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+    estimate_parasitics -placement
+    read_spef $build_dir/5_3_eco.spef
+    return $rerouted
+}
+
+# Repair until nothing is left or a round changes nothing, at most three rounds
+for {set round 1} {$round <= 3} {incr round} {
+    if {![misses]} break
+    if {![repair_round $round]} {
+        puts "eco: round $round changed nothing"
+        break
+    }
+    puts "eco: round $round took [expr {[clock seconds] - $started}] s from the start"
 }
 puts "eco: took [expr {[clock seconds] - $started}] s"
 
-# Report on the routed result
-# Tie the new cells' supply pins, and write the database before extraction drops the patches
+# Tie the new cells' supply pins, and write the database
 global_connect
 write_db $build_dir/5_3_eco.odb
+misses
 
-# Report on the rerouted result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Report on the result
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -15,10 +15,14 @@ OPENROAD = openroad -no_init -exit
 ROUTE_END_ITERATION ?=
 export ROUTE_END_ITERATION
 
-# Timing ECO on the routed database, 1 to repair and reroute. It is off by default because its reroute of
-# the routed database did not converge within an hour in run base-r6 (about 1,400 violations a pass).
-ECO ?= 0
+# Timing ECO on the routed database, 0 to pass the routed database through unrepaired
+ECO ?= 1
 export ECO
+
+# Threads of the detailed router. A route of this block holds 35 to 41 GB, so two revisions built side by
+# side take turns at the router through a lock, and the router may use the cores that the other build leaves.
+ROUTE_THREADS ?= $(THREADS)
+ROUTER = env THREADS=$(ROUTE_THREADS) flock build/router.lock $(OPENROAD)
 
 # Outline, fixed at RTL freeze from the measured cell area and shared by both revisions
 CORE_SIZE ?= 236.088 198.450
@@ -96,19 +100,19 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 	$(call stage,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/route.inputs: $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl FORCE
-	$(call inputs,$(ROUTE_END_ITERATION))
+	$(call inputs,$(ROUTE_END_ITERATION) threads=$(ROUTE_THREADS))
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs
-	$(call stage,5_2_route,$(OPENROAD) flow/route.tcl)
+	$(call stage,5_2_route,$(ROUTER) flow/route.tcl)
 
 $(BUILD)/extract.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/extract.tcl FORCE
 	$(call inputs,)
 $(BUILD)/5_route.spef: $(BUILD)/extract.inputs
 	$(call stage,5_3_extract,$(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.tcl FORCE
-	$(call inputs,$(ROUTE_END_ITERATION) eco=$(ECO))
+$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl FORCE
+	$(call inputs,$(ROUTE_END_ITERATION) eco=$(ECO) threads=$(ROUTE_THREADS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
-	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,5_3_eco,$(ROUTER) flow/eco.tcl)
 
 $(BUILD)/finish.inputs: $(BUILD)/5_3_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/finish.tcl flow/layout.py FORCE
 	$(call inputs,)

@@ -41,10 +41,36 @@ def read_pins(path):
     return pins
 
 
+def read_lef_pins(path):
+    """Return each pin's name with its direction, use and port shapes from a LEF abstract."""
+    if not os.path.isfile(path):
+        sys.exit(f"pins: FAIL, {path} does not exist")
+    with open(path) as handle:
+        text = handle.read()
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+(\S+)\s*$", text, re.S | re.M):
+        name, body, end = match.groups()
+        if end != name:
+            sys.exit(f"pins: FAIL, {path}: pin {name} ends as {end}")
+        if "DIRECTION" not in body or "LAYER" not in body or "RECT" not in body:
+            sys.exit(f"pins: FAIL, {path}: pin {name} has no direction, layer or shape")
+        if name in pins:
+            sys.exit(f"pins: FAIL, {path}: pin {name} appears twice")
+        pins[name] = re.sub(r"\s+", " ", body).strip()
+    if not pins:
+        sys.exit(f"pins: FAIL, {path} has no pins")
+    return pins
+
+
+def read_any(path):
+    """Read a DEF's or a LEF abstract's pins, by the file's extension."""
+    return read_lef_pins(path) if path.endswith(".lef") else read_pins(path)
+
+
 def compare(base_path, final_path):
-    """Return the differences between two DEFs' pins, as lines."""
-    base = read_pins(base_path)
-    final = read_pins(final_path)
+    """Return the differences between two views' pins, as lines."""
+    base = read_any(base_path)
+    final = read_any(final_path)
     problems = []
     for name in sorted(set(base) - set(final)):
         problems.append(f"{name} only in {base_path}")
@@ -57,17 +83,22 @@ def compare(base_path, final_path):
 
 
 def self_test(base_path):
-    """Show the check failing on a copy of the base DEF with one pin moved."""
+    """Show the check failing on a copy of the base view with one pin moved."""
+    lef = base_path.endswith(".lef")
     with tempfile.TemporaryDirectory() as folder:
-        moved = os.path.join(folder, "moved.def")
+        moved = os.path.join(folder, "moved.lef" if lef else "moved.def")
         with open(base_path) as handle:
             text = handle.read()
 
-        # Move the first signal pin by one database unit
-        start = text.index("\nPINS ")
-        section, count = re.subn(r"(\+ (?:PLACED|FIXED) \( )(-?\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 1),
-                                 text[start:], count=1)
-        edited = text[:start] + section
+        # Move the first signal pin by one database unit, or its first LEF shape by 0.001 um
+        if lef:
+            edited, count = re.subn(r"(RECT\s+)(-?[\d.]+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.001:g}",
+                                    text, count=1)
+        else:
+            start = text.index("\nPINS ")
+            section, count = re.subn(r"(\+ (?:PLACED|FIXED) \( )(-?\d+)",
+                                     lambda m: m.group(1) + str(int(m.group(2)) + 1), text[start:], count=1)
+            edited = text[:start] + section
         if count != 1:
             sys.exit("pins: self-test FAIL, no placed pin to move")
         with open(moved, "w") as handle:
@@ -80,7 +111,7 @@ def self_test(base_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the pins of two revisions' DEFs")
+    parser = argparse.ArgumentParser(description="Compare the pins of two revisions' DEFs or LEF abstracts")
     parser.add_argument("base")
     parser.add_argument("final")
     parser.add_argument("--self-test", action="store_true")
