@@ -445,8 +445,12 @@ Modes and scan
 
 The modes are func (scan_en low) and shift (scan_en high, both clocks at 10 ns). Scan uses 16 chains.
 Chains 0 to 14 hold the clk flops, balanced in length, and chain 15 holds the ring_clk flops. The flow
-swaps flops for SDFHx* scan flops and stitches them by location after placement. These cells have only a
-QN output, and every chain therefore inverts. scan_out is gated by scan_en and so is constant in func.
+swaps flops for SDFHx* scan flops and stitches them by location after placement. After the clock tree it
+orders each chain again so that flops on one clock leaf follow each other, and puts a hold cell (HB4xp67)
+on the one link a chain may keep from an ungated leaf into a gated one. Such a link shares only the clk
+port between launch and capture, so routing's earlier clock arrival on the ungated tree took up to 24 ps
+of its hold. The chains' first and last flops stay where placement put them. These cells have only a QN
+output, and every chain therefore inverts. scan_out is gated by scan_en and so is constant in func.
 Clock gates are ICGx* cells behind the project's wrapper, with their test enable on scan_en. Every flop
 shifts in shift mode.
 

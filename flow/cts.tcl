@@ -343,6 +343,10 @@ if {[llength $outside]} {
     error "cts: SRAM clock advance outside $advance_low to $advance_high ps at a corner: $outside"
 }
 
+# Restitch the scan chains leaf by leaf, ahead of hold repair
+source flow/scan_order.tcl
+scan_order $build_dir/scan_chains.txt
+
 # Time with the built tree, so port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_constraints

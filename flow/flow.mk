@@ -89,7 +89,7 @@ $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 	$(call stage,3_place,$(OPENROAD) flow/place.tcl)
 	$(call stage,3_picture,klayout -b -r flow/layout.py -rd def_file=$(BUILD)/3_place.def -rd out_file=$(BUILD)/3_place.png -rd width=1400)
 
-$(BUILD)/cts.inputs: $(BUILD)/3_place.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/cts.tcl FORCE
+$(BUILD)/cts.inputs: $(BUILD)/3_place.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/cts.tcl flow/scan.tcl flow/scan_order.tcl FORCE
 	$(call inputs,)
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
 	$(call stage,4_cts,$(OPENROAD) flow/cts.tcl)

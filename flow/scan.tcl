@@ -62,6 +62,10 @@ proc next_flop {net} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+
+        # Skip scan inputs and scan_out gates, so that a stitched chain hides no synchronizer
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[string match scan_out_gate_* [$inst getName]]} continue
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
             lappend flops $inst
         } elseif {[regexp {^(INV|BUF)} $master]} {
@@ -93,6 +97,36 @@ proc foreign_data {flop domain domains} {
         set net [[$driver findITerm A] getNet]
     }
     return 0
+}
+
+# Group flops into units by clock domain, each synchronizer's stages together with the first stage ahead
+proc scan_units {flops domains} {
+    set taken {}
+    set units {clk {} ring_clk {}}
+    set synchronizers 0
+    foreach flop $flops {
+        set name [$flop getName]
+        set domain [dict get $domains $name]
+        if {[dict exists $taken $name] || ![foreign_data $flop $domain $domains]} continue
+        set stages [list $flop]
+        set next [next_flop [[$flop findITerm QN] getNet]]
+        while {$next ne "" && [dict get $domains [$next getName]] eq $domain && ![dict exists $taken [$next getName]] && [llength $stages] < 4} {
+            lappend stages $next
+            set next [next_flop [[$next findITerm QN] getNet]]
+        }
+        if {[llength $stages] < 2} continue
+        foreach stage $stages { dict set taken [$stage getName] 1 }
+        lassign [[lindex $stages 0] getLocation] x y
+        dict lappend units $domain [list $x $y $stages]
+        incr synchronizers
+    }
+    foreach flop $flops {
+        if {[dict exists $taken [$flop getName]]} continue
+        lassign [$flop getLocation] x y
+        dict lappend units [dict get $domains [$flop getName]] [list $x $y [list $flop]]
+    }
+    puts "scan: [llength $flops] flops, $synchronizers synchronizers kept in order"
+    return $units
 }
 
 # Order units along a snake: up the west half of their box, down the east half
@@ -128,31 +162,7 @@ proc scan_stitch {report} {
     }
 
     # Keep each synchronizer's stages together, first stage ahead of the next
-    set taken {}
-    set units {clk {} ring_clk {}}
-    set synchronizers 0
-    foreach flop $flops {
-        set name [$flop getName]
-        set domain [dict get $domains $name]
-        if {[dict exists $taken $name] || ![foreign_data $flop $domain $domains]} continue
-        set stages [list $flop]
-        set next [next_flop [[$flop findITerm QN] getNet]]
-        while {$next ne "" && [dict get $domains [$next getName]] eq $domain && ![dict exists $taken [$next getName]] && [llength $stages] < 4} {
-            lappend stages $next
-            set next [next_flop [[$next findITerm QN] getNet]]
-        }
-        if {[llength $stages] < 2} continue
-        foreach stage $stages { dict set taken [$stage getName] 1 }
-        lassign [[lindex $stages 0] getLocation] x y
-        dict lappend units $domain [list $x $y $stages]
-        incr synchronizers
-    }
-    foreach flop $flops {
-        if {[dict exists $taken [$flop getName]]} continue
-        lassign [$flop getLocation] x y
-        dict lappend units [dict get $domains [$flop getName]] [list $x $y [list $flop]]
-    }
-    puts "scan: [llength $flops] flops, $synchronizers synchronizers kept in order"
+    set units [scan_units $flops $domains]
 
     # Cut the clk flops into vertical stripes of equal count
     set core_units [lsort -real -index 0 [dict get $units clk]]
