@@ -1,7 +1,9 @@
 # Timing ECO on the routed database
 
 source flow/setup.tcl
-load_design $build_dir/5_route.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source_name [expr {$round == 1 ? "5_route" : "5_3_eco"}]
+load_design $build_dir/$source_name.odb
 set ::clock_tree_built 1
 read_constraints
 set started [clock seconds]
@@ -10,12 +12,13 @@ set started [clock seconds]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : ""}]
 set block [ord::get_db_block]
 
-# Time on the extraction stage's SPEF. Estimate first, so that nets which the repair splits get placement
-# estimates: without them the split nets of run base-r6 had no wire at all, and a slew repair that read clean
-# still missed by 8 ps once routed.
+# Time on the extracted SPEF of the routed or the last round's database. Estimate first, so that nets which
+# the repair splits get placement estimates: without them the split nets of run base-r6 had no wire at all,
+# and a slew repair that read clean still missed by 8 ps once routed. Each round runs in a session of its
+# own, since a second repair in one session estimated the first round's nets again over their extraction.
 estimate_parasitics -placement
-read_spef $build_dir/5_route.spef
-puts "eco: before repair"
+read_spef $build_dir/$source_name.spef
+puts "eco: round $round, timing $source_name.odb"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -49,17 +52,26 @@ proc snapshot {} {
     return [list $nets $cells]
 }
 
-# Pass a capped route through unchanged, since rerouting would first clear all its violations, and pass
-# any route through when asked (ECO=0)
+# Pass a capped route through unchanged, since rerouting would first clear all its violations, pass any
+# route through when asked (ECO=0), and stop when nothing is left or the rounds are spent
 set eco_wanted [expr {![info exists ::env(ECO)] || $::env(ECO) ne "0"}]
-if {$route_end_iteration ne "" || !$eco_wanted} {
+set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] ? $::env(ECO_LAST_ROUND) : 3}]
+set left [misses]
+if {$route_end_iteration ne "" || !$eco_wanted || !$left || $round > $last_round} {
     if {$route_end_iteration ne ""} {
         puts "eco: skipped, the detailed route stopped after iteration $route_end_iteration"
-    } else {
+    } elseif {!$eco_wanted} {
         puts "eco: skipped on request (ECO=0)"
+    } elseif {!$left} {
+        puts "eco: round $round, nothing left to repair"
+    } else {
+        puts "eco: misses left after $last_round rounds"
     }
-    global_connect
-    write_db $build_dir/5_3_eco.odb
+    if {$round == 1} {
+        global_connect
+        write_db $build_dir/5_3_eco.odb
+    }
+    close [open $build_dir/eco_done w]
     exit
 }
 
@@ -95,116 +107,99 @@ proc route_steps {steps drc_file} {
     drt::step_end
 }
 
-# One round: repair on the present parasitics, legalise, unroute what changed, route it and extract again
-proc repair_round {round} {
-    global block build_dir repair_iterations dont_use route_steps
-    lassign [snapshot] nets_before cells_before
+# Repair on the present parasitics, legalise, unroute what changed, route it and extract again
+lassign [snapshot] nets_before cells_before
 
-    # Repair with the global router's grid open for the changes
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
-    set_global_routing_layer_adjustment M2 0.5
-    set_global_routing_layer_adjustment M3 0.35
-    set_global_routing_layer_adjustment M4-M7 0.2
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_utilization 75
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-    repair_timing -hold -hold_margin 2 -max_utilization 75
-    set_dont_use $dont_use
+# Repair with the global router's grid open for the changes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -max_utilization 75
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 2 -max_utilization 75
+set_dont_use $dont_use
 
-    # Legalise only the new and resized cells. In run base-r6 the legaliser also moved 84 untouched cells.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+# Legalise only the new and resized cells. In run base-r6 the legaliser also moved 84 untouched cells.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
-    # Unroute every net whose pins changed, or whose cells moved or changed size
-    set changed_cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-            dict set changed_cells $name 1
-        }
+# Unroute every net whose pins changed, or whose cells moved or changed size
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+        dict set changed_cells $name 1
     }
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        set pins [net_pins $net]
-        set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-        foreach pin $pins {
-            if {[dict exists $changed_cells [lindex $pin 0]]} { set touched 1 }
-        }
-        if {!$touched} continue
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [net_pins $net]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $changed_cells [lindex $pin 0]]} { set touched 1 }
+    }
+    if {!$touched} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: round $round, [dict size $changed_cells] cells added, moved or resized, $rerouted nets to reroute"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+if {$rerouted == 0} {
+    puts "eco: round $round changed nothing"
+    if {$round == 1} {
+        global_connect
+        write_db $build_dir/5_3_eco.odb
+    }
+    close [open $build_dir/eco_done w]
+    exit
+}
+
+# Unroute the nets of pins that lost their access points and route again. The router stopped so on a
+# scan-enable pin of run base-r6 that the ECO had not touched, as it also does on that database unchanged.
+set attempt 0
+while {[catch {tee -variable route_log [list route_steps $route_steps $build_dir/eco_drc.rpt]} message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    incr attempt
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 3} { error "eco: detailed route failed: $message" }
+    foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr rerouted
+        puts "eco: unrouted [$net getName], whose pin $pin had no access point"
     }
-    puts "eco: round $round, [dict size $changed_cells] cells added, moved or resized, $rerouted nets to reroute"
-    global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-    if {$rerouted == 0} { return 0 }
-
-    # Unroute the nets of pins that lost their access points and route again. The router stopped so on a
-    # scan-enable pin of run base-r6 that the ECO had not touched, as it also does on that database unchanged.
-    set attempt 0
-    while {[catch {tee -variable ::route_log [list route_steps $route_steps $build_dir/eco_drc.rpt]} message]} {
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]
-        incr attempt
-        if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 3} { error "eco: detailed route failed: $message" }
-        foreach {line pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            puts "eco: unrouted [$net getName], whose pin $pin had no access point"
-        }
-    }
-    set left [drt::detailed_route_num_drvs]
-    puts "eco: round $round, $left routing violations left"
-    if {$left > 0} {
-        detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-    }
-
-    # Write the database, and extract it in a session of its own, which keeps the router's patches on the
-    # wires here. Placement estimates stay under the extraction for the next round's new nets.
-    global_connect
-    write_db $build_dir/5_3_eco.odb
-    exec env EXTRACT_DB=$build_dir/5_3_eco.odb EXTRACT_SPEF=$build_dir/5_3_eco.spef \
-        openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
-    estimate_parasitics -placement
-    read_spef $build_dir/5_3_eco.spef
-    return $rerouted
+}
+set left [drt::detailed_route_num_drvs]
+puts "eco: round $round, $left routing violations left"
+if {$left > 0} {
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 }
 
-# Repair until nothing is left or a round changes nothing, at most three rounds
-for {set round 1} {$round <= 3} {incr round} {
-    if {![misses]} break
-    if {![repair_round $round]} {
-        puts "eco: round $round changed nothing"
-        break
-    }
-    puts "eco: round $round took [expr {[clock seconds] - $started}] s from the start"
-}
-puts "eco: took [expr {[clock seconds] - $started}] s"
-
-# Tie the new cells' supply pins, and write the database
+# Write the database, and extract it in a session of its own, which keeps the router's patches on the
+# wires here
 global_connect
 write_db $build_dir/5_3_eco.odb
-misses
+exec env EXTRACT_DB=$build_dir/5_3_eco.odb EXTRACT_SPEF=$build_dir/5_3_eco.spef \
+    openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+puts "eco: round $round took [expr {[clock seconds] - $started}] s"
 
-# Report on the result
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Report on the result, whose timing the next round reads from its extraction
 report_flavours eco

@@ -109,10 +109,10 @@ $(BUILD)/extract.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/extract.tcl FO
 $(BUILD)/5_route.spef: $(BUILD)/extract.inputs
 	$(call stage,5_3_extract,$(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.sh flow/eco.tcl flow/extract.tcl FORCE
 	$(call inputs,$(ROUTE_END_ITERATION) eco=$(ECO) threads=$(ROUTE_THREADS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
-	$(call stage,5_3_eco,$(ROUTER) flow/eco.tcl)
+	$(call stage,5_3_eco,env THREADS=$(ROUTE_THREADS) flock build/router.lock sh flow/eco.sh)
 
 $(BUILD)/finish.inputs: $(BUILD)/5_3_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) flow/finish.tcl flow/layout.py FORCE
 	$(call inputs,)
@@ -128,8 +128,13 @@ check-floorplan: $(BUILD)/3_place.odb
 
 # Hand-off views: abstract, netlists, parasitics and SDC, then a Liberty view for each corner and mode
 HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(HANDOFF)/laiwu_ive.gds
+HANDOFF_SIGNOFF_REPORT ?= optional
+.PHONY: handoff handoff-report
+handoff: $(HANDOFF)/laiwu_ive.gds handoff-report
+
+# Copy the sign-off report of the same database, which `make signoff` requires
+handoff-report: $(HANDOFF)/laiwu_ive.gds
+	env HANDOFF_VIEW=report HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) $(OPENROAD) flow/handoff.tcl
 
 $(BUILD)/handoff.inputs: $(BUILD)/6_final.gds $(FLOW_COMMON) $(CONSTRAINTS) constraints/shift.sdc flow/handoff.tcl FORCE
 	$(call inputs,)
