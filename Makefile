@@ -7,7 +7,7 @@ CONFIG = signoff/ive_$(REV).toml
 # extra arguments to the sign-off command, such as --record to keep the run's record in runs/
 SIGNOFF_ARGS ?=
 
-.PHONY: all tables cases model-check bench bench-final mutants ci early signoff signoff-base signoff-final signoff-revision check-pins-routed own-checks self-tests check-selftest check-pins clean pictures report-paths compare-revisions compare-netlists
+.PHONY: all tables cases model-check bench bench-final mutants ci early signoff signoff-base signoff-final signoff-revision check-pins-routed own-checks self-tests check-selftest check-pins clean pictures report-paths compare-revisions compare-netlists check-liberty
 
 all: place
 
@@ -74,7 +74,7 @@ signoff-base signoff-final:
 signoff-revision: final
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff HANDOFF_SIGNOFF_REPORT=required || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) self-tests || status=1; \
 	exit $$status
@@ -85,6 +85,13 @@ own-checks: final
 	$(PYTHON) scripts/xcheck.py --netlist build/$(REV)/6_final.v
 	$(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=build/$(REV)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) check-liberty
+
+# each Liberty view's port arcs and checks against timing of the routed netlist at its corner, several
+# OpenROAD sessions of about 3 GB at once
+LIBERTY_JOBS ?= 3
+check-liberty: handoff
+	$(PYTHON) scripts/check_liberty.py --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
 
 # identical pins between the revisions, on their routed databases and abstracts
 check-pins-routed:
@@ -103,9 +110,10 @@ check-pins:
 	$(PYTHON) scripts/check_pins.py --self-test build/base/3_place.def build/final/3_place.def
 
 # each own script seen to fail on broken inputs
-self-tests: final check-selftest
+self-tests: final handoff check-selftest
 	$(PYTHON) scripts/scan_shift.py --self-test build/$(REV)/6_final.v build/$(REV)/scan_chains.txt --work build/scan_check/$(REV)
 	$(PYTHON) scripts/xcheck.py --self-test
+	$(PYTHON) scripts/check_liberty.py --self-test --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
 
 # the floorplan check failing once on each of its broken databases
 check-selftest: place
