@@ -12,11 +12,10 @@ set started [clock seconds]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : ""}]
 set block [ord::get_db_block]
 
-# Time on the extracted SPEF of the routed or the last round's database. Estimate first, so that nets which
-# the repair splits get placement estimates: without them the split nets of run base-r6 had no wire at all,
-# and a slew repair that read clean still missed by 8 ps once routed. Each round runs in a session of its
-# own, since a second repair in one session estimated the first round's nets again over their extraction.
-estimate_parasitics -placement
+# Time on the extracted SPEF of the routed or the last round's database, without estimates under it. With
+# placement estimates read first, the repair estimated every net again over the extraction, and a -0.50 ps
+# hold miss on run base-r6's rerouted database read +2.02 ps and was left. Nets that a round splits have no
+# parasitics until the next round's extraction (EST-0027), so a slew repair can need a second round.
 read_spef $build_dir/$source_name.spef
 puts "eco: round $round, timing $source_name.odb"
 report_worst_slack -max

@@ -62,12 +62,16 @@ stage took 920 s at 8 threads, with a peak of 25.1 GB. On the rerouted database'
 +1.63 ps and hold +2.01 ps, but 3 slew violations remained (``free_push$_SDFF_PN0_/SI`` 0.328 ns): the
 nets that the slew repair split had no parasitics at all (EST-0027), so the repair read them as clean.
 
-The stage then estimated every net before it read the SPEF, and repaired in rounds within one session.
-Its first round cleared the slew violations (setup +1.57 ps, 0 slew violations), but the second round's
-hold repair found ``u_slots.u_file.result_all[143]$_DFF_P_/SI`` at -0.50 ps and ended at +2.02 ps without
-a change: it had estimated the first round's nets again over their extraction. Each round now runs in a
-session of its own (``flow/eco.sh``), reads the last round's extraction, and stops when a round finds
-nothing to repair or changes nothing, after at most three rounds.
+The stage then estimated every net before it read the SPEF, so that split nets would have parasitics,
+and repaired in rounds. Its first round cleared the slew violations (setup +1.57 ps, 0 slew violations),
+but on the rerouted database's extraction the second round's hold repair found
+``u_slots.u_file.result_all[143]$_DFF_P_/SI`` at -0.50 ps and ended at +2.02 ps without a change. This
+happened again with the second round in a session of its own (``flow/eco.sh``, commit ``4acb783``), so it
+is the estimate that the repair makes again over every net, not the first round's leftovers. The stage
+now reads the extraction alone, as in the first attempt, and runs each round in a session of its own from
+the last round's extraction, at most three rounds, stopping when a round finds nothing to repair or
+changes nothing. A net that a round splits is then judged on its extraction in the next round. That
+version has not been run on base-r6's database.
 
 Router memory
 -------------
