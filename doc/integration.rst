@@ -131,15 +131,16 @@ of every chain.
 Supplies and keep-out
 ---------------------
 
-The block's supply pins, VDD and VSS, are on M9. Each net has 22 pin shapes, 1.6 um wide, running north
-to south from y 2.151 to y 200.619 um every 10.8 um, and each VSS shape lies 3.2 um west of a VDD shape.
-Every shape sits on one of the grid's M9 straps, which are up to 4 um wide. The grid uses M8 and M9 for power,
-and the signals use M1 to M7.
+The block's supply pins, VDD and VSS, are its M9 straps. Each net has 22 pin shapes, 4 um wide, running
+north to south from y 2.151 to y 200.619 um every 10.8 um, and each VSS shape lies 5.4 um west of a VDD
+shape. The westmost VSS shape starts at x 1.06 um, inside the pin margin west of the core. Under them the
+grid has M8 straps 1.7 um wide running east to west, two of each net every 10.8 um. The grid uses M8 and
+M9 for power, and the signals use M1 to M7.
 
 Sign-off feeds the grid only where the chip's supply bumps stand, not over every strap. The block expects
 VDD and VSS bumps alternating on an array 43.2 um apart in x and 45 um in y, 15 of each net over the block,
-each on an M9 pin of its net. The points, in um from the block's lower-left corner, are the pins' centre
-lines:
+each on an M9 pin of its net and at least 0.9 um inside its edges. The points, in um from the block's
+lower-left corner, are:
 
 ===== ======================================================================================
 Net   Feed points (x, y)

@@ -32,7 +32,7 @@ from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
 # feed points: the chip's supply bumps, VDD and VSS alternating on a 43.2 x 45 um array over the block,
-# one point a bump on the M9 strap of its net under it (the integration notes, section Power)
+# one point a bump on the M9 strap of its net under it (the integration notes, section Supplies and keep-out)
 sources.VDD = [["M9", 7.36, 11.0], ["M9", 93.76, 11.0], ["M9", 180.16, 11.0],
                ["M9", 50.56, 56.0], ["M9", 136.96, 56.0], ["M9", 223.36, 56.0],
                ["M9", 7.36, 101.0], ["M9", 93.76, 101.0], ["M9", 180.16, 101.0],
