@@ -66,25 +66,26 @@ specification, section Floorplan.
 ## Using the repository
 
 You need the installed tools `signoff` (the project's sign-off), `yosys`, `openroad`, `verilator`,
-`iverilog`, `klayout` and Python 3. The ASAP7 kit and its flow platform are read from `$FLOW_HOME`
+`iverilog`, `klayout`, Python 3 and `flock` (util-linux, for `make signoff`). The ASAP7 kit and its flow platform are read from `$FLOW_HOME`
 (default `/opt/orfs/flow`); nothing of the kit is copied here.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: generated files against their generators, model accuracy, the bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check and its self-test |
+| `make ci` | the test command: generated files against their generators, model accuracy, the bench of both revisions, coverage and mutants through `signoff`, the comparison of the two revisions' results, the flow of both revisions through placement with `signoff --early`, the pin comparison, the floorplan check and its self-test |
 | `make bench` | `signoff run signoff/ive_base.toml --only lock,design,bench` |
 | `make place REV=base THREADS=8` | synthesis, floorplan, power grid and placement, one database a stage under `build/base/` |
-| `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, and the timing ECO stage, which passes the routed database through unless `ECO=1` |
+| `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, and the timing ECO stage on the routed database (`ECO=0` passes the routed database through) |
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
-| `make final ECO=1` | repairs timing on the routed database and reroutes it (off by default, see Open points) |
-| `make signoff` | the whole flow, the full sign-off run, the hand-off views, the own checks and their self-tests |
-| `make handoff` | the hand-off views of the finished revision in `build/REV/handoff/`: GDS, LEF, Liberty for each mode at SS, FF and TT, netlists, SPEF and SDC (the integration notes, section Hand-off) |
-| `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks |
+| `make signoff` | both revisions side by side (`make -j2`), each through its flow with the ECO stage, the full sign-off run, the hand-off views, the own checks and their self-tests; then the pin comparison on the routed databases and abstracts and the comparison of the routed netlists' results. `ROUTE_THREADS` sets the router's threads; the router serves one revision at a time |
+| `make signoff-revision REV=final` | the same for one revision |
+| `make handoff` | the hand-off views of the finished revision in `build/REV/handoff/`: GDS, LEF, Liberty for each mode at SS, FF and TT, netlists, SPEF for each corner, SDC and the sign-off report (the integration notes, section Hand-off) |
+| `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks, the Liberty views against the layout |
 | `make self-tests` | each own check run on broken inputs, where it must fail |
+| `make compare-revisions`, `make compare-netlists` | every bench test on both revisions' RTL, or on their routed netlists, each result compared with the base's |
 | `make tables cases` | regenerate the tables and the bench's case files from the model |
 | `make place REV=final`, `make bench-final` | the final revision (define `IVE_SUPERSEDE`, `designs/final.json`) through placement; its bench |
-| `make check-pins` | places both revisions and compares their pins, then shows the check failing on a moved pin |
+| `make check-pins`, `make check-pins-routed` | the two revisions' pins compared on their placed databases, or on their routed databases and LEF abstracts, then the check failing on a moved pin |
 
 Only SIGNOFF PASS from `signoff run` is signed off. Checks that are not met yet are listed in
 `signoff/pending` with their figures.
@@ -96,7 +97,9 @@ The project's own checks cover what `signoff` does not:
 | Scan shift | `scripts/scan_shift.py` | a pattern shifted through each of the 16 chains of the routed netlist in Icarus, with the inversion at each flop and each chain's length and order |
 | Four-state reset | `scripts/xcheck.py` | no control output unknown after reset, from an unknown state with traffic in flight, on the RTL and the routed netlist (design review R6) |
 | Floorplan and layout | `scripts/check_floorplan.tcl` | utilization (placed), aspect, keep-out, pin sides, macro orientation, routing and supply layers, chains, SLVT share |
-| Pin identity | `scripts/check_pins.py` | the two revisions' pins equal in name, net, direction, use, layer, shape and place |
+| Pin identity | `scripts/check_pins.py` | the two revisions' pins equal in name, net, direction, use, layer, shape and place, on DEF or LEF |
+| Revision comparison | `scripts/compare_revisions.py` | every bench test on the base and final RTL or netlists; each result equal to the base's word or a superseded result that the bench's window check accepts |
+| Liberty views | `scripts/check_liberty.py` | each view's clock-to-output arcs and setup and hold checks against OpenSTA on the routed netlist and its SPEF at the same corner, within 2 ps or 1% |
 
 Timing is flat: the block is one level with no hardened sub-blocks, so `signoff`'s own timing of the
 whole layout is the block's timing, and no flat timing across a hierarchy applies.
