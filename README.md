@@ -11,18 +11,24 @@ partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip car
 
 The base revision is **not signed off**. Its RTL is frozen at commit 107c782 (the final revision adds
 logic only under a define, and the base RTL preprocesses to the same text) and its outline is fixed
-(236.088 x 198.450 um core). Run base-r6 is `make signoff` from a clean checkout, through GDS, the
-sign-off command, the hand-off views and the own checks (runs/base-r6.rst). Its verdict is SIGNOFF
-OPEN: 25 checks pass, among them routing, DRC, LVS, clocks, power and static drop, and the three misses
-are listed in `signoff/pending`. Setup misses by 5.6 ps on one endpoint, hold by up to 5.3 ps at FF on
-15 scan inputs, and signal slew on 6 pins. The timing ECO stage that would repair them is off by
-default, because its reroute of the routed database did not converge within an hour in that run.
+(236.088 x 198.450 um core). The last sign-off run is base-r6 (`make signoff` from a clean checkout,
+runs/base-r6.rst): SIGNOFF OPEN, with 25 checks passing, among them routing, DRC, LVS, clocks, power and
+static drop, and setup (-5.6 ps), hold (-5.3 ps at FF) and signal slew (6 pins) listed in
+`signoff/pending`.
+
+Since then the timing ECO stage converges on base-r6's routed database and is on by default
+(runs/base-r6-eco.rst), the scan chains are ordered by clock leaf, the SRAM clock taps are held to a
+window and the power grid is built at its final width. Run base-r7 (runs/base-r7.rst) is `make signoff`
+of both revisions from a clean clone with those changes. Its base revision routed clean with setup
++10.1 ps, hold -5.1 ps at an SRAM input and 7 slew pins on the routed SPEF, and with 1,207 hold buffers
+at the clock tree where base-r6 had 5,685. Its ECO stage left 45 router violations after its own passes,
+and that run had not reached the sign-off command when this was written.
 
 The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
-(`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and run final-r1
-placed it in the base's outline with the same pins, meeting timing at placement. Run final-r2 took it
-through the clock tree and global route (setup +1.9 ps, hold +5.0 ps, no overflow). It is not routed in
-detail or signed off yet.
+(`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and its results
+equal the base's on every quote that it does not supersede (`make compare-revisions`). In run final-r3,
+the final revision of the same run, it is placed in the base's outline with the same pins and globally
+routed (setup +1.5 ps, hold +5.0 ps, no overflow). It is not routed in detail or signed off yet.
 
 ## Targets and results
 
@@ -33,8 +39,8 @@ the flow of commit 9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 wa
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed | 1.111 ns at SS, setup slack >= 0 | +9.1 ps, TNS 0 (placement parasitics, ideal clocks) | base-r6, `make place` |
-| Setup, routed | slack >= 0 in func and shift, SS | -5.6 ps in func (1 endpoint), +473 ps in shift (no ECO stage) | base-r6 sign-off |
-| Hold, routed | slack >= 0 at SS, TT and FF | -2.2, -0.5 and -5.3 ps; 3, 1 and 15 endpoints (no ECO stage) | base-r6 sign-off |
+| Setup, routed | slack >= 0 in func and shift, SS | -5.6 ps in func (1 endpoint), +473 ps in shift (no ECO stage); +10.1 ps on the routed SPEF before the ECO stage | base-r6 sign-off; base-r7 ECO stage |
+| Hold, routed | slack >= 0 at SS, TT and FF | -2.2, -0.5 and -5.3 ps; 3, 1 and 15 endpoints (no ECO stage); -5.1 ps on the routed SPEF before the ECO stage | base-r6 sign-off; base-r7 ECO stage |
 | Clock-pin slew at TT | at most 60 ps | pass, 37.7 ps | base-r6 sign-off |
 | Signal slew at SS | at most 0.32 ns | 6 pins over, worst 0.342 ns (no ECO stage) | base-r6 sign-off |
 | Throughput | at most 4.0 cycles a quote | 3.276 | base-r6 sign-off, bench `+test=workload` |
@@ -56,8 +62,8 @@ the flow of commit 9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 wa
 | Power and static drop | at most 3% drop per rail | 109.3 mW (60.8 mW of it the SRAMs' stated power); drop 1.54% (VDD), 1.45% (VSS) | base-r6 sign-off, bench `+test=workload` with ring_clk at 10 ns |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
 | Final revision, placed | same outline and pins; near 54% | +4.7 ps at SS (placement parasitics); 50.1% (16,570 um2 of cells); pins equal to the base's | final-r1 |
-| Final revision, function | supersede window as specified; base results on every quote not superseded | bench 11 runs pass (`+test=supersede`, `+revision=final`); coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 | `signoff run signoff/ive_final.toml --only design,bench,coverage,mutants` at commit b3da443 |
-| Final revision, throughput | at most 4.0 cycles a quote | 3.202 (3.166 passes a quote) | final-r1, bench `+test=workload +revision=final` |
+| Final revision, function | supersede window as specified; base results on every quote not superseded | bench 11 runs pass; coverage 99.6% and 99.5%; mutants 29 of 30 and 19 of 20; 13,210 of 14,525 results equal to the base's, 1,315 superseded, each within the window | `signoff run signoff/ive_final.toml --only design,bench,coverage,mutants` and `make compare-revisions` at commit 3d3b063 |
+| Final revision, throughput | at most 4.0 cycles a quote | 3.202 (3.166 passes a quote) on the base's workload, 156 of 3,072 quotes superseded | bench `+test=workload +revision=final`, `make compare-revisions` at commit 3d3b063 |
 
 The placed cell count is twice the plan's estimate. The exact-width multipliers and the pipeline flops
 that carry the loop's token account for most of it, and the planned size is corrected in the
@@ -106,45 +112,40 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
 
 ## Open points
 
-- Setup, hold and signal slew (see `signoff/pending`) wait for a timing ECO stage that converges. In
-  run base-r6 the stage read setup -5.35 ps, hold -8.24 ps and 6 slew pins on the routed SPEF, and its
-  repair added 52 buffers and resized 2 cells. Its reroute of the routed database did not finish. The
-  router stopped twice with DRT-1231 on pins of nets that the ECO had not touched (a scan-enable net and a
-  scan-chain net). The stage now unroutes such nets and routes again. Even with only the new and resized
-  cells allowed to move, the router's incremental pass left about 1,400 violations over the whole die,
-  and each later pass took 10 to 20 minutes at about 40 GB. It was stopped after an hour, and the stage
-  is off by default (`ECO=1` turns it on). What those violations are has not been read yet, since the
-  router writes its report only at the end. A small test design, routed and repaired the same way, kept
-  its untouched nets and converged in a few minutes.
-- Run base-r6's global route repaired hold to 5 ps and slew to 10% under the limit. After routing, hold
-  read 10 to 13 ps worse, a few nets that met 0.288 ns there read up to 0.342 ns, and setup moved from
-  +0.42 ps to -5.6 ps.
-  Margins that cover those shifts before routing, on the register groups that the reports name
-  (u_slots.u_file.result_all scan inputs, u_slots.result_select), are the other way to close without
-  the ECO stage.
-- Three SRAMs got a clock advance under 10 ps at FF in runs base-r4 and base-r6 (u_intake.u_log,
-  u_loop.u_dens, u_loop.u_rcpg; the aim is 40 ps). In the final revision's clock tree (run final-r2) one
-  SRAM, u_intake.u_ctx2, is clocked 18 ps after the flops' mean.
+- The base revision's setup, hold and slew misses of run base-r6 stand in `signoff/pending` until a
+  sign-off run replaces them. On base-r6's routed database the ECO stage repaired all three classes and
+  rerouted clean in 15 minutes (setup +1.63 ps, hold +2.01 ps), but left 3 slew pins on nets it had split
+  without parasitics. It now repairs in rounds, one session a round, each on the last round's
+  extraction; that version has not run to its end on a database yet.
+- In run base-r7 the ECO stage's first round left 45 router violations (shorts between rerouted and
+  untouched signal nets on M2 to M6, and M2 end-of-line keep-outs) that its passes over violation tiles
+  did not clear, and it fell back to a plain detailed route of the whole die. Why the router keeps these
+  shorts has not been read yet.
+- Routed hold in run base-r7 misses by 5.1 ps at FF on SRAM data inputs (u_intake.u_fwd), which the
+  clock-tree stage held at a 32 ps advance on placement parasitics. How far the SRAM advance moves from
+  the tree to the routed database was not measured in that run.
+- The router holds 35 to 44 GB on this block whatever its thread count (runs/base-r6-eco.rst), so two
+  routes do not fit side by side in 48 GB. `make signoff` gives the router to one revision at a time.
+- The estimate of global-route parasitics against extraction, net class by net class, has not been
+  recorded yet; the global-route margins (hold 5 ps, slew 10%) are still set from the shifts seen in
+  runs base-r4 to base-r6.
 - Two mutants survive the bench, and the mutant check passes with them. In u_loop.u_normalize_v,
   `value == 0` cannot be reached by a valid token: a token's v is at least 2 on entry and stays at least 1
   on every pass. This was argued by hand and held in simulation over 47,321 head tokens; it has no formal
   proof. In u_ring_core, `state == DECODE` in the bubble request only delays a loop-table access by one
   clk cycle. The interface leaves that timing open, so a test for it would pin behaviour that is not
   specified.
-- The final revision is globally routed (run final-r2) but not routed in detail or signed off. It adds about 1% of cell
-  area, not the 8% that the plan assumed, so it fills the outline to 50.1%, not 54%. The pin check
-  compares placed databases, not routed ones.
-- In the final revision, the ring, forward, stress and workload runs send repeated quotes on one context
-  and side, so most of their results are superseded and the bench checks only that each supersede was
-  allowed. The limits, reset and table-write runs send such quotes on copies of a context (unused context
-  numbers loaded with the same word), so every result there is compared with the base's word. A fault
-  that mixes two contexts with equal words would not show in those runs. The bench checks exact supersede
-  outcomes only for quotes alone in the loop and for the parked phase of `+test=supersede`, whose timing
-  rests on two measured delays (a burst's first quote enters the loop 2 cycles ahead of the rest, and a
-  ring access reaches the loop head 7 to 8 clk cycles after its frame's last byte).
-- The M8 and M9 straps widen at finishing (`flow/finish.tcl`), not in the power-grid stage, so the
-  route of run base-r4 stayed valid. The power-grid stage should build them at 4 um on the next full
-  rebuild.
+- The final revision is not routed in detail or signed off. It adds about 1% of cell area, not the 8%
+  that the plan assumed, so it fills the outline to 50.1%, not 54%. Its pins are compared on placed
+  databases in CI; the comparison on routed databases and abstracts (`make check-pins-routed`) and on
+  routed netlists (`make compare-netlists`) waits for its route.
+- `make compare-revisions` compares every result of the two revisions by sequence number. Two sets of
+  repeated quotes stay on one context and side, and are only checked against the supersede window: the
+  workload's (156 of 3,072 superseded) and the forward run's context-write phase. The stress run also
+  repeats one quote in eight on purpose.
+- The Liberty views carry no on-chip variation derates, as `write_timing_model` leaves the SDC's derates
+  out; `scripts/check_liberty.py` therefore judges them against timing without derates. The abstract
+  obstructs the keep-out on every layer (the integration notes, section Supplies and keep-out).
 
 ## Layout of the repository
 
