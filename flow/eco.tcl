@@ -170,26 +170,53 @@ if {$rerouted == 0} {
     exit
 }
 
-# Unroute the nets of pins that lost their access points and route again. The router stopped so on a
-# scan-enable pin of run base-r6 that the ECO had not touched, as it also does on that database unchanged.
-set attempt 0
-while {[catch {tee -variable route_log [list route_steps $route_steps $build_dir/eco_drc.rpt]} message]} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    incr attempt
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 3} { error "eco: detailed route failed: $message" }
-    foreach {line pin} $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "eco: unrouted [$net getName], whose pin $pin had no access point"
+# Route, unrouting the nets of pins that lost their access points and routing again. The router stopped so on
+# a scan-enable pin of run base-r6 that the ECO had not touched, as it also does on that database unchanged.
+proc route_with_retries {} {
+    global block build_dir route_steps
+    set attempt 0
+    while {[catch {tee -variable ::route_log [list route_steps $route_steps $build_dir/eco_drc.rpt]} message]} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]
+        incr attempt
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 3} { error "eco: detailed route failed: $message" }
+        foreach {line pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "eco: unrouted [$net getName], whose pin $pin had no access point"
+        }
     }
+}
+route_with_retries
+
+# Unroute every net that the router's report names and route again, at most twice. In run base-r7 the passes
+# over tiles with violations kept 45 shorts between rerouted nets and untouched long wires, and a plain
+# detailed route of the whole die kept them too.
+for {set retry 1} {[drt::detailed_route_num_drvs] > 0 && $retry <= 2} {incr retry} {
+    set channel [open $build_dir/eco_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        if {$name ni {VDD VSS}} { dict set names $name 1 }
+    }
+    set unrouted 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+    puts "eco: round $round, [drt::detailed_route_num_drvs] routing violations, $unrouted of their nets unrouted"
+    route_with_retries
 }
 set left [drt::detailed_route_num_drvs]
 puts "eco: round $round, $left routing violations left"
 if {$left > 0} {
-    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    error "eco: $left routing violations left after round $round, see $build_dir/eco_drc.rpt"
 }
 
 # Write the database, and extract it in a session of its own, which keeps the router's patches on the
