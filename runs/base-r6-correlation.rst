@@ -15,18 +15,19 @@ base-r6's databases and to the sign-off command's parasitics of that run.
 
 1. ``flow/global_route.tcl``, unchanged, from base-r6's ``4_cts.odb``, with the procedures that
    ``scripts/correlate_parasitics.py --write-procs`` writes sourced at its end to dump the stage's own
-   estimate. It wrote a ``5_1_grt.odb`` identical to base-r6's (same MD5) in 8 minutes:
+   estimate. Each of three such runs wrote a ``5_1_grt.odb`` identical to base-r6's (same MD5) in 7 to
+   9 minutes (370 to 405 s of repair). The last one read:
 
    .. code-block:: text
 
       [INFO RSZ-0032] Inserted 512 hold buffers.
-      route: repair took 402 s
+      route: repair took 370 s
       worst slack max 0.42
       worst slack min 5.00
 
 2. ``scripts/correlate_parasitics.py --signoff-spef SS.spef FF.spef --estimate-dir DUMPS``, which times
    ``5_route.odb`` with ``5_route.spef`` and with the sign-off parasitics, then compares every net and
-   endpoint with the dumps of step 1 (8 minutes). With the sign-off parasitics it reads the sign-off
+   endpoint with the dumps of step 1 (6 minutes). With the sign-off parasitics it reads the sign-off
    run's misses exactly:
 
    .. code-block:: text
@@ -37,7 +38,14 @@ base-r6's databases and to the sign-off command's parasitics of that run.
       correlate: signoff, 15 hold, 1 setup and 6 slew misses
 
 3. The same script without ``--estimate-dir``, which estimates from the global route saved in
-   ``5_1_grt.odb``.
+   ``5_1_grt.odb``:
+
+   .. code-block:: text
+
+      worst slack max 0.42
+      worst slack min -25.71
+      correlate: WARNING, 1001 EST-0026 lines: the saved global route misses pins, so this estimate
+      differs from the global-route session's own
 4. A copy of the global-route stage with the changes proposed at the end, from the same ``4_cts.odb``.
 
 The saved global route does not reproduce the stage. Step 3 prints EST-0026 (a pin that the route does
@@ -268,7 +276,7 @@ Slew repair                            98 buffers on 49 nets,       364 buffers 
 Setup repair                           1 buffer out, 2 in,          11 buffers in, 5 cells
                                        4 cells to faster Vt         to faster Vt
 Hold buffers                           512                          2,948
-Repair time at 4 threads               402 s                        4,498 s
+Repair time at 4 threads               370 to 405 s                 4,498 s
 Cells                                  102,797                      109,986
 Design area (report_design_area)       29,437 um2 (63%)             30,177 um2 (64%)
 The 15 hold misses, FF                 +5.0 to +12.6 ps             +49.8 to +59.5 ps
@@ -280,7 +288,7 @@ Each watched endpoint and pin now holds more than the margin that routing ate in
 misses needed 5.3 to 14.9 ps, the setup endpoint 13.3 ps, and the slew pins a reading under 240 ps. The
 hold repair, though, spent the setup margin. It keeps setup only above zero, and
 ``u_loop.low_sum_17[22]/D`` fell to +4.22 ps (71.0 ps in base-r6, which gained 23 ps when routed). The
-cost is 2,436 more hold buffers and 68 more minutes, as in base-r5, whose 12 ps margin also took over an
+cost is 2,436 more hold buffers and about 68 more minutes, as in base-r5, whose 12 ps margin also took over an
 hour.
 
 Reading

@@ -8,5 +8,5 @@ base-r5,2026-12-23,7f7674e,routed; stopped in the ECO stage, not finished (make 
 final-r2,2026-12-23,4898330,global route,40,1.9,0.0,5.0,0,,18400,104044,final revision through clock tree and global route on the flow of 4898330 at 3 threads; 5970 hold buffers at the clock tree; SRAM u_intake.u_ctx2 clocked 18 ps late at FF
 base-r6,2026-12-24,7019f57,sign-off run without the timing ECO stage (make signoff from a clean checkout),40,-5.6,-0.006,-5.3,0,0,18010,102797,clean clone of 4898330; global-route hold margin back to 5 ps; detailed route clean after 7 iterations (79 min); ECO reroute stopped twice by DRT-1231 and did not converge; SIGNOFF OPEN with setup; hold and slew pending
 base-r6-eco,2026-12-24,512eae7,timing ECO stage on base-r6's routed database (scratch folder; not a make run),40,1.63,0.0,2.01,,0,,,clock-tree non-default rules removed before the reroute; 54 cells changed; rerouted clean in 920 s at 8 threads; 25 GB peak; 3 slew pins left on split nets
-base-r7,2026-12-24,3ae572e,routed; ECO stage running (make signoff of both revisions from a clean clone),40,10.1,0.0,-5.1,0,0,,97988,scan chains in clock-leaf order (1207 hold buffers at the tree); SRAM clock window; M8/M9 at final width; slacks are the ECO stage's reading of the routed SPEF; 7 slew pins; ECO round 1 left 45 router violations; cells counted after global route
-final-r3,2026-12-24,9d8c461,global route; waiting for the router,40,1.5,0.0,5.0,0,,,99032,final revision of run base-r7; 1202 hold buffers at the tree; SRAM advance 27.4 to 45.7 ps at FF
+base-r7,2026-12-24,3cdaaf3,sign-off run after the ECO stage (make signoff from a clean clone),40,10.2,0.0,1.4,0,0,17525,97988,scan chains in clock-leaf order (1207 hold buffers at the tree); SRAM clock window; M8/M9 at final width; routed SPEF read setup +10.1 and hold -5.1 ps before the ECO stage; ECO left 45 router markers that DRC and LVS do not see; every sign-off item passed; first verdict FAIL only on stale pending rows; cells counted after global route
+final-r3,2026-12-24,9d8c461,global route; detailed route stopped for memory,40,1.5,0.0,5.0,0,,,99032,final revision of run base-r7; 1202 hold buffers at the tree; SRAM advance 27.4 to 45.7 ps at FF

@@ -7,48 +7,51 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r6-route.png" width="360" alt="Routed base revision, run base-r6: SRAMs in orange, flops in blue, the keep-out in red">
+<img src="runs/images/base-r7-route.png" width="360" alt="Routed base revision, run base-r7: SRAMs in orange, flops in blue, the keep-out in red">
 
-The base revision is **not signed off**. Its RTL is frozen at commit 107c782 (the final revision adds
+The base revision is **signed off**: run base-r7 gave SIGNOFF PASS. Its RTL is frozen at commit 107c782 (the final revision adds
 logic only under a define, and the base RTL preprocesses to the same text) and its outline is fixed
-(236.088 x 198.450 um core). The last sign-off run is base-r6 (`make signoff` from a clean checkout,
-runs/base-r6.rst): SIGNOFF OPEN, with 25 checks passing, among them routing, DRC, LVS, clocks, power and
-static drop, and setup (-5.6 ps), hold (-5.3 ps at FF) and signal slew (6 pins) listed in
-`signoff/pending`.
+(236.088 x 198.450 um core). The sign-off run before it, base-r6, was SIGNOFF OPEN with setup, hold and slew misses
+(runs/base-r6.rst).
 
-Since then the timing ECO stage converges on base-r6's routed database and is on by default
-(runs/base-r6-eco.rst), the scan chains are ordered by clock leaf, the SRAM clock taps are held to a
-window and the power grid is built at its final width. Run base-r7 (runs/base-r7.rst) is `make signoff`
-of both revisions from a clean clone with those changes. Its base revision routed clean with setup
-+10.1 ps, hold -5.1 ps at an SRAM input and 7 slew pins on the routed SPEF, and with 1,207 hold buffers
-at the clock tree where base-r6 had 5,685. Its ECO stage left 45 router violations after its own passes,
-and that run had not reached the sign-off command when this was written.
+Run base-r7 (runs/base-r7.rst) is `make signoff` of both revisions from a clean clone, with the timing
+ECO stage on, the scan chains ordered by clock leaf, the SRAM clock taps held to a window and the power
+grid built at its final width. Its base revision routed clean, and after the ECO stage the sign-off
+command passed every check item: setup +10.2 ps, hold +1.4 ps, no slew pin over the limit, routing, DRC,
+LVS, static drop 1.31% and 1.26%. That run failed only on the three stale rows that `signoff/pending`
+still held; with the list emptied, the same command on the same databases gave SIGNOFF PASS (27 checks
+passed, lock not applicable in the clone). The own checks passed on that build: scan shift on all 16
+chains, the four-state check, the floorplan check and the Liberty views against the layout. The ECO stage left 45 of the router's own markers in that run (not seen by DRC or
+LVS), and a fix that reroutes their nets has not run yet.
 
 The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
 (`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and its results
 equal the base's on every quote that it does not supersede (`make compare-revisions`). In run final-r3,
 the final revision of the same run, it is placed in the base's outline with the same pins and globally
-routed (setup +1.5 ps, hold +5.0 ps, no overflow). It is not routed in detail or signed off yet.
+routed (setup +1.5 ps, hold +5.0 ps, no overflow). Its detailed route was stopped for memory, so it is
+not routed in detail or signed off yet.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. Run base-r6 is `make signoff` from a
-clean checkout, finished at commit 7019f57 with the timing ECO stage off (runs/base-r6.rst). Run base-r4 is
+Each figure names the run that made it. Runs are recorded in `runs/`. Run base-r7 is `make signoff` from a
+clean clone of commit 2186936, brought to commit 3ae572e before its detailed route and to 3cdaaf3 for the
+sign-off command's second run (runs/base-r7.rst). Run base-r6 is `make signoff` from a clean checkout,
+finished at commit 7019f57 with the timing ECO stage off (runs/base-r6.rst). Run base-r4 is
 the flow of commit 9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 was routed with `ROUTE_END_ITERATION=0`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed | 1.111 ns at SS, setup slack >= 0 | +9.1 ps, TNS 0 (placement parasitics, ideal clocks) | base-r6, `make place` |
-| Setup, routed | slack >= 0 in func and shift, SS | -5.6 ps in func (1 endpoint), +473 ps in shift (no ECO stage); +10.1 ps on the routed SPEF before the ECO stage | base-r6 sign-off; base-r7 ECO stage |
-| Hold, routed | slack >= 0 at SS, TT and FF | -2.2, -0.5 and -5.3 ps; 3, 1 and 15 endpoints (no ECO stage); -5.1 ps on the routed SPEF before the ECO stage | base-r6 sign-off; base-r7 ECO stage |
-| Clock-pin slew at TT | at most 60 ps | pass, 37.7 ps | base-r6 sign-off |
-| Signal slew at SS | at most 0.32 ns | 6 pins over, worst 0.342 ns (no ECO stage) | base-r6 sign-off |
-| Throughput | at most 4.0 cycles a quote | 3.276 | base-r6 sign-off, bench `+test=workload` |
-| Passes a quote | about three (at least 2.7) | 3.243 | base-r6 sign-off, bench `+test=workload` |
-| Latency, one pass | at most 60 cycles | 52 | base-r6 sign-off, bench `+test=latency` |
-| Latency, each further pass | at most 30 cycles | 24 | base-r6 sign-off, bench `+test=latency` |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r6 sign-off |
-| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r6 sign-off |
+| Setup, routed | slack >= 0 in func and shift, SS | +10.2 ps (base-r6 without the ECO stage: -5.6 ps) | base-r7 sign-off |
+| Hold, routed | slack >= 0 at SS, TT and FF | +1.4 ps at the worst corner (base-r6 without the ECO stage: -5.3 ps at FF) | base-r7 sign-off |
+| Clock-pin slew at TT | at most 60 ps | pass, 38.3 ps | base-r7 sign-off |
+| Signal slew at SS | at most 0.32 ns | pass (base-r6 without the ECO stage: 6 pins over) | base-r7 sign-off |
+| Throughput | at most 4.0 cycles a quote | 3.276 | base-r7 sign-off, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | base-r7 sign-off, bench `+test=workload` |
+| Latency, one pass | at most 60 cycles | 52 | base-r7 sign-off, bench `+test=latency` |
+| Latency, each further pass | at most 30 cycles | 24 | base-r7 sign-off, bench `+test=latency` |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r7 sign-off |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r7 sign-off |
 | Slots | 40 to 64 | 40 | base-r4 |
 | Cells | about 48,000 placed (plan) | 90,110 synthesized, 92,704 placed, 102,797 routed | base-r6 |
 | Utilization | 50% at placement | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | base-r6, `make check-floorplan` |
@@ -59,7 +62,7 @@ the flow of commit 9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 wa
 | SLVT share | at most 25% | 0.4% of routed cells (384 of 102,797) | base-r6 |
 | Global route | no overflow | 0 overflow, 24.4% of resources | base-r6 |
 | Detailed route, DRC, LVS | clean | 0 router violations after 7 iterations; routing, DRC and LVS pass | base-r6 |
-| Power and static drop | at most 3% drop per rail | 109.3 mW (60.8 mW of it the SRAMs' stated power); drop 1.54% (VDD), 1.45% (VSS) | base-r6 sign-off, bench `+test=workload` with ring_clk at 10 ns |
+| Power and static drop | at most 3% drop per rail | 109.2 mW; drop 1.31% (VDD), 1.26% (VSS), M8 and M9 built at their final width | base-r7 sign-off, bench `+test=workload` with ring_clk at 10 ns |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
 | Final revision, placed | same outline and pins; near 54% | +4.7 ps at SS (placement parasitics); 50.1% (16,570 um2 of cells); pins equal to the base's | final-r1 |
 | Final revision, function | supersede window as specified; base results on every quote not superseded | bench 11 runs pass; coverage 99.6% and 99.5%; mutants 29 of 30 and 19 of 20; 13,210 of 14,525 results equal to the base's, 1,315 superseded, each within the window | `signoff run signoff/ive_final.toml --only design,bench,coverage,mutants` and `make compare-revisions` at commit 3d3b063 |
@@ -112,23 +115,20 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
 
 ## Open points
 
-- The base revision's setup, hold and slew misses of run base-r6 stand in `signoff/pending` until a
-  sign-off run replaces them. On base-r6's routed database the ECO stage repaired all three classes and
-  rerouted clean in 15 minutes (setup +1.63 ps, hold +2.01 ps), but left 3 slew pins on nets it had split
-  without parasitics. It now repairs in rounds, one session a round, each on the last round's
-  extraction; that version has not run to its end on a database yet.
-- In run base-r7 the ECO stage's first round left 45 router violations (shorts between rerouted and
-  untouched signal nets on M2 to M6, and M2 end-of-line keep-outs) that its passes over violation tiles
-  did not clear, and it fell back to a plain detailed route of the whole die. Why the router keeps these
-  shorts has not been read yet.
-- Routed hold in run base-r7 misses by 5.1 ps at FF on SRAM data inputs (u_intake.u_fwd), which the
-  clock-tree stage held at a 32 ps advance on placement parasitics. How far the SRAM advance moves from
-  the tree to the routed database was not measured in that run.
+- Run base-r7 ran the ECO stage of commit 3ae572e. Commit f77198e changes that stage after the run: it
+  unroutes the nets named in the router's report and routes again, and stops when router violations are
+  left, where the stage of base-r7 wrote the database with 45 of the router's markers (shorts and M2
+  end-of-line keep-outs that DRC and LVS passed). That version has not run, so the SIGNOFF PASS rests on
+  the flow of commit 3ae572e, not on a `make signoff` of the latest commit.
+- Hold passes by only 1.4 ps in run base-r7. Before its ECO stage the routed hold missed by 5.1 ps on
+  SRAM data inputs (u_intake.u_fwd), which the clock-tree stage had held at a 32 ps advance on placement
+  parasitics. How far each SRAM's advance moves from the tree to the routed database was not measured.
 - The router holds 35 to 44 GB on this block whatever its thread count (runs/base-r6-eco.rst), so two
   routes do not fit side by side in 48 GB. `make signoff` gives the router to one revision at a time.
-- The estimate of global-route parasitics against extraction, net class by net class, has not been
-  recorded yet; the global-route margins (hold 5 ps, slew 10%) are still set from the shifts seen in
-  runs base-r4 to base-r6.
+- The global-route estimate against extraction is recorded for run base-r6 (runs/base-r6-correlation.rst):
+  the hold shifts come from the clock (the trunk's spacing rule and shorter leaf routes), the slew and
+  setup misses from weak drivers on long M5 and M6 wires. Margins of 25% slew, 15 ps setup and 17 ps hold
+  at global route were tested there (2,948 hold buffers, 75 minutes of repair) but are not in the flow.
 - Two mutants survive the bench, and the mutant check passes with them. In u_loop.u_normalize_v,
   `value == 0` cannot be reached by a valid token: a token's v is at least 2 on entry and stays at least 1
   on every pass. This was argued by hand and held in simulation over 47,321 head tokens; it has no formal
