@@ -109,7 +109,7 @@ $(BUILD)/extract.inputs: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/extract.tcl FO
 $(BUILD)/5_route.spef: $(BUILD)/extract.inputs
 	$(call stage,5_3_extract,$(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.sh flow/eco.tcl flow/extract.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_COMMON) $(CONSTRAINTS) flow/eco.sh flow/eco.tcl flow/eco_markers.tcl flow/extract.tcl FORCE
 	$(call inputs,$(ROUTE_END_ITERATION) eco=$(ECO) threads=$(ROUTE_THREADS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	$(call stage,5_3_eco,env THREADS=$(ROUTE_THREADS) flock build/router.lock sh flow/eco.sh)
