@@ -15,8 +15,11 @@ set block [ord::get_db_block]
 # Time on the extracted SPEF of the routed or the last round's database, without estimates under it. With
 # placement estimates read first, the repair estimated every net again over the extraction, and a -0.50 ps
 # hold miss on run base-r6's rerouted database read +2.02 ps and was left. Nets that a round splits have no
-# parasitics until the next round's extraction (EST-0027), so a slew repair can need a second round.
-read_spef $build_dir/$source_name.spef
+# parasitics until the next round's extraction (EST-0027), so a slew repair can need a second round. Each
+# corner reads the SPEF for itself, as sign-off does.
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/$source_name.spef
+}
 puts "eco: round $round, timing $source_name.odb"
 report_worst_slack -max
 report_worst_slack -min
