@@ -7,7 +7,7 @@ CONFIG = signoff/ive_$(REV).toml
 # extra arguments to the sign-off command, such as --record to keep the run's record in runs/
 SIGNOFF_ARGS ?=
 
-.PHONY: all tables cases model-check bench bench-final mutants ci early signoff signoff-base signoff-final signoff-revision check-pins-routed own-checks self-tests check-selftest check-pins clean pictures report-paths compare-revisions compare-netlists check-liberty
+.PHONY: all tables cases model-check bench bench-final mutants ci early signoff signoff-base signoff-final signoff-revision check-pins-routed own-checks self-tests check-selftest check-pins clean pictures report-paths report-sram-clocks compare-revisions compare-netlists check-liberty
 
 all: place
 
@@ -130,3 +130,7 @@ pictures: place
 # the decision stage, head choice and slot-file read paths of the placed database
 report-paths: place
 	$(OPENROAD) scripts/report_paths.tcl
+
+# each SRAM's clock advance over the flops and its worst input hold, on the ECO stage's extraction
+report-sram-clocks: final
+	$(OPENROAD) scripts/report_sram_clocks.tcl
