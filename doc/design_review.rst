@@ -64,8 +64,8 @@ their plusargs and flow runs by their stage.
        table around its exits and checks that the newer quote supersedes it at the delayed exit. The
        limits, reset and table-write runs send repeated quotes on distinct contexts, so that their results
        are compared with the base's word in the final revision too. The test fails on the base revision. Placed timing of the final revision at
-       SS: +4.7 ps, the compare and the pick at +438 ps or more (run final-r1). Routed timing of the final
-       revision at SS and FF is not run yet.
+       SS: +4.7 ps, the compare and the pick at +438 ps or more (run final-r1). Routed, after the ECO stage, the final
+       revision's setup is +8.8 ps at SS and its hold +1.5 ps at FF (run final-r4).
    * - R5
      - serious
      - Soft-blocked pin channels 10 um wide, counted as placeable, made the logic rows about 70% dense at
@@ -111,7 +111,11 @@ their plusargs and flow runs by their stage.
        estimates.
      - The clock-tree stage (advance at FF and the SRAM input pins' worst hold slack reported, run
        base-r3: advance 5.5 to 47.7 ps, SRAM input hold at least +9.2 ps; runs base-r4 and base-r6: advance -2.8 to 54.6 ps),
-       global route, and sign-off timing of runs base-r3, base-r4 and base-r6 at SS, TT and FF.
+       global route, and sign-off timing of runs base-r3, base-r4 and base-r6 at SS, TT and FF. From
+       run base-r7 the tree holds each SRAM's advance within 20 to 100 ps at FF and SS (25.1 to 46.2 ps
+       at FF). On the routed databases of runs base-r8 and final-r4, ``make report-sram-clocks`` reads
+       20.0 to 48.1 ps and 27.0 to 47.1 ps at FF, with SRAM input hold at least +3.1 and +14.6 ps, and
+       sign-off passes hold at FF in both.
    * - R10
      - serious
      - Found while applying the fixes. A returning token always took the loop head, so with the loop

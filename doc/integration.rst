@@ -51,8 +51,8 @@ south  M5    scan_out[0] to scan_out[15]            x 72.444            x 91.980
 
 Neighbouring pins are 1.536 to 1.584 um apart on the west and east edges and 1.296 to 1.344 um apart on
 the south edge. The final revision has the same outline and pins. Its placed database was compared with
-the base's in run final-r1, and every pin matched in name, net, direction, use, layer, shape and place.
-It has no routed abstract yet.
+the base's in run final-r1, and its routed database and LEF abstract in run final-r4; every pin matched
+in name, net, direction, use, layer, shape and place.
 
 Ports
 -----
@@ -278,20 +278,23 @@ output loads. Written again so from run base-r6's database, all six views pass.
 Sign-off status
 ---------------
 
-The base revision is not signed off. Run base-r6 gave SIGNOFF OPEN with three checks open, all inside
-the block, since the port paths pass at every corner:
+The base revision is signed off: ``make signoff`` gave SIGNOFF PASS in run base-r8 (setup +10.4 ps at
+SS, hold +2.3 ps at FF, clock slew 38.3 ps, port skew 40.8 ps). Its views are the ones to integrate.
+
+The final revision routed clean in the same outline, its 253 pins equal the base's on the routed
+databases and on the LEF abstracts, and 26 of the sign-off command's checks pass in run final-r4. It is
+not signed off, because the clocks check fails:
 
 ============ =====================================================================================
-Check        Run base-r6
+Item         Run final-r4
 ============ =====================================================================================
-Setup        -5.6 ps at SS in functional mode, one endpoint (u_slots.result_select[37])
-Hold         -5.3 ps at FF on 15 endpoints, -2.2 ps at SS on 3 and -0.5 ps at TT on 1, on scan
-             inputs of u_slots.u_file.result_all, in both modes
-Signal slew  6 pins over 0.32 ns at SS, worst 0.342 ns
+Port skew    62.7 ps at SS against 55.6 ps (5% of the period) on 17 of 205 port registers of clk,
+             worst alloc_context[9]; 61.5 ps at TT and 60.4 ps at FF
+Clock slew   102.8 ps at TT against 60 ps on 5 clock pins, worst u_slots.slot_keys[299]
 ============ =====================================================================================
 
-The final revision is placed (run final-r1) and globally routed (run final-r2) in the base's outline with
-the same pins, but it is not routed in detail. It has no hand-off views and no sign-off run yet.
+Until these are closed, the final revision's port timing rests on registers whose clock is up to 7 ps
+beyond the skew that the port budgets allow, and its hand-off report carries the verdict FAIL.
 
 The base revision never produces the superseded status. The final revision retires a quote as
 superseded when a newer quote on the same context and side arrives, and otherwise gives the base's

@@ -10,3 +10,6 @@ base-r6,2026-12-24,7019f57,sign-off run without the timing ECO stage (make signo
 base-r6-eco,2026-12-24,512eae7,timing ECO stage on base-r6's routed database (scratch folder; not a make run),40,1.63,0.0,2.01,,0,,,clock-tree non-default rules removed before the reroute; 54 cells changed; rerouted clean in 920 s at 8 threads; 25 GB peak; 3 slew pins left on split nets
 base-r7,2026-12-24,3cdaaf3,sign-off run after the ECO stage (make signoff from a clean clone),40,10.2,0.0,1.4,0,0,17525,97988,scan chains in clock-leaf order (1207 hold buffers at the tree); SRAM clock window; M8/M9 at final width; routed SPEF read setup +10.1 and hold -5.1 ps before the ECO stage; ECO left 45 router markers that DRC and LVS do not see; every sign-off item passed; first verdict FAIL only on stale pending rows; cells counted after global route
 final-r3,2026-12-24,9d8c461,global route; detailed route stopped for memory,40,1.5,0.0,5.0,0,,,99032,final revision of run base-r7; 1202 hold buffers at the tree; SRAM advance 27.4 to 45.7 ps at FF
+base-r8-eco1,2026-12-24,7f61c1a,ECO stage failed (make final in the base-r7 clone),40,10.12,0.0,-5.12,,,,,ECO stage of f77198e on base-r7's route; the 45 router markers came back after their 24 nets were unrouted and routed twice; stage stopped after 51 min; the router's checker finds none of them in base-r7's written ECO database
+base-r8,2026-12-24,1e85f92,sign-off run (make signoff in the base-r7 clone brought forward),40,10.4,0.0,2.3,0,0,17520,98005,SIGNOFF PASS; ECO stage with SPEF for each corner: 17 cells; 27 router markers checked and not in the written database; pins and own checks pass
+final-r4,2026-12-24,1e85f92,sign-off run (make signoff in the base-r7 clone brought forward),40,8.8,0.0,1.5,0,0,17697,99042,SIGNOFF FAIL on clocks only: port skew 62.7 ps on 17 port registers and clock slew 102.8 ps at TT on 5 pins; route 5725 s at 12 threads peak 46.3 GB; ECO 10 cells clean

@@ -7,70 +7,60 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r7-route.png" width="360" alt="Routed base revision, run base-r7: SRAMs in orange, flops in blue, the keep-out in red">
+<img src="runs/images/base-r8-route.png" width="360" alt="Routed base revision, run base-r8: SRAMs in orange, flops in blue, the keep-out in red">
 
-The base revision is **signed off**: run base-r7 gave SIGNOFF PASS. Its RTL is frozen at commit 107c782 (the final revision adds
-logic only under a define, and the base RTL preprocesses to the same text) and its outline is fixed
-(236.088 x 198.450 um core). The sign-off run before it, base-r6, was SIGNOFF OPEN with setup, hold and slew misses
-(runs/base-r6.rst).
-
-Run base-r7 (runs/base-r7.rst) is `make signoff` of both revisions from a clean clone, with the timing
-ECO stage on, the scan chains ordered by clock leaf, the SRAM clock taps held to a window and the power
-grid built at its final width. Its base revision routed clean, and after the ECO stage the sign-off
-command passed every check item: setup +10.2 ps, hold +1.4 ps, no slew pin over the limit, routing, DRC,
-LVS, static drop 1.31% and 1.26%. That run failed only on the three stale rows that `signoff/pending`
-still held; with the list emptied, the same command on the same databases gave SIGNOFF PASS (27 checks
-passed, lock not applicable in the clone). The own checks passed on that build: scan shift on all 16
-chains, the four-state check, the floorplan check and the Liberty views against the layout. The ECO stage left 45 of the router's own markers in that run (not seen by DRC or
-LVS), and a fix that reroutes their nets has not run yet.
+The base revision is **signed off**: `make signoff` at commit 1e85f92 gave SIGNOFF PASS in run base-r8
+(runs/base-r8.rst), with the timing ECO stage on. Its RTL is frozen at commit 107c782, and its outline is
+fixed (236.088 x 198.450 um core).
 
 The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
-(`designs/final.json`, `signoff/ive_final.toml`). Its bench, coverage and mutants pass, and its results
-equal the base's on every quote that it does not supersede (`make compare-revisions`). In run final-r3,
-the final revision of the same run, it is placed in the base's outline with the same pins and globally
-routed (setup +1.5 ps, hold +5.0 ps, no overflow). Its detailed route was stopped for memory, so it is
-not routed in detail or signed off yet.
+(`designs/final.json`, `signoff/ive_final.toml`) in the same outline and pins. In the same run (final-r4)
+it routed clean and passed 26 of the sign-off command's checks, but the verdict is SIGNOFF FAIL on the
+clocks check: 17 port registers clocked up to 62.7 ps from the mean against 55.6 ps, and 5 clock pins at
+102.8 ps of slew against 60 ps at TT. Both are listed in `signoff/pending` with their causes. Release 1.0
+is therefore not marked.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. Run base-r7 is `make signoff` from a
-clean clone of commit 2186936, brought to commit 3ae572e before its detailed route and to 3cdaaf3 for the
-sign-off command's second run (runs/base-r7.rst). Run base-r6 is `make signoff` from a clean checkout,
-finished at commit 7019f57 with the timing ECO stage off (runs/base-r6.rst). Run base-r4 is
-the flow of commit 9b9eef7 with `ECO=0` (runs/base-r4-route.rst). Run base-r3 was routed with `ROUTE_END_ITERATION=0`.
+Each figure names its run. Run base-r8 and its final revision final-r4 are `make signoff` at commit
+1e85f92 in a clean clone of commit 2186936 brought forward, in which make redid each stage whose inputs
+had changed (runs/base-r8.rst); their routes up to global route are those of runs base-r7 and final-r3
+(runs/base-r7.rst). Run base-r6 is `make signoff` from a clean checkout at commit 7019f57 with the timing
+ECO stage off (runs/base-r6.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, placed | 1.111 ns at SS, setup slack >= 0 | +9.1 ps, TNS 0 (placement parasitics, ideal clocks) | base-r6, `make place` |
-| Setup, routed | slack >= 0 in func and shift, SS | +10.2 ps (base-r6 without the ECO stage: -5.6 ps) | base-r7 sign-off |
-| Hold, routed | slack >= 0 at SS, TT and FF | +1.4 ps at the worst corner (base-r6 without the ECO stage: -5.3 ps at FF) | base-r7 sign-off |
-| Clock-pin slew at TT | at most 60 ps | pass, 38.3 ps | base-r7 sign-off |
-| Signal slew at SS | at most 0.32 ns | pass (base-r6 without the ECO stage: 6 pins over) | base-r7 sign-off |
-| Throughput | at most 4.0 cycles a quote | 3.276 | base-r7 sign-off, bench `+test=workload` |
-| Passes a quote | about three (at least 2.7) | 3.243 | base-r7 sign-off, bench `+test=workload` |
-| Latency, one pass | at most 60 cycles | 52 | base-r7 sign-off, bench `+test=latency` |
-| Latency, each further pass | at most 30 cycles | 24 | base-r7 sign-off, bench `+test=latency` |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r7 sign-off |
-| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | base-r7 sign-off |
-| Slots | 40 to 64 | 40 | base-r4 |
-| Cells | about 48,000 placed (plan) | 90,110 synthesized, 92,704 placed, 102,797 routed | base-r6 |
-| Utilization | 50% at placement | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | base-r6, `make check-floorplan` |
-| Aspect | 1.0 to 1.3 | 1.190 (236.088 x 198.450 um core) | base-r6 |
-| Keep-out, pin sides, macro orientation | as specified | pass, placed and routed | base-r6, floorplan check on the placed and routed databases |
-| Scan | 16 chains, each shifts | 16 chains (15 of 1,504-1,505 flops, 1 of 455); all 16 shift in the routed netlist | base-r6, `scripts/scan_shift.py` |
-| Reset from an unknown state | no control output unknown | none in 6 runs (RTL and routed netlist) | base-r6, `scripts/xcheck.py` |
-| SLVT share | at most 25% | 0.4% of routed cells (384 of 102,797) | base-r6 |
-| Global route | no overflow | 0 overflow, 24.4% of resources | base-r6 |
-| Detailed route, DRC, LVS | clean | 0 router violations after 7 iterations; routing, DRC and LVS pass | base-r6 |
-| Power and static drop | at most 3% drop per rail | 109.2 mW; drop 1.31% (VDD), 1.26% (VSS), M8 and M9 built at their final width | base-r7 sign-off, bench `+test=workload` with ring_clk at 10 ns |
-| Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | `model/ive_accuracy.py --spread 1` |
-| Final revision, placed | same outline and pins; near 54% | +4.7 ps at SS (placement parasitics); 50.1% (16,570 um2 of cells); pins equal to the base's | final-r1 |
-| Final revision, function | supersede window as specified; base results on every quote not superseded | bench 11 runs pass; coverage 99.6% and 99.5%; mutants 29 of 30 and 19 of 20; 13,210 of 14,525 results equal to the base's, 1,315 superseded, each within the window | `signoff run signoff/ive_final.toml --only design,bench,coverage,mutants` and `make compare-revisions` at commit 3d3b063 |
-| Final revision, throughput | at most 4.0 cycles a quote | 3.202 (3.166 passes a quote) on the base's workload, 156 of 3,072 quotes superseded | bench `+test=workload +revision=final`, `make compare-revisions` at commit 3d3b063 |
+| Target | Specification | Base revision | Final revision | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | FAIL, 26 checks pass, clocks fails | base-r8, final-r4 |
+| Setup, routed | slack >= 0 in func and shift, SS | +10.4 ps | +8.8 ps | base-r8, final-r4 |
+| Hold, routed | slack >= 0 at SS, TT and FF | +2.3 ps (FF) | +1.5 ps (FF) | base-r8, final-r4 |
+| Signal slew | at most 0.32 ns | pass, worst 0.319 ns | pass, worst 0.318 ns | base-r8, final-r4 |
+| Clock-pin slew at TT | at most 60 ps | 38.3 ps | **102.8 ps, 5 pins over** | base-r8, final-r4 |
+| Port skew at the port registers | at most 5% of the period (55.6 ps) | 40.8 ps | **62.7 ps, 17 of 205 over** | base-r8, final-r4 |
+| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r8, final-r4 |
+| Pins | the final revision's equal the base's | | 253 pins equal on the routed databases and the LEF abstracts | final-r4, `make check-pins-routed` |
+| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r8, final-r4, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r8, final-r4 |
+| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r8, final-r4, bench `+test=latency` |
+| Power and energy, workload at TT | | 109.17 mW, 397 pJ a quote | 109.78 mW, 391 pJ a quote | base-r8, final-r4 |
+| Static drop | at most 3% per rail | 1.31% (VDD), 1.26% (VSS) | 1.33%, 1.23% | base-r8, final-r4 |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r8, final-r4 |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r8, final-r4 |
+| Equal results | the final's results equal the base's on every quote not superseded | | 13,210 of 14,525 equal, 1,315 superseded within the window (RTL) | `make compare-revisions` at commit 3d3b063 |
+| Cells | about 48,000 placed (plan) | 90,110 synthesized, 98,005 routed | 90,938 synthesized, 99,042 routed | base-r8, final-r4 |
+| Utilization | 50% at placement (final about 54%) | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r8, final-r4, floorplan check |
+| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r8, final-r4, floorplan check |
+| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r8, final-r4, `scripts/scan_shift.py` |
+| Reset from an unknown state | no control output unknown | none in 6 runs | none in 6 runs | base-r8, final-r4, `scripts/xcheck.py` |
+| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r8, final-r4, `scripts/check_liberty.py` |
+| SLVT share | at most 25% | 0.5% of routed cells | 0.4% | base-r8, final-r4 |
+| Global route | no overflow | 0 overflow, 24.57% of resources | 0 overflow, 25.60% | base-r7, final-r3 |
+| Slots | 40 to 64 | 40 | 40 | base-r4 |
+| Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | same model | `model/ive_accuracy.py --spread 1` |
 
 The placed cell count is twice the plan's estimate. The exact-width multipliers and the pipeline flops
 that carry the loop's token account for most of it, and the planned size is corrected in the
-specification, section Floorplan.
+specification, section Floorplan. The SRAMs' timing views are typical only, so paths through them, the
+power and the static drop are estimates.
 
 ## Using the repository
 
@@ -94,6 +84,7 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make compare-revisions`, `make compare-netlists` | every bench test on both revisions' RTL, or on their routed netlists, each result compared with the base's |
 | `make tables cases` | regenerate the tables and the bench's case files from the model |
 | `make place REV=final`, `make bench-final` | the final revision (define `IVE_SUPERSEDE`, `designs/final.json`) through placement; its bench |
+| `make report-sram-clocks` | each SRAM's clock advance over the flops and its worst input hold on the finished database, with the SPEF for each corner |
 | `make check-pins`, `make check-pins-routed` | the two revisions' pins compared on their placed databases, or on their routed databases and LEF abstracts, then the check failing on a moved pin |
 
 Only SIGNOFF PASS from `signoff run` is signed off. Checks that are not met yet are listed in
@@ -115,16 +106,24 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
 
 ## Open points
 
-- Run base-r7 ran the ECO stage of commit 3ae572e. Commit f77198e changes that stage after the run: it
-  unroutes the nets named in the router's report and routes again, and stops when router violations are
-  left, where the stage of base-r7 wrote the database with 45 of the router's markers (shorts and M2
-  end-of-line keep-outs that DRC and LVS passed). That version has not run, so the SIGNOFF PASS rests on
-  the flow of commit 3ae572e, not on a `make signoff` of the latest commit.
-- Hold passes by only 1.4 ps in run base-r7. Before its ECO stage the routed hold missed by 5.1 ps on
-  SRAM data inputs (u_intake.u_fwd), which the clock-tree stage had held at a 32 ps advance on placement
-  parasitics. How far each SRAM's advance moves from the tree to the routed database was not measured.
-- The router holds 35 to 44 GB on this block whatever its thread count (runs/base-r6-eco.rst), so two
-  routes do not fit side by side in 48 GB. `make signoff` gives the router to one revision at a time.
+- The final revision fails sign-off on two clock items (`signoff/pending`, runs/base-r8.rst). A branch
+  of the register tree clocks 17 port registers up to 62.7 ps after the mean, and the flow holds only the
+  SRAMs, not the port registers, to a window at the tree. One gated leaf is routed on M2 and M3 although
+  clock nets are given M4 to M7, and its far sinks see 102.8 ps of slew. No fix has been tried yet, and
+  release 1.0 waits for them.
+- The ECO stage can end with router markers that its checks show are not in the written database: in run
+  base-r8, 27 markers, and the router's checker found nothing in their boxes that the routed database did
+  not already have. Why the router keeps such markers after an ECO was not found. The check looks only
+  in boxes 2 um around the markers, and any finding there that the routed database does not have stops
+  the stage.
+- `make signoff` of run base-r8 ran in the clone of run base-r7 brought forward, not in a fresh clone, so
+  its placement, clock tree and routes are those of the earlier commits whose stage inputs were the same.
+- Hold passes by 2.3 ps (base) and 1.5 ps (final) beyond the 8 ps hold uncertainty. The SRAM advances
+  move by -12 to +10 ps from the tree to the routed database (runs/base-r8.rst, `make
+  report-sram-clocks`); u_intake.u_fwd's fell from 32.1 to 20.0 ps at FF in the base, and its input hold
+  is +3.1 ps.
+- The router holds 35 to 46 GB on this block whatever its thread count (runs/base-r6-eco.rst, run
+  final-r4), so two routes do not fit side by side in 48 GB. `make signoff` gives the router to one revision at a time.
 - The global-route estimate against extraction is recorded for run base-r6 (runs/base-r6-correlation.rst):
   the hold shifts come from the clock (the trunk's spacing rule and shorter leaf routes), the slew and
   setup misses from weak drivers on long M5 and M6 wires. Margins of 25% slew, 15 ps setup and 17 ps hold
@@ -135,10 +134,8 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
   proof. In u_ring_core, `state == DECODE` in the bubble request only delays a loop-table access by one
   clk cycle. The interface leaves that timing open, so a test for it would pin behaviour that is not
   specified.
-- The final revision is not routed in detail or signed off. It adds about 1% of cell area, not the 8%
-  that the plan assumed, so it fills the outline to 50.1%, not 54%. Its pins are compared on placed
-  databases in CI; the comparison on routed databases and abstracts (`make check-pins-routed`) and on
-  routed netlists (`make compare-netlists`) waits for its route.
+- The final revision adds about 1% of cell area, not the 8% that the plan assumed, so it fills the outline
+  to 50.1%, not 54%.
 - `make compare-revisions` compares every result of the two revisions by sequence number. Two sets of
   repeated quotes stay on one context and side, and are only checked against the supersede window: the
   workload's (156 of 3,072 superseded) and the forward run's context-write phase. The stress run also
