@@ -72,6 +72,27 @@ four-state check in 6 runs, the floorplan check on the placed and routed databas
 against the layout (``check_liberty: PASS, 6 of 6 views within tolerance``). Every self-test failed on its
 bad inputs as expected. The final revision's hand-off report is that of its failing run (verdict FAIL).
 
+Pins and routed netlists
+------------------------
+
+``make check-pins-routed`` found the 253 pins equal on the routed DEF and on the LEF abstracts
+(``pins: PASS, 253 pins equal in name, net, direction, use, layer, shape and place``), and its self-test
+caught a moved pin on each. ``make compare-netlists`` ran every bench test on both routed netlists (734 s):
+
+.. code-block:: text
+
+   test            results   equal  superseded   legal  mismatches   base  final
+   workload           3072    2916         156     156           0   PASS   PASS
+   forward            1068     703         365     365           0   PASS   PASS
+   stress             1452    1254         198     198           0   PASS   PASS
+   supersede          2236    1640         596     596           0   PASS   PASS
+   (7 more tests, every result equal)
+   COMPARE PASS
+
+In all, 13,210 of 14,525 results are equal and 1,315 superseded within the window, as on the RTL. The
+whole ``make signoff`` took 97 minutes after the ECO stages and exited with an error because the final
+revision's sign-off failed.
+
 Final revision, clock misses
 ----------------------------
 

@@ -45,7 +45,7 @@ ECO stage off (runs/base-r6.rst).
 | Static drop | at most 3% per rail | 1.31% (VDD), 1.26% (VSS) | 1.33%, 1.23% | base-r8, final-r4 |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r8, final-r4 |
 | Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r8, final-r4 |
-| Equal results | the final's results equal the base's on every quote not superseded | | 13,210 of 14,525 equal, 1,315 superseded within the window (RTL) | `make compare-revisions` at commit 3d3b063 |
+| Equal results | the final's results equal the base's on every quote not superseded | | 13,210 of 14,525 equal, 1,315 superseded within the window, 0 mismatches, on the RTL and on the routed netlists | `make compare-revisions` at commit 3d3b063; `make compare-netlists` in base-r8 and final-r4 |
 | Cells | about 48,000 placed (plan) | 90,110 synthesized, 98,005 routed | 90,938 synthesized, 99,042 routed | base-r8, final-r4 |
 | Utilization | 50% at placement (final about 54%) | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r8, final-r4, floorplan check |
 | Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r8, final-r4, floorplan check |
