@@ -108,8 +108,10 @@ Read in OpenROAD on the final revision's database with the ECO stage's SPEF for 
   hold and setup and needs the ECO stage's repair after it.
 * Clock slew. Four of the five pins are the far sinks of one gated leaf,
   ``clknet_2_3__leaf_u_slots.u_file.slot[24].identity_clock``, whose other sinks see 26 ps. The net is
-  routed as a long staircase on M2 and M3, although the flow gives clock nets M4 to M7. Why the global
-  router did not keep this gated leaf on the clock layers was not found.
+  routed as a long staircase on M2 and M3, although the flow gives clock nets M4 to M7. The global
+  route's guides of all clock nets in the final revision's ``5_1_grt.odb`` lie mostly low (M1 28,220,
+  M2 41,839, M3 26,357, M4 11,126, M5 3,273, M6 262, M7 44), so the clock layer range is not applied
+  to the clock nets' guides. Why was not found.
 
 Both are listed in ``signoff/pending``. No fix was tried in this run.
 
