@@ -73,7 +73,7 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make ci` | the test command: generated files against their generators, model accuracy, the bench of both revisions, coverage and mutants through `signoff`, the comparison of the two revisions' results, the flow of both revisions through placement with `signoff --early`, the pin comparison, the floorplan check and its self-test |
 | `make bench` | `signoff run signoff/ive_base.toml --only lock,design,bench` |
 | `make place REV=base THREADS=8` | synthesis, floorplan, power grid and placement, one database a stage under `build/base/` |
-| `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, and the timing ECO stage on the routed database (`ECO=0` passes the routed database through) |
+| `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, and the timing ECO stage on the routed database, which checks any router markers it leaves against the written database (`ECO=0` passes the routed database through) |
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
 | `make signoff` | both revisions side by side (`make -j2`), each through its flow with the ECO stage, the full sign-off run, the hand-off views, the own checks and their self-tests; then the pin comparison on the routed databases and abstracts and the comparison of the routed netlists' results. `ROUTE_THREADS` sets the router's threads; the router serves one revision at a time |
