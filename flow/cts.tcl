@@ -19,6 +19,113 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_enable
 repair_clock_nets
 
+# Give the registers that a macro parts from their leaf buffer a leaf buffer of their own on their side. The
+# tree builder clusters sinks without regard to macros, and the global router routes a leaf net as a signal,
+# low and around the macro: in run final-r4 the leaf of u_slots.u_file.slot[24].identity_clock drove four
+# registers across u_intake.u_ctx0's SRAM by an 85 um detour on M2 and M3 (clock slew 122 ps at SS at global
+# route, 102.8 ps at TT routed). The new buffer hangs on the leaf buffer's own input net, which then drives only
+# buffers and is routed on the clock layers over the macro, and it stands at the leaf's level of the tree.
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Tell whether a horizontal or vertical segment passes through a box
+proc segment_crosses {x1 y1 x2 y2 box} {
+    lassign $box left bottom right top
+    expr {max($x1, $x2) > $left && min($x1, $x2) < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top}
+}
+
+# Tell whether both L-shaped paths between two points pass through a macro
+proc macro_between {x1 y1 x2 y2 boxes} {
+    foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
+        lassign $corner cx cy
+        set blocked 0
+        foreach box $boxes {
+            if {[segment_crosses $x1 $y1 $cx $cy $box] || [segment_crosses $cx $cy $x2 $y2 $box]} { set blocked 1; break }
+        }
+        if {!$blocked} { return 0 }
+    }
+    return 1
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc split_leaves_at_macros {} {
+    set block [ord::get_db_block]
+    set boxes [macro_boxes]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set split 0
+    set moved 0
+    set unsplit {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+
+        # Group the registers on the net so that no macro stands between the members of a group
+        set groups {}
+        foreach iterm [[$output getNet] getITerms] {
+            set sink [$iterm getInst]
+            if {$sink eq $inst || [regexp {^(BUF|INV|ICG)} [[$sink getMaster] getName]] || [[$sink getMaster] isBlock]} continue
+            lassign [centre $sink] sx sy
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index 0] gx gy
+                if {![macro_between $gx $gy $sx $sy $boxes]} {
+                    lset groups $index [concat [lindex $groups $index] [list [list $sx $sy $iterm]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} { lappend groups [list [list $sx $sy $iterm]] }
+        }
+        if {[llength $groups] < 2} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            lappend unsplit [$inst getName]
+            continue
+        }
+
+        # The largest group keeps the leaf buffer; each other group gets a buffer of its own
+        set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]}}}} $groups]
+        set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
+        set count 0
+        foreach group [lrange $groups 1 end] {
+            incr count
+            set buffer [odb::dbInst_create $block $master clkbuf_split_${count}_$name]
+            set net [odb::dbNet_create $block clknet_split_${count}_$name]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+            [$buffer findITerm Y] connect $net
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $group {
+                lassign $member sx sy iterm
+                $iterm disconnect
+                $iterm connect $net
+                set sum_x [expr {$sum_x + $sx}]
+                set sum_y [expr {$sum_y + $sy}]
+            }
+            $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+            $buffer setPlacementStatus PLACED
+            incr moved [llength $group]
+        }
+        puts "cts: leaf [$inst getName] split at macros into [llength $groups] leaves, sizes [lmap group $groups { llength $group }]"
+        incr split
+    }
+    puts "cts: split $split leaves at macros, $moved registers moved; [llength $unsplit] leaves with registers on both sides of a macro left as they are, their driver no buffer: $unsplit"
+}
+split_leaves_at_macros
+
 # Bring each leaf buffer to the centre of its registers when the tree builder left it more than 10 um away.
 # The small gated trees' leaf buffers sat up to 69 um from their registers in run base-r3, and such a
 # leaf wire missed the 60 ps clock slew at TT behind u_handshake.request_clk. Dummy loads move along.
@@ -342,6 +449,186 @@ puts [format "cts: flop mean clock arrival %.1f ps at the fast corner, %.1f ps a
 if {[llength $outside]} {
     error "cts: SRAM clock advance outside $advance_low to $advance_high ps at a corner: $outside"
 }
+
+# Hold the port registers' clock near the flops' mean. Sign-off holds every register on a port path within 5%
+# of the period of its clock's mean at each corner (55.6 ps on clk). In run final-r4 one branch of the tree
+# clocked 17 port registers of clk up to 62.7 ps late at SS, and no step looked at them. A port register more
+# than port_window from the mean at either corner moves to the net of its own tree (below the same root, so
+# never past a clock gate) whose arrival, with the wire to the register, comes nearest the mean.
+set port_window 25.0
+set port_limit 55.5
+
+# Name the clock port behind a clock net, through the tree's buffers and clock gates; empty when none
+proc clock_port {net} {
+    for {set depth 0} {$depth < 48} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# The registers on paths from and to the functional ports (scan ports and clocks aside) that clk clocks
+proc port_registers {} {
+    set names {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[string match scan_* $name] || $name in {clk ring_clk}} continue
+        foreach pin [get_fanout -from $port -endpoints_only -flat] { dict set names [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    foreach port [all_outputs] {
+        if {[string match scan_* [get_full_name $port]]} continue
+        foreach pin [get_fanin -to $port -startpoints_only -flat] { dict set names [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    set registers {}
+    foreach name [dict keys $names] {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        if {[[$inst getMaster] isBlock]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        if {[clock_port [$clock_pin getNet]] ne "clk"} continue
+        lappend registers $inst
+    }
+    return $registers
+}
+
+# Clock arrival of a register's clock pin, or of a driver's output, at the fast and the slow corner
+proc pin_arrivals {inst pin} {
+    set sta_pin [get_pins [$inst getName]/$pin]
+    list [get_property $sta_pin arrival_min_rise] [get_property $sta_pin arrival_max_rise]
+}
+
+# Offsets of a register's clock from the flops' mean at both corners, and the larger magnitude
+proc port_offsets {inst means} {
+    set offsets [lmap arrival [pin_arrivals $inst CLK] mean $means { expr {$arrival - $mean} }]
+    list $offsets [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+}
+
+# Move each port register outside the window to the tree net that brings it nearest the mean. The wire from a
+# net to the register is taken as the register's present wire delay plus 0.3 ps/um (fast) and 0.5 ps/um
+# (slow) of added distance; a net more than 25 um away is not taken, since a long wire on a trunk net delays
+# its whole subtree, and 0.3 ps/um is charged to favour near nets. A net takes at most 4 moved registers,
+# and each one it has already taken is charged 2 ps: in a trial without that cap, 30 registers moved onto one
+# trunk net of the base revision delayed its whole subtree, and the next round moved them back.
+proc hold_port_registers {registers window} {
+    global port_takers
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set means [flop_means]
+    set tap_lists {}
+    set moved 0
+    foreach inst $registers {
+        lassign [port_offsets $inst $means] offsets worst
+        if {$worst <= $window} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        set root [tree_root $net]
+        if {![dict exists $tap_lists $root]} {
+            dict set tap_lists $root [lmap tap [tree_taps $root] { list {*}$tap [slow_tap_arrival [lindex $tap 0]] }]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set dbox [$driver getBBox]
+        set present [expr {(abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)) / double($units)}]
+        set local [lmap register [pin_arrivals $inst CLK] source [pin_arrivals $driver Y] { expr {$register - $source} }]
+        set best ""
+        set best_cost $worst
+        foreach tap [dict get $tap_lists $root] {
+            lassign $tap tap_net tap_x tap_y fast slow
+            if {$tap_net eq $net} continue
+            set taken [expr {[dict exists $port_takers $tap_net] ? [dict get $port_takers $tap_net] : 0}]
+            if {$taken >= 4} continue
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units)}]
+            if {$distance > 25.0} continue
+            set added [expr {max(0.0, $distance - $present)}]
+            set predicted [list [expr {$fast + [lindex $local 0] + 0.3 * $added}] [expr {$slow + [lindex $local 1] + 0.5 * $added}]]
+            set cost [expr {2.0 * $taken + 0.3 * $distance + [tcl::mathfunc::max {*}[lmap arrival $predicted mean $means { expr {abs($arrival - $mean)} }]]}]
+            if {$cost < $best_cost} {
+                set best $tap_net
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} continue
+        $clock_pin disconnect
+        $clock_pin connect $best
+        dict incr port_takers $best
+        lappend ::port_moves [list $clock_pin $net $best]
+        puts [format "cts: port register %s moved from %s to %s, offsets %+.1f and %+.1f ps at the fast and the slow corner, %.1f ps expected" \
+            [$inst getName] [$net getName] [$best getName] {*}$offsets $best_cost]
+        incr moved
+    }
+    return $moved
+}
+
+# Report the port registers' offsets at both corners, and stop when one is outside the limit
+proc report_port_registers {registers window limit} {
+    set means [flop_means]
+    set outside 0
+    set worst_name ""
+    set worst 0.0
+    foreach inst $registers {
+        lassign [port_offsets $inst $means] offsets magnitude
+        if {$magnitude > $window} {
+            incr outside
+            if {$limit < 1e9} {
+                puts [format "cts: port register %s %+.1f ps at the fast corner, %+.1f ps at the slow, on %s" \
+                    [$inst getName] {*}$offsets [[[$inst findITerm CLK] getNet] getName]]
+            }
+        }
+        if {$magnitude > $worst} {
+            set worst $magnitude
+            set worst_name [$inst getName]
+        }
+    }
+    puts [format "cts: %d port registers of clk, %d over %.0f ps from the flops' mean at a corner, worst %.1f ps at %s" \
+        [llength $registers] $outside $window $worst $worst_name]
+    if {$worst > $limit} { error "cts: port register $worst_name is [format %.1f $worst] ps from the flops' mean, over $limit ps" }
+    return $worst
+}
+
+set port_register_list [port_registers]
+set port_takers {}
+# A round whose moves leave the worst port register further from the mean is undone, and the moves stop there
+set port_worst [report_port_registers $port_register_list $port_window 1e9]
+for {set round 1} {$round <= 3} {incr round} {
+    set port_moves {}
+    set moved [hold_port_registers $port_register_list $port_window]
+    estimate_parasitics -placement
+    puts "cts: port register round $round moved $moved"
+    if {!$moved} break
+    set worst [report_port_registers $port_register_list $port_window 1e9]
+    if {$worst > $port_worst} {
+        foreach move [lreverse $port_moves] {
+            lassign $move clock_pin from to
+            $clock_pin disconnect
+            $clock_pin connect $from
+            dict incr port_takers $to -1
+        }
+        estimate_parasitics -placement
+        puts "cts: port register round $round undone"
+        break
+    }
+    set port_worst $worst
+}
+report_port_registers $port_register_list $port_window $port_limit
 
 # Restitch the scan chains leaf by leaf, ahead of hold repair
 source flow/scan_order.tcl

@@ -46,6 +46,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Report the registers' clock-pin slew at the slow corner on the global route's wires. Sign-off holds it to
+# 60 ps at TT; a leaf wire that detours around a macro reads over 100 ps here (run final-r4).
+set clock_slews [lsort -real -decreasing -index 1 [lmap pin [all_registers -clock_pins] {
+    list [get_full_name $pin] [get_property $pin slew_max_rise]
+}]]
+set count 0
+foreach entry $clock_slews { if {[lindex $entry 1] > 45.0} { incr count } }
+puts [format "route: %d register clock pins over 45 ps of slew at the slow corner, worst %.1f ps at %s" $count [lindex $clock_slews 0 1] [lindex $clock_slews 0 0]]
+foreach entry [lrange $clock_slews 0 4] { puts [format "route: clock slew %.1f ps at %s" [lindex $entry 1] [lindex $entry 0]] }
 report_design_area
 report_flavours global_route
 write_db $build_dir/5_1_grt.odb
