@@ -13,3 +13,5 @@ final-r3,2026-12-24,9d8c461,global route; detailed route stopped for memory,40,1
 base-r8-eco1,2026-12-24,7f61c1a,ECO stage failed (make final in the base-r7 clone),40,10.12,0.0,-5.12,,,,,ECO stage of f77198e on base-r7's route; the 45 router markers came back after their 24 nets were unrouted and routed twice; stage stopped after 51 min; the router's checker finds none of them in base-r7's written ECO database
 base-r8,2026-12-24,1e85f92,sign-off run (make signoff in the base-r7 clone brought forward),40,10.4,0.0,2.3,0,0,17520,98005,SIGNOFF PASS; ECO stage with SPEF for each corner: 17 cells; 27 router markers checked and not in the written database; pins and own checks pass
 final-r4,2026-12-24,1e85f92,sign-off run (make signoff in the base-r7 clone brought forward),40,8.8,0.0,1.5,0,0,17697,99042,SIGNOFF FAIL on clocks only: port skew 62.7 ps on 17 port registers and clock slew 102.8 ps at TT on 5 pins; route 5725 s at 12 threads peak 46.3 GB; ECO 10 cells clean
+base-r9,2026-12-24,bea8087,global route (make global-route in the clean clone of run final-r5),40,0.98,0.0,5.0,0,,,,clock tree of bea8087: 23 leaves split at macros; 53 port registers moved; worst port register 37.3 ps at SS on the global-route estimate (48.5 in base-r8); 1227 hold buffers at the tree; not routed
+final-r5,2026-12-24,bea8087,sign-off run (make signoff-revision REV=final from a clean clone; second sign-off run at 69083c9),40,24.1,0.0,2.2,0,0,17715,99189,SIGNOFF PASS (second sign-off run after the pending list was emptied; the first failed only on the two stale rows); clock slew 38.0 ps at TT and port skew 43.0 ps at SS; route 5959 s at 12 threads with 0 violations; ECO 18 cells clean; base revision on this flow only to global route (base-r9)
