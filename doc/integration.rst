@@ -281,20 +281,16 @@ Sign-off status
 The base revision is signed off: ``make signoff`` gave SIGNOFF PASS in run base-r8 (setup +10.4 ps at
 SS, hold +2.3 ps at FF, clock slew 38.3 ps, port skew 40.8 ps). Its views are the ones to integrate.
 
-The final revision routed clean in the same outline, its 253 pins equal the base's on the routed
-databases and on the LEF abstracts, and 26 of the sign-off command's checks pass in run final-r4. It is
-not signed off, because the clocks check fails:
+The final revision routed clean in the same outline, and its 253 pins equal the base's on the routed
+databases and on the LEF abstracts (run final-r4, and run final-r5's DEF and LEF against base-r8's). Run
+final-r5, on the clock tree stage of commit bea8087, passed every sign-off item (setup +24.1 ps at SS,
+hold +2.2 ps at FF, clock slew 38.0 ps at TT, port skew 43.0 ps at SS); a second sign-off run on the same
+databases gave SIGNOFF PASS, after the first failed only on the two pending rows of run final-r4, which
+no longer applied. Its hand-off report carries that PASS.
 
-============ =====================================================================================
-Item         Run final-r4
-============ =====================================================================================
-Port skew    62.7 ps at SS against 55.6 ps (5% of the period) on 17 of 205 port registers of clk,
-             worst alloc_context[9]; 61.5 ps at TT and 60.4 ps at FF
-Clock slew   102.8 ps at TT against 60 ps on 5 clock pins, worst u_slots.slot_keys[299]
-============ =====================================================================================
-
-Until these are closed, the final revision's port timing rests on registers whose clock is up to 7 ps
-beyond the skew that the port budgets allow, and its hand-off report carries the verdict FAIL.
+The two revisions are not yet signed off on one flow: the base's PASS is on the clock tree stage before
+commit bea8087. Release 1.0, with both revisions' views from one ``make signoff``, follows that run. Until
+then, the base revision's views are the signed-off ones.
 
 The base revision never produces the superseded status. The final revision retires a quote as
 superseded when a newer quote on the same context and side arrives, and otherwise gives the base's

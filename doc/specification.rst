@@ -472,15 +472,20 @@ Left for logic and wire after the 5% derate (906 / 1.05)        about 860
 =============================================================== ==========
 
 The SRAM clock-to-output of 218 ps becomes 240 ps under the 10% derate that applies to a macro with a
-typical view only. A table read therefore takes an address stage and a data stage, and the data stage
-has about 750 ps left for the wire to the interpolation. A 24 x 24 multiply takes two stages. The
-decision stage and the slot file's 48-way read are the paths to watch. Hold uses an uncertainty of 8 ps
-and is checked at FF. The SRAMs' hold of 50 ps (55 ps with derate) is met at FF. Each SRAM's clock
-advance over the flops' mean arrival is held between 20 and 100 ps at both FF and SS, because an advance
-built from buffers at SS shrinks to about half at FF. At FF, 20 ps and the 60 ps from a register's clock
-to the SRAM pin cover the derated hold and the uncertainty. At SS, 100 ps still leaves the address stage
-the data stage's 750 ps. Flops and clock buffers are RVT. LVT and SLVT serve timing repair, and SLVT stays at or below 25%
-of cells.
+typical view only. A table read therefore takes an address stage and a data stage, and the data stage has
+about 750 ps left for the wire to the interpolation. A 24 x 24 multiply takes two stages. The decision
+stage and the slot file's 48-way read are the paths to watch. Hold uses an uncertainty of 8 ps and is
+checked at FF. The SRAMs' hold of 50 ps (55 ps with derate) is met at FF. Each SRAM's clock advance over
+the flops' mean arrival is held between 20 and 100 ps at both FF and SS, because an advance built from
+buffers at SS shrinks to about half at FF. At FF, 20 ps and the 60 ps from a register's clock to the SRAM
+pin cover the derated hold and the uncertainty. At SS, 100 ps still leaves the address stage the data
+stage's 750 ps. Sign-off allows the port registers 5% of the period (55.6 ps) from the mean at every
+corner, and the tree builder balances them no better than other flops. The tree stage therefore moves
+each port register of clk that lies more than 25 ps from the mean, by the placement estimate, to a nearby
+net of its own tree that brings it nearer. A clock leaf whose registers a macro parts is split, each
+group on the far side getting a leaf buffer of its own, because the global router routes a leaf as a
+signal, low and around the macro. Flops and clock buffers are RVT. LVT and SLVT serve timing repair, and
+SLVT stays at or below 25% of cells.
 
 The budgets count from the mean clock arrival at the port registers, and every port meets a flop with
 little or no logic between. The time left inside the block is the period less the budget, the uncertainty

@@ -10,19 +10,23 @@ partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip car
 <img src="runs/images/base-r8-route.png" width="360" alt="Routed base revision, run base-r8: SRAMs in orange, flops in blue, the keep-out in red">
 
 The base revision is **signed off**: `make signoff` at commit 1e85f92 gave SIGNOFF PASS in run base-r8
-(runs/base-r8.rst), with the timing ECO stage on. Its RTL is frozen at commit 107c782, and its outline is
+(runs/base-r8.rst), with the timing ECO stage on, on the clock tree stage before commit bea8087. Its RTL is frozen at commit 107c782, and its outline is
 fixed (236.088 x 198.450 um core).
 
 The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
-(`designs/final.json`, `signoff/ive_final.toml`) in the same outline and pins. In the same run (final-r4)
-it routed clean and passed 26 of the sign-off command's checks, but the verdict is SIGNOFF FAIL on the
-clocks check: 17 port registers clocked up to 62.7 ps from the mean against 55.6 ps, and 5 clock pins at
-102.8 ps of slew against 60 ps at TT. Both are listed in `signoff/pending` with their causes. Release 1.0
-is therefore not marked.
+(`designs/final.json`, `signoff/ive_final.toml`) in the same outline and pins. Run final-r5
+(runs/final-r5.rst), from a clean clone of commit bea8087, routed it and passed every sign-off item,
+including the two clock items that run final-r4 missed; a second sign-off run on the same databases gave
+SIGNOFF PASS ive_final, 27 passed, after the first had failed only on the two pending rows that no longer
+applied. Commit bea8087 changed the clock tree stage, which both revisions share, and the base revision
+on that flow has so far been taken only to global route (run base-r9). Release 1.0 is therefore not
+marked: it waits for `make signoff` of both revisions from a fresh clone at one commit.
 
 ## Targets and results
 
-Each figure names its run. Run base-r8 and its final revision final-r4 are `make signoff` at commit
+Each figure names its run. Run final-r5 is `make signoff-revision REV=final` from a clean clone of
+commit bea8087, with a second sign-off run after commit 69083c9 emptied the pending list
+(runs/final-r5.rst). Run base-r8 and its final revision final-r4 are `make signoff` at commit
 1e85f92 in a clean clone of commit 2186936 brought forward, in which make redid each stage whose inputs
 had changed (runs/base-r8.rst); their routes up to global route are those of runs base-r7 and final-r3
 (runs/base-r7.rst). Run base-r6 is `make signoff` from a clean checkout at commit 7019f57 with the timing
@@ -30,30 +34,30 @@ ECO stage off (runs/base-r6.rst).
 
 | Target | Specification | Base revision | Final revision | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | FAIL, 26 checks pass, clocks fails | base-r8, final-r4 |
-| Setup, routed | slack >= 0 in func and shift, SS | +10.4 ps | +8.8 ps | base-r8, final-r4 |
-| Hold, routed | slack >= 0 at SS, TT and FF | +2.3 ps (FF) | +1.5 ps (FF) | base-r8, final-r4 |
-| Signal slew | at most 0.32 ns | pass, worst 0.319 ns | pass, worst 0.318 ns | base-r8, final-r4 |
-| Clock-pin slew at TT | at most 60 ps | 38.3 ps | **102.8 ps, 5 pins over** | base-r8, final-r4 |
-| Port skew at the port registers | at most 5% of the period (55.6 ps) | 40.8 ps | **62.7 ps, 17 of 205 over** | base-r8, final-r4 |
-| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r8, final-r4 |
-| Pins | the final revision's equal the base's | | 253 pins equal on the routed databases and the LEF abstracts | final-r4, `make check-pins-routed` |
-| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r8, final-r4, bench `+test=workload` |
-| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r8, final-r4 |
-| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r8, final-r4, bench `+test=latency` |
-| Power and energy, workload at TT | | 109.17 mW, 397 pJ a quote | 109.78 mW, 391 pJ a quote | base-r8, final-r4 |
-| Static drop | at most 3% per rail | 1.31% (VDD), 1.26% (VSS) | 1.33%, 1.23% | base-r8, final-r4 |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r8, final-r4 |
-| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r8, final-r4 |
-| Equal results | the final's results equal the base's on every quote not superseded | | 13,210 of 14,525 equal, 1,315 superseded within the window, 0 mismatches, on the RTL and on the routed netlists | `make compare-revisions` at commit 3d3b063; `make compare-netlists` in base-r8 and final-r4 |
-| Cells | about 48,000 placed (plan) | 90,110 synthesized, 98,005 routed | 90,938 synthesized, 99,042 routed | base-r8, final-r4 |
-| Utilization | 50% at placement (final about 54%) | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r8, final-r4, floorplan check |
-| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r8, final-r4, floorplan check |
-| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r8, final-r4, `scripts/scan_shift.py` |
-| Reset from an unknown state | no control output unknown | none in 6 runs | none in 6 runs | base-r8, final-r4, `scripts/xcheck.py` |
-| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r8, final-r4, `scripts/check_liberty.py` |
-| SLVT share | at most 25% | 0.5% of routed cells | 0.4% | base-r8, final-r4 |
-| Global route | no overflow | 0 overflow, 24.57% of resources | 0 overflow, 25.60% | base-r7, final-r3 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks | base-r8, final-r5 |
+| Setup, routed | slack >= 0 in func and shift, SS | +10.4 ps | +24.1 ps | base-r8, final-r5 |
+| Hold, routed | slack >= 0 at SS, TT and FF | +2.3 ps (FF) | +2.2 ps (FF) | base-r8, final-r5 |
+| Signal slew | at most 0.32 ns | pass, worst 0.319 ns | pass, worst 0.319 ns | base-r8, final-r5 |
+| Clock-pin slew at TT | at most 60 ps | 38.3 ps | 38.0 ps (102.8 ps in final-r4) | base-r8, final-r5 |
+| Port skew at the port registers | at most 5% of the period (55.6 ps) | 40.8 ps | 43.0 ps (62.7 ps in final-r4) | base-r8, final-r5 |
+| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r8, final-r5 |
+| Pins | the final revision's equal the base's | | 253 pins equal on the routed databases and the LEF abstracts | final-r4, `make check-pins-routed`; final-r5 against base-r8, `scripts/check_pins.py`, DEF and LEF |
+| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r8, final-r5, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r8, final-r5 |
+| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r8, final-r5, bench `+test=latency` |
+| Power and energy, workload at TT | | 109.17 mW, 397 pJ a quote | 109.82 mW, 391 pJ a quote | base-r8, final-r5 |
+| Static drop | at most 3% per rail | 1.31% (VDD), 1.26% (VSS) | 1.32%, 1.22% | base-r8, final-r5 |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r8, final-r5 |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r8, final-r5 |
+| Equal results | the final's results equal the base's on every quote not superseded | | 13,210 of 14,525 equal, 1,315 superseded within the window, 0 mismatches, on the RTL and on the routed netlists | `make compare-revisions` at commit 3d3b063; `make compare-netlists` in base-r8 and final-r4; `scripts/compare_revisions.py` on base-r8's and final-r5's routed netlists |
+| Cells | about 48,000 placed (plan) | 90,110 synthesized, 98,005 routed | 90,938 synthesized, 99,189 routed | base-r8, final-r5 |
+| Utilization | 50% at placement (final about 54%) | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r8, final-r5, floorplan check |
+| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r8, final-r5, floorplan check |
+| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r8, final-r5, `scripts/scan_shift.py` |
+| Reset from an unknown state | no control output unknown | none in 6 runs | none in 6 runs | base-r8, final-r5, `scripts/xcheck.py` |
+| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r8, final-r5, `scripts/check_liberty.py` |
+| SLVT share | at most 25% | 0.5% of routed cells | 0.4% | base-r8, final-r5 |
+| Global route | no overflow | 0 overflow, 24.57% of resources | 0 overflow, 25.64% | base-r7, final-r5 |
 | Slots | 40 to 64 | 40 | 40 | base-r4 |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | same model | `model/ive_accuracy.py --spread 1` |
 
@@ -106,11 +110,19 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
 
 ## Open points
 
-- The final revision fails sign-off on two clock items (`signoff/pending`, runs/base-r8.rst). A branch
-  of the register tree clocks 17 port registers up to 62.7 ps after the mean, and the flow holds only the
-  SRAMs, not the port registers, to a window at the tree. One gated leaf is routed on M2 and M3 although
-  clock nets are given M4 to M7, and its far sinks see 102.8 ps of slew. No fix has been tried yet, and
-  release 1.0 waits for them.
+- The two revisions are not yet signed off on one flow. Commit bea8087 changed the clock tree stage
+  (leaves split where a macro parts their registers, port registers moved toward the flops' mean), which
+  closed the final revision's two clock misses in run final-r5. The base revision's PASS (base-r8) is on
+  the stage before that commit, and on the new stage the base has been taken only to global route (run
+  base-r9: worst port register 37.3 ps at SS on the global-route estimate, which read 3.9 to 7.7 ps above
+  sign-off in base-r8, final-r4 and final-r5). `make signoff` of both revisions from a fresh clone at one
+  commit is the next run. It is long: the router serves one revision at a time, and the two detailed routes
+  alone took 111 and 99 minutes in runs base-r7 and final-r5.
+- The port-register step works on the placement estimate of the tree stage, which misjudges the routed
+  figure in both directions: before its moves the stage read 47.7 ps on the final revision, where final-r4,
+  with neither splits nor moves, read 62.7 ps routed; on the base it read 52.6 ps, where base-r8 read
+  40.8 ps. In base-r9, 12 port registers stayed over its 25 ps aim (worst 48.7 ps at the tree), because the step
+  found no tree net within 25 um, under its cap of 4 registers a net, that it predicted nearer the mean.
 - The ECO stage can end with router markers that its checks show are not in the written database: in run
   base-r8, 27 markers, and the router's checker found nothing in their boxes that the routed database did
   not already have. Why the router keeps such markers after an ECO was not found. The check looks only
@@ -118,6 +130,8 @@ whole layout is the block's timing, and no flat timing across a hierarchy applie
   the stage.
 - `make signoff` of run base-r8 ran in the clone of run base-r7 brought forward, not in a fresh clone, so
   its placement, clock tree and routes are those of the earlier commits whose stage inputs were the same.
+  Run final-r5 is a fresh clone, but of one revision (`make signoff-revision`), so `make check-pins-routed`
+  and `make compare-netlists` did not run in it; their scripts were run on its files against base-r8's.
 - Hold passes by 2.3 ps (base) and 1.5 ps (final) beyond the 8 ps hold uncertainty. The SRAM advances
   move by -12 to +10 ps from the tree to the routed database (runs/base-r8.rst, `make
   report-sram-clocks`); u_intake.u_fwd's fell from 32.1 to 20.0 ps at FF in the base, and its input hold
