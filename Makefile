@@ -70,10 +70,12 @@ signoff:
 signoff-base signoff-final:
 	$(MAKE) -j1 signoff-revision REV=$(@:signoff-%=%)
 
-# one revision's flow to GDS with its ECO stage, the command, the hand-off views, then the own scripts
+# one revision's flow to GDS with its ECO stage, the command, the hand-off views, then the own scripts. The
+# command waits for the router's lock: beside the final revision's ECO stage (44.5 GB in run final-r6) a
+# sign-off run ran the machine's 47 GB out of memory in run base-r10.
 signoff-revision: final
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
+	flock build/router.lock signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff HANDOFF_SIGNOFF_REPORT=required || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) self-tests || status=1; \

@@ -19,8 +19,9 @@ export ROUTE_END_ITERATION
 ECO ?= 1
 export ECO
 
-# Threads of the detailed router. A route of this block holds 35 to 41 GB, so two revisions built side by
-# side take turns at the router through a lock, and the router may use the cores that the other build leaves.
+# Threads of the detailed router. A route of this block holds 35 to 45 GB, and the ECO stage 27 to 45 GB, so
+# two revisions built side by side take turns at the router through a lock, which the sign-off run of
+# `make signoff-revision` also takes, and the router may use the cores that the other build leaves.
 ROUTE_THREADS ?= $(THREADS)
 ROUTER = env THREADS=$(ROUTE_THREADS) flock build/router.lock $(OPENROAD)
 
