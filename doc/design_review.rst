@@ -66,7 +66,7 @@ their plusargs and flow runs by their stage.
        are compared with the base's word in the final revision too. The test fails on the base revision. Placed timing of the final revision at
        SS: +4.7 ps, the compare and the pick at +438 ps or more (run final-r1). Routed, after the ECO stage, the final
        revision's setup is +8.8 ps at SS and its hold +1.5 ps at FF (run final-r4), and +24.1 ps and +2.2 ps
-       on the clock tree stage of commit bea8087 (run final-r5).
+       on the clock tree stage of commit bea8087 (runs final-r5 and final-r6, the same databases).
    * - R5
      - serious
      - Soft-blocked pin channels 10 um wide, counted as placeable, made the logic rows about 70% dense at

@@ -51,7 +51,7 @@ south  M5    scan_out[0] to scan_out[15]            x 72.444            x 91.980
 
 Neighbouring pins are 1.536 to 1.584 um apart on the west and east edges and 1.296 to 1.344 um apart on
 the south edge. The final revision has the same outline and pins. Its placed database was compared with
-the base's in run final-r1, and its routed database and LEF abstract in run final-r4; every pin matched
+the base's in run final-r1, and its routed database and LEF abstract in runs final-r4 and final-r6; every pin matched
 in name, net, direction, use, layer, shape and place.
 
 Ports
@@ -278,19 +278,13 @@ output loads. Written again so from run base-r6's database, all six views pass.
 Sign-off status
 ---------------
 
-The base revision is signed off: ``make signoff`` gave SIGNOFF PASS in run base-r8 (setup +10.4 ps at
-SS, hold +2.3 ps at FF, clock slew 38.3 ps, port skew 40.8 ps). Its views are the ones to integrate.
-
-The final revision routed clean in the same outline, and its 253 pins equal the base's on the routed
-databases and on the LEF abstracts (run final-r4, and run final-r5's DEF and LEF against base-r8's). Run
-final-r5, on the clock tree stage of commit bea8087, passed every sign-off item (setup +24.1 ps at SS,
-hold +2.2 ps at FF, clock slew 38.0 ps at TT, port skew 43.0 ps at SS); a second sign-off run on the same
-databases gave SIGNOFF PASS, after the first failed only on the two pending rows of run final-r4, which
-no longer applied. Its hand-off report carries that PASS.
-
-The two revisions are not yet signed off on one flow: the base's PASS is on the clock tree stage before
-commit bea8087. Release 1.0, with both revisions' views from one ``make signoff``, follows that run. Until
-then, the base revision's views are the signed-off ones.
+Both revisions are signed off on one flow, as release 1.0: ``make signoff`` from a fresh clone of commit
+c1bde56 gave SIGNOFF PASS for the base revision in run base-r10 (setup +13.6 ps at SS, hold +2.2 ps at
+FF, clock slew 31.2 ps at TT, port skew 33.4 ps at SS) and for the final revision in run final-r6 (setup
++24.1 ps, hold +2.2 ps, clock slew 38.0 ps, port skew 43.0 ps). Each revision's hand-off report carries
+its PASS. The two revisions' 253 pins are equal on the routed databases and on the LEF abstracts (``make
+check-pins-routed`` in the same clone). The run's steps after an interruption were run by hand in the
+same clone; the README, section Release 1.0, lists what stays open.
 
 The base revision never produces the superseded status. The final revision retires a quote as
 superseded when a newer quote on the same context and side arrives, and otherwise gives the base's

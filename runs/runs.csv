@@ -4,7 +4,7 @@ base-r2,2026-12-22,107c782,placement,40,10,0.0,,,,16406,92693,long paths split i
 base-r3,2026-12-23,9f21a21,detailed route stopped after its first iteration,40,-13.1,-0.034,-11.5,0,28487,18000,102802,stock clock tree with 5 ps hold margin; routed with ROUTE_END_ITERATION=0; sign-off timing on the dirty route; DRC and LVS fail on its violations
 base-r4,2026-12-23,9b9eef7,routed without the timing ECO stage,40,8.7,0.0,-5.9,0,0,17990,102665,cells padded one site in detailed placement; leaf clock buffers moved to their registers; detailed route clean after 5 iterations; M8 and M9 straps widened at finishing; ECO=0
 final-r1,2026-12-23,40384f0,placement,40,4.7,0.0,,,,16570,93671,final revision with IVE_SUPERSEDE on the base outline and flow of 7f7674e; floorplan check and pin identity pass
-base-r5,2026-12-23,7f7674e,routed; stopped in the ECO stage, not finished (make signoff from a clean checkout),40,-11.0,-0.011,-4.7,0,0,,107553,tie-fed port buffers at their ports; slew margin 10% and hold margin 12 ps at global route; slacks are the ECO stage's reading of the routed SPEF before repair; 14 slew pins; route clean after 8 iterations
+base-r5,2026-12-23,7f7674e,"routed; stopped in the ECO stage, not finished (make signoff from a clean checkout)",40,-11.0,-0.011,-4.7,0,0,,107553,tie-fed port buffers at their ports; slew margin 10% and hold margin 12 ps at global route; slacks are the ECO stage's reading of the routed SPEF before repair; 14 slew pins; route clean after 8 iterations
 final-r2,2026-12-23,4898330,global route,40,1.9,0.0,5.0,0,,18400,104044,final revision through clock tree and global route on the flow of 4898330 at 3 threads; 5970 hold buffers at the clock tree; SRAM u_intake.u_ctx2 clocked 18 ps late at FF
 base-r6,2026-12-24,7019f57,sign-off run without the timing ECO stage (make signoff from a clean checkout),40,-5.6,-0.006,-5.3,0,0,18010,102797,clean clone of 4898330; global-route hold margin back to 5 ps; detailed route clean after 7 iterations (79 min); ECO reroute stopped twice by DRT-1231 and did not converge; SIGNOFF OPEN with setup; hold and slew pending
 base-r6-eco,2026-12-24,512eae7,timing ECO stage on base-r6's routed database (scratch folder; not a make run),40,1.63,0.0,2.01,,0,,,clock-tree non-default rules removed before the reroute; 54 cells changed; rerouted clean in 920 s at 8 threads; 25 GB peak; 3 slew pins left on split nets
@@ -15,3 +15,5 @@ base-r8,2026-12-24,1e85f92,sign-off run (make signoff in the base-r7 clone broug
 final-r4,2026-12-24,1e85f92,sign-off run (make signoff in the base-r7 clone brought forward),40,8.8,0.0,1.5,0,0,17697,99042,SIGNOFF FAIL on clocks only: port skew 62.7 ps on 17 port registers and clock slew 102.8 ps at TT on 5 pins; route 5725 s at 12 threads peak 46.3 GB; ECO 10 cells clean
 base-r9,2026-12-24,bea8087,global route (make global-route in the clean clone of run final-r5),40,0.98,0.0,5.0,0,,,,clock tree of bea8087: 23 leaves split at macros; 53 port registers moved; worst port register 37.3 ps at SS on the global-route estimate (48.5 in base-r8); 1227 hold buffers at the tree; not routed
 final-r5,2026-12-24,bea8087,sign-off run (make signoff-revision REV=final from a clean clone; second sign-off run at 69083c9),40,24.1,0.0,2.2,0,0,17715,99189,SIGNOFF PASS (second sign-off run after the pending list was emptied; the first failed only on the two stale rows); clock slew 38.0 ps at TT and port skew 43.0 ps at SS; route 5959 s at 12 threads with 0 violations; ECO 18 cells clean; base revision on this flow only to global route (base-r9)
+base-r10,2026-12-25,c1bde56,sign-off run (make signoff from a clean clone; finished by hand after an out-of-memory stop of the final ECO stage),40,13.6,0.0,2.2,0,0,17526,98056,SIGNOFF PASS 27 checks; clock slew 31.2 ps at TT and port skew 33.4 ps at SS; route 5411 s at 12 threads with 0 violations; ECO 14 cells clean; own checks and self-tests pass
+final-r6,2026-12-25,c1bde56,sign-off run (make signoff from a clean clone; ECO stage and make signoff-revision REV=final rerun by hand after two out-of-memory stops),40,24.1,0.0,2.2,0,0,17715,99189,SIGNOFF PASS 27 checks; databases the same bytes as final-r5; check-pins-routed PASS 253 pins; compare-netlists PASS 13210 equal 1315 superseded 0 mismatch

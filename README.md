@@ -7,57 +7,53 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r8-route.png" width="360" alt="Routed base revision, run base-r8: SRAMs in orange, flops in blue, the keep-out in red">
+<img src="runs/images/base-r8-route.png" width="360" alt="Routed base revision, runs base-r8 and base-r10 (the same placement): SRAMs in orange, flops in blue, the keep-out in red">
 
-The base revision is **signed off**: `make signoff` at commit 1e85f92 gave SIGNOFF PASS in run base-r8
-(runs/base-r8.rst), with the timing ECO stage on, on the clock tree stage before commit bea8087. Its RTL is frozen at commit 107c782, and its outline is
-fixed (236.088 x 198.450 um core).
+Both revisions are **signed off** on one flow: `make signoff` from a fresh clone of commit c1bde56 gave
+SIGNOFF PASS ive_base (run base-r10) and SIGNOFF PASS ive_final (run final-r6), 27 checks passed each,
+with the timing ECO stage on (runs/base-r10.rst). The run was interrupted once, when the final revision's
+ECO stage and the base revision's sign-off run together ran the machine out of memory; its remaining
+steps were run by hand in the same clone, and commit fd53506 makes the sign-off run wait for the router's
+lock. This is release 1.0 (section Release 1.0).
 
-The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
-(`designs/final.json`, `signoff/ive_final.toml`) in the same outline and pins. Run final-r5
-(runs/final-r5.rst), from a clean clone of commit bea8087, routed it and passed every sign-off item,
-including the two clock items that run final-r4 missed; a second sign-off run on the same databases gave
-SIGNOFF PASS ive_final, 27 passed, after the first had failed only on the two pending rows that no longer
-applied. Commit bea8087 changed the clock tree stage, which both revisions share, and the base revision
-on that flow has so far been taken only to global route (run base-r9). Release 1.0 is therefore not
-marked: it waits for `make signoff` of both revisions from a fresh clone at one commit.
+The base revision's RTL is frozen at commit 107c782, and its outline is fixed (236.088 x 198.450 um
+core). The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
+(`designs/final.json`, `signoff/ive_final.toml`) in the same outline and pins.
 
 ## Targets and results
 
-Each figure names its run. Run final-r5 is `make signoff-revision REV=final` from a clean clone of
-commit bea8087, with a second sign-off run after commit 69083c9 emptied the pending list
-(runs/final-r5.rst). Run base-r8 and its final revision final-r4 are `make signoff` at commit
-1e85f92 in a clean clone of commit 2186936 brought forward, in which make redid each stage whose inputs
-had changed (runs/base-r8.rst); their routes up to global route are those of runs base-r7 and final-r3
-(runs/base-r7.rst). Run base-r6 is `make signoff` from a clean checkout at commit 7019f57 with the timing
-ECO stage off (runs/base-r6.rst).
+Each figure names its run. Runs base-r10 and final-r6 are `make signoff` of both revisions from a fresh
+clone of commit c1bde56, finished by hand after an interruption (runs/base-r10.rst); the final revision's
+databases are the same bytes as those of run final-r5 (runs/final-r5.rst), made from a clean clone of
+commit bea8087, whose stage inputs are the same. Run base-r8 is the base revision on the clock tree stage
+before commit bea8087 (runs/base-r8.rst), and base-r7 its global route (runs/base-r7.rst).
 
 | Target | Specification | Base revision | Final revision | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks | base-r8, final-r5 |
-| Setup, routed | slack >= 0 in func and shift, SS | +10.4 ps | +24.1 ps | base-r8, final-r5 |
-| Hold, routed | slack >= 0 at SS, TT and FF | +2.3 ps (FF) | +2.2 ps (FF) | base-r8, final-r5 |
-| Signal slew | at most 0.32 ns | pass, worst 0.319 ns | pass, worst 0.319 ns | base-r8, final-r5 |
-| Clock-pin slew at TT | at most 60 ps | 38.3 ps | 38.0 ps (102.8 ps in final-r4) | base-r8, final-r5 |
-| Port skew at the port registers | at most 5% of the period (55.6 ps) | 40.8 ps | 43.0 ps (62.7 ps in final-r4) | base-r8, final-r5 |
-| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r8, final-r5 |
-| Pins | the final revision's equal the base's | | 253 pins equal on the routed databases and the LEF abstracts | final-r4, `make check-pins-routed`; final-r5 against base-r8, `scripts/check_pins.py`, DEF and LEF |
-| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r8, final-r5, bench `+test=workload` |
-| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r8, final-r5 |
-| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r8, final-r5, bench `+test=latency` |
-| Power and energy, workload at TT | | 109.17 mW, 397 pJ a quote | 109.82 mW, 391 pJ a quote | base-r8, final-r5 |
-| Static drop | at most 3% per rail | 1.31% (VDD), 1.26% (VSS) | 1.32%, 1.22% | base-r8, final-r5 |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r8, final-r5 |
-| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r8, final-r5 |
-| Equal results | the final's results equal the base's on every quote not superseded | | 13,210 of 14,525 equal, 1,315 superseded within the window, 0 mismatches, on the RTL and on the routed netlists | `make compare-revisions` at commit 3d3b063; `make compare-netlists` in base-r8 and final-r4; `scripts/compare_revisions.py` on base-r8's and final-r5's routed netlists |
-| Cells | about 48,000 placed (plan) | 90,110 synthesized, 98,005 routed | 90,938 synthesized, 99,189 routed | base-r8, final-r5 |
-| Utilization | 50% at placement (final about 54%) | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r8, final-r5, floorplan check |
-| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r8, final-r5, floorplan check |
-| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r8, final-r5, `scripts/scan_shift.py` |
-| Reset from an unknown state | no control output unknown | none in 6 runs | none in 6 runs | base-r8, final-r5, `scripts/xcheck.py` |
-| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r8, final-r5, `scripts/check_liberty.py` |
-| SLVT share | at most 25% | 0.5% of routed cells | 0.4% | base-r8, final-r5 |
-| Global route | no overflow | 0 overflow, 24.57% of resources | 0 overflow, 25.64% | base-r7, final-r5 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks | base-r10, final-r6 |
+| Setup, routed | slack >= 0 in func and shift, SS | +13.6 ps | +24.1 ps | base-r10, final-r6 |
+| Hold, routed | slack >= 0 at SS, TT and FF | +2.2 ps (FF) | +2.2 ps (FF) | base-r10, final-r6 |
+| Signal slew | at most 0.32 ns | pass, worst 0.316 ns | pass, worst 0.319 ns | base-r10, final-r6 |
+| Clock-pin slew at TT | at most 60 ps | 31.2 ps | 38.0 ps (102.8 ps in final-r4) | base-r10, final-r6 |
+| Port skew at the port registers | at most 5% of the period (55.6 ps) | 33.4 ps | 43.0 ps (62.7 ps in final-r4) | base-r10, final-r6 |
+| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r10, final-r6 |
+| Pins | the final revision's equal the base's | | 253 pins equal on the routed databases and the LEF abstracts | base-r10 and final-r6, `make check-pins-routed` |
+| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r10, final-r6, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r10, final-r6 |
+| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r10, final-r6, bench `+test=latency` |
+| Power and energy, workload at TT | | 109.18 mW, 397 pJ a quote | 109.82 mW, 391 pJ a quote | base-r10, final-r6 |
+| Static drop | at most 3% per rail | 1.33% (VDD), 1.26% (VSS) | 1.32%, 1.22% | base-r10, final-r6 |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r10, final-r6 |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r10, final-r6 |
+| Equal results | the final's results equal the base's on every quote not superseded | | 13,210 of 14,525 equal, 1,315 superseded within the window, 0 mismatches, on the RTL and on the routed netlists | `make compare-revisions` at commit 3d3b063; `make compare-netlists` on base-r10's and final-r6's routed netlists |
+| Cells | about 48,000 placed (plan) | 90,110 synthesized, 98,056 routed | 90,938 synthesized, 99,189 routed | base-r10, final-r6 |
+| Utilization | 50% at placement (final about 54%) | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r10, final-r6, floorplan check |
+| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r10, final-r6, floorplan check |
+| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r10, final-r6, `scripts/scan_shift.py` |
+| Reset from an unknown state | no control output unknown | none in 6 runs | none in 6 runs | base-r10, final-r6, `scripts/xcheck.py` |
+| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r10, final-r6, `scripts/check_liberty.py` |
+| SLVT share | at most 25% | 0.4% of routed cells | 0.4% | base-r10, final-r6 |
+| Global route | no overflow | 0 overflow, 24.58% of resources | 0 overflow, 25.64% | base-r10, final-r6 |
 | Slots | 40 to 64 | 40 | 40 | base-r4 |
 | Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | same model | `model/ive_accuracy.py --spread 1` |
 
@@ -80,7 +76,7 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, and the timing ECO stage on the routed database, which checks any router markers it leaves against the written database (`ECO=0` passes the routed database through) |
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
-| `make signoff` | both revisions side by side (`make -j2`), each through its flow with the ECO stage, the full sign-off run, the hand-off views, the own checks and their self-tests; then the pin comparison on the routed databases and abstracts and the comparison of the routed netlists' results. `ROUTE_THREADS` sets the router's threads; the router serves one revision at a time |
+| `make signoff` | both revisions side by side (`make -j2`), each through its flow with the ECO stage, the full sign-off run, the hand-off views, the own checks and their self-tests; then the pin comparison on the routed databases and abstracts and the comparison of the routed netlists' results. `ROUTE_THREADS` sets the router's threads and is an input of the route and ECO stages, so give the same value (12 in every recorded run) to every later make call on that build; the router, the ECO stage and the sign-off run serve one revision at a time |
 | `make signoff-revision REV=final` | the same for one revision |
 | `make handoff` | the hand-off views of the finished revision in `build/REV/handoff/`: GDS, LEF, Liberty for each mode at SS, FF and TT, netlists, SPEF for each corner, SDC and the sign-off report (the integration notes, section Hand-off) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks, the Liberty views against the layout |
@@ -108,36 +104,63 @@ The project's own checks cover what `signoff` does not:
 Timing is flat: the block is one level with no hardened sub-blocks, so `signoff`'s own timing of the
 whole layout is the block's timing, and no flat timing across a hierarchy applies.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its flow, RTL, constraints and sign-off configuration
+are those of commit c1bde56, at which runs base-r10 and final-r6 were made; the later commits change the
+Makefile's sign-off target (it now waits for the router's lock), the documents and the run records.
+
+Signed off, each by SIGNOFF PASS with 27 checks passed and nothing pending (`signoff/pending` is empty):
+
+- the base revision, run base-r10: setup +13.6 ps at SS, hold +2.2 ps at FF, clock slew 31.2 ps at TT,
+  port skew 33.4 ps at SS, static drop 1.33%, 109.18 mW on the workload at TT;
+- the final revision, run final-r6: setup +24.1 ps, hold +2.2 ps, clock slew 38.0 ps, port skew 43.0 ps,
+  drop 1.32%, 109.82 mW, with 156 of the workload's 3,072 quotes superseded.
+
+Both revisions also passed `signoff run --release` on the same databases, in the same clone: SIGNOFF
+PASS ive_base, 28 passed, and SIGNOFF PASS ive_final, 28 passed (runs/base-r10.rst, section Release runs).
+
+Also passed in the same clone: the own checks and their self-tests on both revisions, the pin
+comparison on the routed databases and abstracts (`make check-pins-routed`), and the routed netlists'
+results compared by sequence number (`make compare-netlists`: 13,210 of 14,525 equal, 1,315 superseded
+within the window, no mismatch).
+
+Open at the release, as listed in section Open points: `make signoff` ran to its end only with the help of
+the hand-run steps of runs/base-r10.rst, and with the lock added afterwards it has not been run from a
+fresh clone; the SRAMs' timing views are typical only, so paths through them, the power and the drop are
+estimates; the hold margins are small (+2.2 ps at FF on both revisions, beyond the 8 ps hold
+uncertainty); the Liberty views carry no on-chip variation derates.
+
 ## Open points
 
-- The two revisions are not yet signed off on one flow. Commit bea8087 changed the clock tree stage
-  (leaves split where a macro parts their registers, port registers moved toward the flops' mean), which
-  closed the final revision's two clock misses in run final-r5. The base revision's PASS (base-r8) is on
-  the stage before that commit, and on the new stage the base has been taken only to global route (run
-  base-r9: worst port register 37.3 ps at SS on the global-route estimate, which read 3.9 to 7.7 ps above
-  sign-off in base-r8, final-r4 and final-r5). `make signoff` of both revisions from a fresh clone at one
-  commit is the next run. It is long: the router serves one revision at a time, and the two detailed routes
-  alone took 111 and 99 minutes in runs base-r7 and final-r5.
-- The port-register step works on the placement estimate of the tree stage, which misjudges the routed
-  figure in both directions: before its moves the stage read 47.7 ps on the final revision, where final-r4,
-  with neither splits nor moves, read 62.7 ps routed; on the base it read 52.6 ps, where base-r8 read
-  40.8 ps. In base-r9, 12 port registers stayed over its 25 ps aim (worst 48.7 ps at the tree), because the step
-  found no tree net within 25 um, under its cap of 4 registers a net, that it predicted nearer the mean.
+- `make signoff` of runs base-r10 and final-r6 was interrupted: the final revision's ECO stage (44.5 GB)
+  and the base revision's sign-off run (up to about 20 GB) ran the machine's 47 GB out, and the kernel
+  stopped the ECO stage twice. The rest ran by hand in the same clone (runs/base-r10.rst). Commit
+  fd53506 makes the sign-off run of `make signoff-revision` take the router's lock, so that it never
+  shares the machine with a route or an ECO stage. That version of `make signoff` has not been run end to
+  end; with the routes, ECO stages and sign-off runs one at a time it should take about five and a half
+  hours, an estimate from the stage times of this run.
+- `ROUTE_THREADS` is an input of the route and ECO stages. A make call that reaches those stages with
+  another value, or without it where `THREADS` differs, starts the detailed route again; give
+  `ROUTE_THREADS=12` (the value of every recorded route) with every make call on a routed build.
+- The port-register step of the tree stage works on the placement estimate, which misjudges the routed
+  figure in both directions. In base-r10 it left 12 port registers over its 25 ps aim (worst 48.7 ps at
+  the tree, alloc_sequence[15]), which read 33.4 ps routed; on the final revision it read 27.3 ps at the
+  tree after its moves and 43.0 ps routed. Before its moves the stage read 47.7 ps on the final revision,
+  where final-r4, with neither splits nor moves, read 62.7 ps routed.
 - The ECO stage can end with router markers that its checks show are not in the written database: in run
   base-r8, 27 markers, and the router's checker found nothing in their boxes that the routed database did
   not already have. Why the router keeps such markers after an ECO was not found. The check looks only
   in boxes 2 um around the markers, and any finding there that the routed database does not have stops
-  the stage.
-- `make signoff` of run base-r8 ran in the clone of run base-r7 brought forward, not in a fresh clone, so
-  its placement, clock tree and routes are those of the earlier commits whose stage inputs were the same.
-  Run final-r5 is a fresh clone, but of one revision (`make signoff-revision`), so `make check-pins-routed`
-  and `make compare-netlists` did not run in it; their scripts were run on its files against base-r8's.
-- Hold passes by 2.3 ps (base) and 1.5 ps (final) beyond the 8 ps hold uncertainty. The SRAM advances
-  move by -12 to +10 ps from the tree to the routed database (runs/base-r8.rst, `make
-  report-sram-clocks`); u_intake.u_fwd's fell from 32.1 to 20.0 ps at FF in the base, and its input hold
-  is +3.1 ps.
+  the stage. In runs base-r10 and final-r6 the router ended both ECO stages with no marker.
+- Hold passes by 2.2 ps at FF on both revisions (base-r10, final-r6) beyond the 8 ps hold uncertainty.
+  In run base-r8 the SRAM advances moved by -12 to +10 ps from the tree to the routed database
+  (runs/base-r8.rst, `make report-sram-clocks`), and u_intake.u_fwd's fell from 32.1 to 20.0 ps at FF;
+  the final revision's worst hold endpoint in final-r6 is that SRAM's input wd_in[32]. The report was not
+  run on base-r10 or final-r6.
 - The router holds 35 to 46 GB on this block whatever its thread count (runs/base-r6-eco.rst, run
-  final-r4), so two routes do not fit side by side in 48 GB. `make signoff` gives the router to one revision at a time.
+  final-r4), and the ECO stage 26.8 GB (base) and 44.5 GB (final) in runs base-r10 and final-r6, so two of
+  them do not fit side by side in 47 GB. `make signoff` gives the router to one revision at a time.
 - The global-route estimate against extraction is recorded for run base-r6 (runs/base-r6-correlation.rst):
   the hold shifts come from the clock (the trunk's spacing rule and shorter leaf routes), the slew and
   setup misses from weak drivers on long M5 and M6 wires. Margins of 25% slew, 15 ps setup and 17 ps hold
