@@ -176,7 +176,7 @@ puts "cts: tree took [expr {[clock seconds] - $started}] s"
 proc mean_flop_arrival {} {
     set total 0.0
     set count 0
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+    foreach pin [flop_clock_pins] {
         set total [expr {$total + [get_property $pin arrival_min_rise]}]
         incr count
     }
@@ -241,7 +241,7 @@ set advance_high 100.0
 
 # Mean flop clock arrival at the fast and the slow corner
 proc flop_means {} {
-    set slow [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+    set slow [lmap pin [flop_clock_pins] {
         get_property $pin arrival_max_rise
     }]
     list [mean_flop_arrival] [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}]
@@ -663,7 +663,7 @@ report_flavours cts
 
 # Report the spread of the flops' clock arrivals at both corners
 foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-    set arrivals [lsort -real [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+    set arrivals [lsort -real [lmap pin [flop_clock_pins] {
         get_property $pin $property
     }]]
     set count [llength $arrivals]

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_design $build_dir/2_floorplan.odb
 read_constraints
 set started [clock seconds]
@@ -83,6 +84,10 @@ puts "place: global placement took [expr {[clock seconds] - $started}] s"
 # Stitch the chains now that flops have places
 scan_stitch $build_dir/scan_chains.txt
 
+# Add the spare cells after stitching, so that no chain takes a spare flop and no dead-driver sweep
+# removes a spare
+insert_spares
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -98,6 +103,7 @@ puts "place: repair took [expr {[clock seconds] - $started}] s"
 detailed_placement
 optimize_mirroring
 check_placement
+fix_spares
 
 # Check that every placed cell reaches the grid
 check_power_grid -net VDD

@@ -170,7 +170,7 @@ proc scan_order {report} {
     }
     set total 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} { incr total }
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr total }
     }
     if {[llength $flops] != $total || [dict size $domains] != $total} {
         error "scan: chains hold [llength $flops] flops ([dict size $domains] distinct) of $total"

@@ -116,6 +116,9 @@ proc load_design {database} {
     # Keep one site free on each side of every cell in detailed placement, as global placement does. Two
     # thirds of the first detailed route's 28,487 violations were M2 and V1 shapes at the pins of abutting cells.
     set_placement_padding -global -left 1 -right 1
+
+    # Let decap cells abut, since they have no pins to reach
+    set_placement_padding -masters [lmap size {1 2 4 6 10} { string cat DECAPx $size _ASAP7_75t_R }] -left 0 -right 0
 }
 
 # Read the flow's constraints: func with scan_en left free
@@ -128,6 +131,15 @@ proc read_constraints {} {
 
     # Leave scan_en's own setup untimed, since it is static in both modes and the tester settles it between them
     set_false_path -setup -from [get_ports scan_en]
+}
+
+# Clock pins of the functional flops, without the spare flops, which stand on the tree but hold no state
+proc flop_clock_pins {} {
+    set pins {}
+    foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+        if {![string match spare_* [get_full_name $cell]]} { lappend pins [get_pins [get_full_name $cell]/CLK] }
+    }
+    return $pins
 }
 
 # Count cells by threshold flavour, since SLVT is capped at a quarter of the cells

@@ -296,8 +296,10 @@ set flops 0
 set domains {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr flops
         dict set domains [$inst getName] [clock_source [[$inst findITerm CLK] getNet]]
+
+        # Count the spare flops out, since they stand off the chains
+        if {![string match spare_* [$inst getName]]} { incr flops }
     }
 }
 set chains {}
@@ -345,6 +347,299 @@ if {[llength $chains] == 16} {
 }
 if {$stitched != $flops} { lappend faults "$stitched of $flops scan flops on chains" }
 verdict scan [expr {![llength $faults]}] "[llength $chains] chains, lengths {$chains}, [llength $faults] faults {[lrange $faults 0 3]}"
+
+# Name a pin's net, or say that it is open
+proc net_name {net} {
+    expr {$net eq "NULL" ? "no net" : [$net getName]}
+}
+
+# Tell whether an output pin drives nothing
+proc open_output {iterm} {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0)}
+}
+
+# List a cell's supply pins that are not on VDD or VSS
+proc loose_supplies {inst} {
+    set loose {}
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [net_name [$iterm getNet]]
+        if {$net ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName] on $net" }
+    }
+    return $loose
+}
+
+# Follow a clock net back through buffers to a port, and count the buffers
+proc clock_path {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} { return [list "no net" $depth] }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $depth] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [list "no driver on [$net getName]" $depth] }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master]} { return [list "$master [$driver getName]" $depth] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list "no port within 32 buffers" $depth]
+}
+
+# Find the largest Manhattan distance from a row sample to its nearest point, and that sample
+proc reach {samples points} {
+    set points [lsort -real -index 0 $points]
+    set positions [lmap point $points { lindex $point 0 }]
+    set count [llength $points]
+    set worst -1.0
+    set where {}
+    foreach row $samples {
+        lassign $row y xs
+        set offsets [lmap point $points { expr {abs($y - [lindex $point 1])} }]
+
+        # Sweep right for the nearest point on the left of each sample
+        set lefts {}
+        set best Inf
+        set j 0
+        foreach x $xs {
+            while {$j < $count && [lindex $positions $j] <= $x} {
+                set best [expr {min($best, [lindex $offsets $j] - [lindex $positions $j])}]
+                incr j
+            }
+            lappend lefts [expr {$best + $x}]
+        }
+
+        # Sweep left for the nearest point on the right
+        set best Inf
+        set j [expr {$count - 1}]
+        for {set i [expr {[llength $xs] - 1}]} {$i >= 0} {incr i -1} {
+            set x [lindex $xs $i]
+            while {$j >= 0 && [lindex $positions $j] >= $x} {
+                set best [expr {min($best, [lindex $offsets $j] + [lindex $positions $j])}]
+                incr j -1
+            }
+            set distance [expr {min([lindex $lefts $i], $best - $x)}]
+            if {$distance > $worst} {
+                set worst $distance
+                set where [list $x $y]
+            }
+        }
+    }
+    return [list $worst $where]
+}
+
+# Spare cells: the mix of each cluster, its ties, the flops' clock and the reach of each kind
+set spare_reach 40.0
+set spare_mix {
+    inv INVx2_ASAP7_75t_R 2
+    buf BUFx2_ASAP7_75t_R 1
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    ao22 AO22x1_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    xor2 XOR2x1_ASAP7_75t_R 1
+    xnor2 XNOR2x1_ASAP7_75t_R 1
+    tiehi TIEHIx1_ASAP7_75t_R 1
+    tielo TIELOx1_ASAP7_75t_R 1
+    flop SDFHx1_ASAP7_75t_R 2
+}
+set spare_masters {}
+set spare_counts {}
+foreach {kind master count} $spare_mix {
+    dict set spare_masters $kind $master
+    dict set spare_counts $kind $count
+}
+
+# Sort the spares and their tie cells by cluster
+set members {}
+set tie_cells {}
+set clusters {}
+set faults {}
+set total 0
+set firm 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {[regexp {^spare_(\d\d)_tie_(gates|flops)$} $name -> cluster group]} {
+        dict set tie_cells "$cluster $group" $inst
+    } elseif {[regexp {^spare_(\d\d)_([a-z0-9]+)_\d+$} $name -> cluster kind] && [dict exists $spare_masters $kind]} {
+        dict lappend members "$cluster $kind" $inst
+    } else {
+        lappend faults "$name is no spare kind"
+        continue
+    }
+    dict set clusters $cluster 1
+    incr total
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        incr firm
+    } else {
+        lappend faults "$name [$inst getPlacementStatus], not FIRM"
+    }
+}
+
+# Hold every cluster from 00 up to the full mix and its two tie cells
+set indices [lsort -integer [lmap cluster [dict keys $clusters] { scan $cluster %d }]]
+set last [expr {[llength $indices] ? [lindex $indices end] : -1}]
+for {set index 0} {$index <= $last} {incr index} {
+    set cluster [format %02d $index]
+    if {$index ni $indices} {
+        lappend faults "cluster $cluster missing"
+        continue
+    }
+    dict for {kind count} $spare_counts {
+        set found [expr {[dict exists $members "$cluster $kind"] ? [llength [dict get $members "$cluster $kind"]] : 0}]
+        if {$found != $count} { lappend faults "cluster $cluster holds $found $kind, not $count" }
+    }
+    foreach group {gates flops} {
+        if {![dict exists $tie_cells "$cluster $group"]} { lappend faults "cluster $cluster has no tie_$group cell" }
+    }
+}
+
+# Check every spare's master and supplies, then the gates: dont_touch, inputs on the cluster's gate tie, outputs open
+set depths {}
+dict for {key insts} $members {
+    lassign $key cluster kind
+    foreach inst $insts {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master ne [dict get $spare_masters $kind]} { lappend faults "$name is $master" }
+        lappend faults {*}[loose_supplies $inst]
+        if {$kind eq "flop"} continue
+        if {![$inst isDoNotTouch]} { lappend faults "$name not dont_touch" }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {![open_output $iterm]} { lappend faults "$name/$pin drives [net_name [$iterm getNet]]" }
+            } elseif {[net_name [$iterm getNet]] ne "spare_${cluster}_tie_gates_net"} {
+                lappend faults "$name/$pin on [net_name [$iterm getNet]]"
+            }
+        }
+    }
+}
+
+# Check the flops: not dont_touch, D, SI and SE on the flop tie, QN open. Their clock must come from clk through
+# buffers alone, since spare flops belong on the ungated tree, so a clock gate or an inverter on the way fails.
+dict for {key insts} $members {
+    lassign $key cluster kind
+    if {$kind ne "flop"} continue
+    foreach inst $insts {
+        set name [$inst getName]
+        if {[$inst isDoNotTouch]} { lappend faults "$name dont_touch" }
+        foreach pin {D SI SE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {[net_name $net] ne "spare_${cluster}_tie_flops_net"} { lappend faults "$name/$pin on [net_name $net]" }
+        }
+        if {![open_output [$inst findITerm QN]]} { lappend faults "$name/QN drives [net_name [[$inst findITerm QN] getNet]]" }
+        lassign [clock_path [[$inst findITerm CLK] getNet]] source depth
+        if {$source eq "clk"} {
+            lappend depths $depth
+        } else {
+            lappend faults "$name/CLK comes from $source after $depth buffers"
+        }
+    }
+}
+
+# Check the tie cells: supplies, TIELO, each driving its own net, which feeds only its cluster's gates or flops
+dict for {key tie} $tie_cells {
+    lassign $key cluster group
+    set name [$tie getName]
+    set master [[$tie getMaster] getName]
+    lappend faults {*}[loose_supplies $tie]
+    if {$master ne "TIELOx1_ASAP7_75t_R"} {
+        lappend faults "$name is $master"
+        continue
+    }
+    set net [[$tie findITerm L] getNet]
+    if {[net_name $net] ne "${name}_net"} {
+        lappend faults "$name drives [net_name $net]"
+        continue
+    }
+    if {[$net getBTermCount]} { lappend faults "${name}_net reaches a port" }
+    foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$load eq $name} continue
+        set kind ""
+        regexp "^spare_${cluster}_(\[a-z0-9\]+)_\\d+\$" $load -> kind
+        if {$group eq "gates" && (![dict exists $spare_masters $kind] || $kind eq "flop")} {
+            lappend faults "${name}_net feeds $load/$pin"
+        }
+        if {$group eq "flops" && ($kind ne "flop" || $pin ni {D SI SE})} {
+            lappend faults "${name}_net feeds $load/$pin"
+        }
+    }
+}
+
+# Count the kinds
+set counts {}
+dict for {kind master} $spare_masters {
+    set count 0
+    dict for {key insts} $members {
+        if {[lindex $key 1] eq $kind} { incr count [llength $insts] }
+    }
+    dict set counts $kind $count
+    if {$count == 0} { lappend faults "no spare $kind" }
+}
+set ties {gates 0 flops 0}
+dict for {key tie} $tie_cells { dict incr ties [lindex $key 1] }
+set listed [join [lmap {kind count} $counts { string cat "$kind $count" }] ", "]
+puts [format "check: %-4s %-12s %s" "" spares "[llength $indices] clusters, $listed, tie cells [dict get $ties gates] for gates and [dict get $ties flops] for flops, $firm of $total FIRM"]
+if {[llength $depths]} {
+    puts [format "check: %-4s %-12s %s" "" spares "[llength $depths] spare flops clocked from port clk through [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths] buffers, no clock gate"]
+}
+
+# Sample every row along its centre line each micron
+set step 1.0
+set samples {}
+set sampled 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set left [expr {[$box xMin] / $units}]
+    set right [expr {[$box xMax] / $units}]
+    set xs {}
+    for {set i 0} {$left + $i * $step < $right} {incr i} { lappend xs [expr {$left + $i * $step}] }
+    lappend xs $right
+    lappend samples [list $y $xs]
+    incr sampled [llength $xs]
+}
+puts [format "check: %-4s %-12s %s" "" spares [format "reach is the Manhattan distance to the nearest spare's centre from row centre lines sampled every %.1f um, %d rows, %d points, limit %.1f um" $step [llength $samples] $sampled $spare_reach]]
+
+# Measure each kind's reach
+set reaches {}
+set worst_kind ""
+set worst -1.0
+dict for {kind master} $spare_masters {
+    set points {}
+    dict for {key insts} $members {
+        if {[lindex $key 1] ne $kind} continue
+        foreach inst $insts {
+            set box [$inst getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+        }
+    }
+    if {![llength $points] || ![llength $samples]} {
+        lappend reaches "$kind none"
+        continue
+    }
+    lassign [reach $samples $points] distance where
+    lappend reaches [format "%s %.1f" $kind $distance]
+    if {$distance > $spare_reach} { lappend faults [format "%s reach %.1f um at %.1f %.1f" $kind $distance {*}$where] }
+    if {$distance > $worst} {
+        set worst $distance
+        set worst_kind [format "%s %.1f um at %.1f %.1f" $kind $distance {*}$where]
+    }
+}
+puts [format "check: %-4s %-12s %s" "" spares "reach in um: [join $reaches {, }]"]
+set worst_text [expr {$worst_kind eq "" ? "no reach" : "worst reach $worst_kind"}]
+verdict spares [expr {![llength $faults]}] "[llength $indices] clusters, $total cells, $worst_text, [llength $faults] faults {[lrange $faults 0 3]}"
 
 if {$misses} {
     puts "check: $misses items missed"

@@ -174,6 +174,26 @@ foreach entry $cells {
 }
 if {$slvt < $goal} { error "only $slvt of $goal cells swapped to SLVT" }
 save $db slvt
+
+# Remove the first cluster's xor2 spare
+set db [fresh]
+set block [[$db getChip] getBlock]
+set spare [$block findInst spare_00_xor2_1]
+
+# Leave the case unwritten on a database without spares, so that it fails for want of its database
+if {$spare eq "NULL"} {
+    puts "make_bad: no spare_00_xor2_1 in the good database, spares not written"
+    odb::dbDatabase_destroy $db
+} else {
+    # Clear dont_touch on the cell and its nets first, since odb refuses to destroy a dont_touch cell
+    # (ODB-0362) or to take a pin off a dont_touch net (ODB-0372)
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+    odb::dbInst_destroy $spare
+    save $db spares
+}
 EOF
 
 echo "check_selftest: making bad databases"
@@ -186,7 +206,7 @@ fi
 grep "^make_bad:" $build/make_bad.log
 
 # Run the check on every database, four at a time
-cases="good utilisation aspect keep-out keep-out-wire keep-out-cell pins macros layers scan slvt"
+cases="good utilisation aspect keep-out keep-out-wire keep-out-cell pins macros layers scan slvt spares"
 running=0
 for name in $cases; do
     (
@@ -203,7 +223,7 @@ done
 wait
 
 # Pass a case only when it fails exactly the item it breaks and prints every item
-items="utilisation aspect keep-out pins macros layers slvt scan"
+items="utilisation aspect keep-out pins macros layers slvt scan spares"
 misses=0
 for name in $cases; do
     case $name in

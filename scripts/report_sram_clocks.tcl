@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set database [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$build_dir/6_final.odb"}]
-set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : "$build_dir/5_3_eco.spef"}]
+set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : "$build_dir/6_final.spef"}]
 load_design $database
 set ::clock_tree_built 1
 read_constraints
@@ -10,8 +10,8 @@ foreach corner $corners {
     read_spef -corner $corner $spef
 }
 
-# Mean flop clock arrival, early arrivals for the fast corner and late ones for the slow corner
-set flop_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+# Mean flop clock arrival, early arrivals for the fast corner and late ones for the slow corner, spares aside
+set flop_clocks [flop_clock_pins]
 if {[llength $flop_clocks] == 0} {
     puts "sram_clocks: FAIL no flop clock pin found"
     exit 1
