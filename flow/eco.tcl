@@ -124,6 +124,39 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3
 repair_timing -hold -hold_margin 2 -max_utilization 75
 set_dont_use $dont_use
 
+# Remove the decap next to each new or resized cell, within a micron on either side in its row and the rows
+# above and below, so that the legaliser finds sites near its nets
+set units [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $units)}]
+set windows {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    foreach row_y [list [expr {[$box yMin] - [$box getDY]}] [$box yMin] [expr {[$box yMin] + [$box getDY]}]] {
+        dict lappend windows $row_y [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+    incr changed
+}
+set removed 0
+set removed_area 0.0
+foreach inst [$block getInsts] {
+    if {![string match DECAP* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $windows [$box yMin]]} continue
+    foreach window [dict get $windows [$box yMin]] {
+        lassign $window left right
+        if {[$box xMin] < $right && [$box xMax] > $left} {
+            set removed_area [expr {$removed_area + [$box getDX] * [$box getDY] / double($units * $units)}]
+            odb::dbInst_destroy $inst
+            incr removed
+            break
+        }
+    }
+}
+puts [format "eco: round %d, %d decap cells (%.1f um2) removed beside %d new or resized cells" $round $removed $removed_area $changed]
+
 # Legalise only the new and resized cells. In run base-r6 the legaliser also moved 84 untouched cells.
 set locked {}
 foreach inst [$block getInsts] {

@@ -1,6 +1,7 @@
 # Global route
 
 source flow/setup.tcl
+source flow/decap.tcl
 load_design $build_dir/4_cts.odb
 
 # Read the constraints over estimated wires, so that port budgets count from the tree's real mean arrival
@@ -57,4 +58,8 @@ puts [format "route: %d register clock pins over 45 ps of slew at the slow corne
 foreach entry [lrange $clock_slews 0 4] { puts [format "route: clock slew %.1f ps at %s" [lindex $entry 1] [lindex $entry 0]] }
 report_design_area
 report_flavours global_route
+
+# Add decap ahead of detailed routing, once timing repair has placed its last cells
+insert_decap_cells
+check_placement
 write_db $build_dir/5_1_grt.odb
