@@ -123,17 +123,28 @@ foreach {west east} {rcpv cdfa cdfb dens} {
 }
 put_macro rcpg [expr {$core_right - $macro_width}] $margin R0
 
-# Mark the keep-out: no cells, and no M1-M4 wires
+# Mark the keep-out: no cells, and no M1-M4 wires. Its place is given to the flow and must stand at 60% of
+# the core width and 40% of its height.
 set keepout_x [expr {$core_left + 0.6 * $core_width - $keepout_size / 2}]
 set keepout_y [expr {$margin + 0.4 * $core_height - $keepout_size / 2}]
-set keepout [lmap value [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]] {
-    expr {round($value * $units)}
-}]
+lassign $::env(KEEPOUT) given_x given_y given_right given_top
+if {abs($given_x - $keepout_x) > 0.01 || abs($given_y - $keepout_y) > 0.01 || abs($given_right - $given_x - $keepout_size) > 0.001 || abs($given_top - $given_y - $keepout_size) > 0.001} {
+    error [format "floorplan: keep-out given at %s, where the core puts it at %.3f %.3f" $::env(KEEPOUT) $keepout_x $keepout_y]
+}
+set keepout [lmap value $::env(KEEPOUT) { expr {round($value * $units)} }]
 odb::dbBlockage_create $block {*}$keepout
 foreach layer {M1 M2 M3 M4} {
     odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] {*}$keepout
 }
-puts [format "floorplan: keep-out %.3f %.3f to %.3f %.3f" $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+puts "floorplan: keep-out $::env(KEEPOUT)"
+
+# Hold the monitor's corridor from the keep-out to the south edge free of the block's wires. It lies between
+# two M5 supply straps, so it takes no strap, and over CDFA, whose obstruction stops at M4.
+set corridor [lmap value $::env(CORRIDOR) { expr {round($value * $units)} }]
+foreach layer $::env(CORRIDOR_LAYERS) {
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] {*}$corridor
+}
+puts "floorplan: corridor $::env(CORRIDOR) on $::env(CORRIDOR_LAYERS)"
 
 # Cut rows at the macros and around the keep-out, leaving 1 um to it so that rail vias clear its obstruction
 cut_rows -halo_width_x $halo -halo_width_y $halo
