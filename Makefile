@@ -7,7 +7,7 @@ CONFIG = signoff/ive_$(REV).toml
 # extra arguments to the sign-off command, such as --record to keep the run's record in runs/
 SIGNOFF_ARGS ?=
 
-.PHONY: all tables cases model-check bench bench-final mutants ci early signoff signoff-base signoff-final signoff-revision check-pins-routed own-checks self-tests check-selftest check-pins clean pictures report-paths report-sram-clocks compare-revisions compare-netlists check-liberty
+.PHONY: all tables cases model-check bench bench-final mutants ci early signoff global-route-base global-route-final signoff-base signoff-final signoff-revision check-pins-routed own-checks self-tests check-selftest check-pins check-abstract handoff-figures report-scan-enable estimates clean pictures report-paths report-sram-clocks compare-revisions compare-netlists check-liberty
 
 all: place
 
@@ -58,27 +58,39 @@ ci: model-check bench bench-final mutants compare-revisions place early check-fl
 	$(MAKE) check-pins
 	@echo "ci: every step passed"
 
-# the whole sign-off of both revisions from a clean checkout, side by side, then the comparisons between
-# their layouts and netlists
+# the whole sign-off of both revisions from a clean checkout, then the comparisons between their layouts and
+# netlists. The router holds up to 45 GB of the machine's 47 GB and the final revision's ECO stage as much, so
+# only the stages ahead of them run side by side: both revisions to global route, then each revision's route
+# and ECO stage in turn, then the finishing, hand-off and checks of both side by side, where every step over
+# a few GB (the sign-off run, the Liberty check, the floorplan check's self-test) takes the router's lock.
 signoff:
 	status=0; \
+	$(MAKE) -j2 global-route-base global-route-final || status=1; \
+	$(MAKE) eco REV=base || status=1; \
+	$(MAKE) eco REV=final || status=1; \
 	$(MAKE) -j2 signoff-base signoff-final || status=1; \
 	$(MAKE) check-pins-routed || status=1; \
 	$(MAKE) compare-netlists || status=1; \
 	exit $$status
 
+global-route-base global-route-final:
+	$(MAKE) -j1 global-route REV=$(@:global-route-%=%)
+
 signoff-base signoff-final:
 	$(MAKE) -j1 signoff-revision REV=$(@:signoff-%=%)
 
-# one revision's flow to GDS with its ECO stage, the command, the hand-off views, then the own scripts. The
-# command waits for the router's lock: beside the final revision's ECO stage (44.5 GB in run final-r6) a
-# sign-off run ran the machine's 47 GB out of memory in run base-r10.
+# one revision's flow to GDS with its ECO stage, the command, the hand-off views, the own scripts, and the
+# SRAM clock and scan-enable reports in build/REV. The command waits for the router's lock and its peak memory
+# is printed.
 signoff-revision: final
 	status=0; \
-	flock build/router.lock signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
+	/usr/bin/time -f "signoff: $(REV) took %e s, peak %M kB" flock build/router.lock signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff HANDOFF_SIGNOFF_REPORT=required || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) self-tests || status=1; \
+	$(OPENROAD) scripts/report_sram_clocks.tcl > build/$(REV)/sram_clocks.rpt 2>&1 || status=1; \
+	$(OPENROAD) scripts/report_scan_enable.tcl > build/$(REV)/scan_enable.rpt 2>&1 || status=1; \
+	grep -h -E "^(sram_clocks|scan_enable):" build/$(REV)/sram_clocks.rpt build/$(REV)/scan_enable.rpt; \
 	exit $$status
 
 # the project's own sign-off scripts on the built revision
@@ -88,12 +100,18 @@ own-checks: final
 	$(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=build/$(REV)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) check-liberty
+	$(MAKE) check-abstract
+
+# the abstract's openings for the monitor and its supply ports
+ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py $(HANDOFF)/laiwu_ive.lef --die "$(DIE)" --keepout "$(KEEPOUT)" --corridor "$(CORRIDOR)" --corridor-layers "$(CORRIDOR_LAYERS)"
+check-abstract: handoff
+	$(ABSTRACT_CHECK)
 
 # each Liberty view's port arcs and checks against timing of the routed netlist at its corner, several
 # OpenROAD sessions of about 3 GB at once
 LIBERTY_JOBS ?= 3
 check-liberty: handoff
-	$(PYTHON) scripts/check_liberty.py --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
+	flock build/router.lock $(PYTHON) scripts/check_liberty.py --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
 
 # identical pins between the revisions, on their routed databases and abstracts
 check-pins-routed:
@@ -115,11 +133,12 @@ check-pins:
 self-tests: final handoff check-selftest
 	$(PYTHON) scripts/scan_shift.py --self-test build/$(REV)/6_final.v build/$(REV)/scan_chains.txt --work build/scan_check/$(REV)
 	$(PYTHON) scripts/xcheck.py --self-test
-	$(PYTHON) scripts/check_liberty.py --self-test --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
+	$(ABSTRACT_CHECK) --self-test --work $(BUILD)/abstract_check
+	flock build/router.lock $(PYTHON) scripts/check_liberty.py --self-test --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
 
 # the floorplan check failing once on each of its broken databases
 check-selftest: place
-	CHECK_SOURCE=build/$(REV)/3_place.odb sh scripts/check_selftest.sh
+	CHECK_SOURCE=build/$(REV)/3_place.odb flock build/router.lock sh scripts/check_selftest.sh
 
 clean:
 	rm -rf build/$(REV)
@@ -133,6 +152,21 @@ pictures: place
 report-paths: place
 	$(OPENROAD) scripts/report_paths.tcl
 
-# each SRAM's clock advance over the flops and its worst input hold, on the ECO stage's extraction
+# the integration notes' figures from the finished build of both revisions, for example
+# make handoff-figures RUNS="base-r11 final-r7" after make signoff
+handoff-figures:
+	$(if $(RUNS),,$(error RUNS is not set, give the base and final run names))
+	$(PYTHON) scripts/handoff_figures.py --runs $(RUNS)
+
+# scan_en's arrivals at every scan flop and clock-gate enable against their clocks, on the finished database
+report-scan-enable: final
+	$(OPENROAD) scripts/report_scan_enable.tcl
+
+# the decap cells' capacitance and leakage and the spare flops' clock power, from the kit's netlists, models
+# and Liberty, written to doc/cell_estimates.rst
+estimates:
+	$(PYTHON) scripts/estimate_cells.py
+
+# each SRAM's clock advance over the flops and its worst input hold, on the finishing stage's extraction
 report-sram-clocks: final
 	$(OPENROAD) scripts/report_sram_clocks.tcl
