@@ -1,6 +1,7 @@
 # Layout picture and GDS
 
 import os
+import re
 import sys
 
 import pya
@@ -36,6 +37,7 @@ else:
     config.produce_special_routing = False
     config.produce_via_geometry = False
     config.macro_resolution_mode = 1
+    config.instance_property_name = "name"
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -55,8 +57,11 @@ kinds = {
     "logic": ("#8ca0b4", 1),
     "flop": ("#2f6db5", 2),
     "tap": ("#c8c8c8", 3),
+    "decap": ("#b8dcb0", 8),
+    "spare": ("#10a040", 9),
     "macro": ("#e0a030", 4),
     "keep-out": ("#d02020", 5),
+    "corridor": ("#c020c0", 10),
     "pin": ("#000000", 6),
     "die": ("#404040", 7),
 }
@@ -70,6 +75,10 @@ for instance in top.each_inst():
         kind = "macro"
     elif name.startswith("TAPCELL"):
         kind = "tap"
+    elif name.startswith("DECAP"):
+        kind = "decap"
+    elif str(instance.property("name") or "").startswith("spare_"):
+        kind = "spare"
     elif name.startswith(("SDFH", "DFF")):
         kind = "flop"
     else:
@@ -80,7 +89,16 @@ for layer_info in layout.layer_infos():
     if layer_info.name.endswith(".PIN") and layer_info.name[:2] in ("M4", "M5"):
         canvas.shapes(layers["pin"]).insert(top.shapes(source))
     if "BLK" in layer_info.name:
-        canvas.shapes(layers["keep-out"]).insert(top.shapes(source))
+        kind = "corridor" if layer_info.name.startswith("M5") else "keep-out"
+        canvas.shapes(layers[kind]).insert(top.shapes(source))
+
+# Draw the routing blockages on M5, the monitor's corridor, from the DEF's text since the layer map leaves them out
+with open(def_file) as source:
+    for line in source:
+        found = re.match(r"\s*- LAYER M5 RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if found:
+            left, bottom, right, top_edge = (int(int(value) * 0.001 / layout.dbu) for value in found.groups())
+            canvas.shapes(layers["corridor"]).insert(pya.Box(left, bottom, right, top_edge))
 die = top.bbox()
 canvas.shapes(layers["die"]).insert(pya.Path([pya.Point(die.left, die.bottom), pya.Point(die.right, die.bottom), pya.Point(die.right, die.top), pya.Point(die.left, die.top), pya.Point(die.left, die.bottom)], 200))
 

@@ -24,8 +24,8 @@ proc overlaps {a b} {
     expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
 }
 
-# Collect signal wire segments on M1-M4 that cross a box
-proc wires_in {block keepout} {
+# Collect signal wire segments on some layers that cross a box
+proc wires_in {block keepout {layers {M1 M2 M3 M4}}} {
     set found {}
     set decoder [odb::dbWireDecoder]
     foreach net [$block getNets] {
@@ -44,7 +44,7 @@ proc wires_in {block keepout} {
                 set layer [[$decoder getLayer] getName]
             } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
                 set point [lrange [$decoder getPoint] 0 1]
-                if {$previous ne "" && $layer in {M1 M2 M3 M4}} {
+                if {$previous ne "" && $layer in $layers} {
                     lassign $previous x1 y1
                     lassign $point x2 y2
                     if {min($x1, $x2) <= [$keepout xMax] && max($x1, $x2) >= [$keepout xMin] && min($y1, $y2) <= [$keepout yMax] && max($y1, $y2) >= [$keepout yMin]} {
@@ -131,6 +131,20 @@ if {$keepout eq ""} {
         }
     }
     lappend intruders {*}[wires_in $block $keepout]
+
+    # Hold the monitor's corridor free of signal wires on its layers, under an obstruction on each
+    lassign [lmap value $::env(CORRIDOR) { expr {round($value * $units)} }] x1 y1 x2 y2
+    set corridor [odb::Rect]
+    $corridor init $x1 $y1 $x2 $y2
+    lappend intruders {*}[lmap found [wires_in $block $corridor $::env(CORRIDOR_LAYERS)] { string cat "corridor " $found }]
+    foreach layer $::env(CORRIDOR_LAYERS) {
+        set held 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} { set held 1 }
+        }
+        if {!$held} { lappend intruders "corridor not blocked on $layer" }
+    }
     set covered {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]

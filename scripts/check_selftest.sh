@@ -93,6 +93,14 @@ set y [expr {([[$box getBBox] yMin] + [[$box getBBox] yMax]) / 2}]
 add_wire $db [$block findNet q_valid] M2 [expr {[[$box getBBox] xMin] - 5 * $units}] $y [expr {[[$box getBBox] xMax] + 5 * $units}] $y
 save $db keep-out-wire
 
+# Route a signal along the monitor's corridor on M5
+set db [fresh]
+set block [[$db getChip] getBlock]
+lassign [lmap value $::env(CORRIDOR) { expr {round($value * $units)} }] x1 y1 x2 y2
+set x [expr {($x1 + $x2) / 2}]
+add_wire $db [$block findNet q_valid] M5 $x [expr {$y1 + 10 * $units}] $x [expr {$y1 + 30 * $units}]
+save $db keep-out-corridor
+
 # Move an inverter into the keep-out
 set db [fresh]
 set block [[$db getChip] getBlock]
@@ -206,7 +214,7 @@ fi
 grep "^make_bad:" $build/make_bad.log
 
 # Run the check on every database, four at a time
-cases="good utilisation aspect keep-out keep-out-wire keep-out-cell pins macros layers scan slvt spares"
+cases="good utilisation aspect keep-out keep-out-wire keep-out-corridor keep-out-cell pins macros layers scan slvt spares"
 running=0
 for name in $cases; do
     (
