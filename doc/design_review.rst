@@ -2,8 +2,10 @@ LAIWU-IVE design review
 =======================
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and
-recomputing its budgets. Rows R1 to R10 are the faults found there. Rows S1 to S5 are later failing cases
-that also held for the plan. Every fix is part of the specification. The test column names testbench runs by
+recomputing its budgets. Rows R1 to R10 are the faults found there. Rows R11 to R15 are later failing cases
+that also held for the plan. Rows S1 to S8 come from reading the plan of release 1.1 (spare cells, decap,
+the monitor's corridor, scan enable and a one-call release) against the released flow, its run records and
+the sign-off command's documentation. Every fix is part of the specification. The test column names testbench runs by
 their plusargs and flow runs by their stage.
 
 .. list-table::
@@ -123,37 +125,106 @@ their plusargs and flow runs by their stage.
        full of unconverged tokens a ring access to a loop table never got its bubble.
      - A returning token waits in its slot when the head is reserved for a bubble.
      - ``+test=table_writes`` (ring writes to each loop table while the loop is full).
-   * - S1
+   * - R11
      - serious
      - A ring access to FWD collides with a forward update on the FWD port, or is overwritten by the
        update's later write.
      - Ring accesses enter the intake like link messages, and a forward update holds both the link and
        ring accesses until its write. Messages take effect in the order in which they enter.
      - ``+test=forward``, ``+test=ring``.
-   * - S2
+   * - R12
      - serious
      - A ring write cut by a core reset had already been reported accepted in its own frame, and the
        ring master took it as performed.
      - The outcome register on the ring side, kept through a core reset, reports done or dropped in a
        status or fetch frame.
      - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, ``+test=ring``.
-   * - S3
+   * - R13
      - serious
      - A convergence test on the price difference reports a low-vega quote converged while its
        volatility is still wrong.
      - Convergence is tested on the move of v only.
      - ``+test=limits`` (deep in and out of the money, short expiries), the accuracy run
        ``python3 model/ive_accuracy.py --quotes 2000 --spread 1``.
-   * - S4
+   * - R14
      - serious
      - After a ring reset, the rest of a cut frame could be decoded as an access.
      - ring_in_valid is high through every frame, a node ignores its input after reset until it has seen
        ring_in_valid low, and a truncated frame is discarded.
      - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both`` (a ring reset in each byte of a frame), ``+test=ring``.
-   * - S5
+   * - R15
      - minor
      - Found while writing the reference model. A Newton step that rounds to zero at a bracket end sent
        the quote into bisection and on to the pass limit.
      - A zero step keeps v and counts as converged.
      - The accuracy run ``python3 model/ive_accuracy.py --quotes 2000 --spread 1`` (every quote
        converged), ``+test=limits``.
+   * - S1
+     - serious
+     - Spare flops made dont_touch stop the clock tree builder (ODB-0370). Spare flops with their clock
+       tied off are unclocked registers, which fail the constraint check and spoil every mean of the
+       flops' clock arrival that the tree stage and the SRAM clock report take.
+     - Spare gates are dont_touch. Spare flops are on the clock tree from placement on, not dont_touch,
+       with D, SI and SE tied low, so a later change rewires only D and QN.
+     - Tree stage and sign-off with the spares in, and the spare flops' clock power stated in the
+       specification.
+   * - S2
+     - serious
+     - Spare scan flops created before stitching join the chains, and the stitch's removal of dead
+       drivers deletes every unloaded spare buffer and tie cell. Created after stitching, they make the
+       chain reorder after the tree stop ("chains hold N flops of M") and the floorplan check's chain
+       count fail.
+     - Spares carry the prefix ``spare_`` and are created after stitching. The chain reorder, the chain
+       count of the floorplan check and the flops' mean clock arrival skip the prefix. Spare flops are
+       on no chain.
+     - Placement and tree stages with spares, ``scripts/scan_shift.py`` and the floorplan check on the
+       routed database.
+   * - S3
+     - serious
+     - An abstract opened only at the keep-out still leaves the monitor's pins unreachable. The block's
+       M1 to M4 obstructions surround the hole, and its M5 to M7 wires and straps cover it. The kit's
+       technology file has no overlap layer, so the monitor always overlaps the block's rectangular
+       outline.
+     - A corridor from the keep-out to the south edge is held free of the block's wires on M5 by a
+       routing blockage. The abstract opens the keep-out on M1 to M4 and the corridor on M5 only. The integration notes say that the monitor overlaps the outline by design and where its
+       supply comes from.
+     - ``scripts/check_abstract.py`` and its self-test, and the floorplan check's wire search of the
+       corridor on the routed database.
+   * - S4
+     - serious
+     - The router holds up to 45 GB and the final revision's ECO stage 44.5 GB of the machine's 47 GB.
+       Only the route, the ECO stage and the sign-off run took the router's lock, so the other
+       revision's finishing, GDS, hand-off sessions and Liberty check still ran beside them, and decap
+       adds to what the router holds. The kernel stopped an ECO stage twice this way in run base-r10.
+     - ``make signoff`` takes both revisions to global route side by side, then routes and repairs each
+       in turn, and runs the rest of both side by side with every heavy step under the router's lock.
+       Each stage prints the peak memory of its largest process.
+     - One revision with spares and decap routed alone first, with its peak recorded, then the one-call
+       ``make signoff`` from a fresh clone.
+   * - S5
+     - serious
+     - Decap placed in every free site before routing leaves the timing ECO stage no room. The stage
+       locks every unchanged cell, so new hold buffers and upsized cells can't be legalized near their
+       nets.
+     - Decap takes the middle half of each gap between cells, and the ECO stage removes the decap
+       within 1 um of each new or resized cell, in its row and the rows next to it, before it
+       legalizes, and reports the count.
+     - ECO stage of both revisions with decap, with the removed count.
+   * - S6
+     - minor
+     - The library has no MUX2.
+     - Spare AO22 cells with a spare inverter stand in.
+     - The spare mix in the specification.
+   * - S7
+     - minor
+     - The DECAP cells have no Liberty view, so sign-off's power and drop don't see them.
+     - Their capacitance and leakage are estimates from the kit's cell netlists and transistor models,
+       with the source stated.
+     - The specification.
+   * - S8
+     - minor
+     - A scan-enable report at SS only misses the tester's hold side.
+     - The report gives scan_en's latest arrival at SS and its earliest at FF at every SE and clock-gate
+       test-enable pin. The integration notes keep the shift mode's 4 ns budget and say that it is not
+       timed.
+     - ``scripts/report_scan_enable.tcl`` on the routed database.

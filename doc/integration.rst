@@ -5,8 +5,10 @@ LAIWU-IVE is a hard block that converts option quotes into implied volatilities.
 instances, one for each feed group. Each instance takes quotes from its market-data decoder on the west
 edge, sends results to the trigger block on the east edge, and is loaded over a register ring that
 passes through all four. This guide gives what you need to place, connect, time and load the instances.
-Every measured figure names the run that made it. Neither revision is signed off yet, and section
-Sign-off status says what is still open.
+Every measured figure stands in a table that ``scripts/handoff_figures.py`` writes from the finished build
+of both revisions, and each table names the runs that it comes from. The tables here are those of release
+1.0, runs base-r10 (base revision) and final-r6 (final revision), which both passed sign-off (section
+Sign-off status).
 
 Instances and the ring
 ----------------------
@@ -22,37 +24,21 @@ The frames, targets and status codes are given in the interface document, sectio
 Pins
 ----
 
-The block is 240.408 x 202.770 um. Its signal pins stand on the west, east and south edges and none on
-the north edge. Each is a shape 0.024 um wide and 0.3 um deep at the block's edge, on M4 on the west and
-east edges and on M5 on the south edge. The positions below are pin centres in um from the block's
-lower-left corner, as the abstract of run base-r6 gives them. Buses run in index order, bit 0 first.
+The block's signal pins stand on the west, east and south edges and none on the north edge. Each is one
+shape at the block's edge, on M4 on the west and east edges and on M5 on the south edge. The final
+revision has the same outline and pins, so you can place either revision in the same footprint. The
+figures' generator compares the two revisions' routed pins and stops when any of them differs.
 
-====== ===== ====================================== =================== =================
-Edge   Layer Pins, in order                         From                To
-====== ===== ====================================== =================== =================
-west   M4    q_valid                                y 46.956
-west   M4    q_data[0] to q_data[95]                y 48.492            y 196.284
-west   M4    q_ready                                y 197.820
-east   M4    r_ready                                y 46.956
-east   M4    r_valid                                y 48.492
-east   M4    r_data[0] to r_data[95]                y 50.028            y 197.820
-south  M5    scan_in[0] to scan_in[15]              x 21.516            x 41.100
-south  M5    scan_en                                x 42.396
-south  M5    ring_in_valid                          x 43.692
-south  M5    ring_in_data[0] to ring_in_data[7]     x 45.036            x 54.156
-south  M5    ring_rst_n                             x 55.452
-south  M5    ring_clk                               x 56.748
-south  M5    clk                                    x 58.092
-south  M5    rst_n                                  x 59.388
-south  M5    ring_out_valid                         x 60.684
-south  M5    ring_out_data[0] to ring_out_data[7]   x 61.980            x 71.100
-south  M5    scan_out[0] to scan_out[15]            x 72.444            x 91.980
-====== ===== ====================================== =================== =================
+.. include:: handoff_figures.rst
+   :start-after: .. start of pin edges
+   :end-before: .. end of pin edges
 
-Neighbouring pins are 1.536 to 1.584 um apart on the west and east edges and 1.296 to 1.344 um apart on
-the south edge. The final revision has the same outline and pins. Its placed database was compared with
-the base's in run final-r1, and its routed database and LEF abstract in runs final-r4 and final-r6; every pin matched
-in name, net, direction, use, layer, shape and place.
+The positions below are pin centres in um from the block's lower-left corner, as the routed layouts give
+them. Buses run in index order, bit 0 first.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of pin order
+   :end-before: .. end of pin order
 
 Ports
 -----
@@ -91,16 +77,28 @@ clk          1.111 ns     10 ns        the chip's PLL
 ring_clk     10 ns        10 ns        asynchronous to clk in every mode
 ============ ============ ============ =================================================
 
-Both clocks were signed off with a 50% duty cycle. The smallest pulse-width slack was 0.483 ns, on clk
-at SS in functional mode (run base-r6). The mean clock arrival at the port registers, as the sign-off
-command of run base-r6 measured it, is as follows.
+Both clocks were signed off with a 50% duty cycle. The port budgets count from the mean clock arrival
+at the block's port registers, which the sign-off command measures at each corner as follows, in ns. The
+two revisions have clock trees of their own, so balance your tree to the figures of the revision that
+you place.
 
-============ ========== ========== ========== ===================================================
-Clock        SS         TT         FF         Port registers off the mean at SS
-============ ========== ========== ========== ===================================================
-clk          0.419 ns   0.306 ns   0.243 ns   at most 47.7 ps (limit 55.6 ps), 205 registers
-ring_clk     0.314 ns   0.235 ns   0.190 ns   at most 21.0 ps (limit 500 ps), 53 registers
-============ ========== ========== ========== ===================================================
+.. include:: handoff_figures.rst
+   :start-after: .. start of clock arrival
+   :end-before: .. end of clock arrival
+
+The specification limits how far each port register's clock may arrive from the mean. The table gives
+the worst register of each clock over the three corners, and how many registers exceed the limit.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of port registers
+   :end-before: .. end of port registers
+
+The clock pins' slew at TT, the smallest pulse-width slack and the skew over all clock pins are as
+follows.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of clock figures
+   :end-before: .. end of clock figures
 
 =========== ========== ======================= ============================================
 Reset       Active     Minimum length          Enters the block through
@@ -126,16 +124,32 @@ low. The block's clock gates open when scan_en is high, so every flop shifts.
 
 The scan flops (SDFHx*) have only an inverting output, so every flop in a chain inverts the data that it
 passes on. Your patterns must allow for that inversion at each flop. The routed netlist gives the order
-of every chain.
+of every chain. Spare flops (section Spare cells) are on no chain.
+
+Sign-off holds scan_en constant in each mode by case analysis, so it does not time a change of scan_en,
+and the shift mode's SDC gives scan_en a budget of 4 ns after the clock edge that nobody times either.
+Your tester must therefore meet the following at the block's pins. Change scan_en within 4 ns after a
+shift-clock edge and keep it stable through the next edge, so that it is stable for one full shift cycle
+before the edge that follows a change. It may change again only after that edge. The scan-enable report
+(``make report-scan-enable``) measures what this leaves on the routed database. Inside the block, scan_en
+needs its new value at the pin 2.4 ns (base revision) and 3.1 ns (final revision) before the clk edge at
+SS, and its old value held 0.2 ns after the edge at FF, against at least 6 ns that the 4 ns budget leaves
+before the next edge (runs base-r10 and final-r6).
 
 Supplies and keep-out
 ---------------------
 
-The block's supply pins, VDD and VSS, are its M9 straps. Each net has 22 pin shapes, 4 um wide, running
-north to south from y 2.151 to y 200.619 um every 10.8 um, and each VSS shape lies 5.4 um west of a VDD
-shape. The westmost VSS shape starts at x 1.06 um, inside the pin margin west of the core. Under them the
-grid has M8 straps 1.7 um wide running east to west, two of each net every 10.8 um. The grid uses M8 and
-M9 for power, and the signals use M1 to M7.
+The block's supply pins, VDD and VSS, are its M9 straps, which run north to south over the whole block.
+The westmost VSS shape stands inside the pin margin west of the core. Under them the grid has M8 straps
+running east to west. The grid uses M8 and M9 for power, and the signals use M1 to M7.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of supply pins
+   :end-before: .. end of supply pins
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of straps
+   :end-before: .. end of straps
 
 Sign-off feeds the grid only where the chip's supply bumps stand, not over every strap. The block expects
 VDD and VSS bumps alternating on an array 43.2 um apart in x and 45 um in y, 15 of each net over the block,
@@ -149,26 +163,55 @@ VDD   x 7.36, 93.76, 180.16 at y 11, 101 and 191; x 50.56, 136.96, 223.36 at y 5
 VSS   x 47.36, 133.76, 220.16 at y 11, 101 and 191; x 4.16, 90.56, 176.96 at y 56 and 146
 ===== ======================================================================================
 
-Fed at these points, the block dropped 1.54% on VDD and 1.45% on VSS at 109.3 mW (TT, the bench's
-workload) in run base-r6, against the specification's 3% per rail. Drops add between levels, so your grid
-must deliver the supply to these points within the chip's own share. Under a chip limit of 3% per rail,
-that share is 1.46% on VDD and 1.55% on VSS. If the chip's bumps stand further apart, the block's drop is
-larger than the sign-off figure.
+Fed at these points, the block's static drop at the power of the bench's workload (TT) is as follows,
+against the specification's 3% per rail.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of drop
+   :end-before: .. end of drop
+
+Drops add between levels, so your grid must deliver the supply to these points within the chip's own
+share.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of chip share
+   :end-before: .. end of chip share
+
+If the chip's bumps stand further apart, the block's drop is larger than the sign-off figure.
 
 Keep-out
 ~~~~~~~~
 
 The block leaves a keep-out of 10 x 10 um for the chip's process and voltage monitor, centred at 60% of
 the core's width and 40% of its height. The core starts 2.16 um inside each edge of the block, so the
-keep-out spans x 138.813 to 148.813 um and y 76.540 to 86.540 um from the block's lower-left corner
-(run base-r6). It holds no cells and no M1 to M4 wiring, and the rows and their M1 and M2 rails stop 1 um
-short of it. The block's wires and supply straps on M5 to M9 pass over it. In run base-r6, 22 signal
-segments on M5 and M6 and the supply straps of M5 to M9 cross the keep-out.
+keep-out spans x 138.813 to 148.813 um and y 76.540 to 86.540 um from the block's lower-left corner. It
+holds no cells and no M1 to M4 wiring, and the rows and their M1 and M2 rails stop about 1 um short of
+it. The block's signal wires and supply straps above M4 pass over it.
 
-The abstract does not show the keep-out. Its obstructions cover the whole block on M1 to M9, so you must
-cut the keep-out out of the M1 to M4 obstructions before you place the monitor there. Plan the monitor's
-connections together with the block's layout, because the block's own wires and straps run over it on
-M5 and above.
+From release 1.1 the block also keeps an access corridor free of its own wiring on M5, so that the
+monitor's signals can leave the keep-out. The corridor runs from the keep-out to the block's south edge,
+from x 140.400 to 142.560 um and from y 0 to 86.540 um in the block's coordinates, between two pairs of M5
+supply straps, and holds 45 M5 tracks. Bring the monitor's signals up to M5 inside the keep-out within
+the corridor's x range, and route them south on M5 to the block's edge. M6 stays obstructed over the
+corridor, since the block's M6 straps and signal wires cross it. The abstract of release 1.1 opens exactly
+the keep-out on M1 to M4 and the corridor on M5, and obstructs everything else on M1 to M9. The monitor
+takes its supply from the block's M5 straps over the keep-out, which the abstract offers as M5 ports of
+VDD and VSS. The pair beside the corridor is VSS at x 142.800 to 142.920 um and VDD at x 142.992 to
+143.112 um, and a second pair stands at x 148.200 to 148.512 um.
+
+The monitor's instance overlaps the block's outline by design. The kit's technology file has no overlap
+layer, so the abstract's outline stays a rectangle, and your chip's overlap check must allow that one
+instance.
+
+Release 1.0 has no corridor, and its abstracts do not open the keep-out. Their obstructions cover the
+whole block on M1 to M9, so with release 1.0 you must cut the keep-out out of the M1 to M4 obstructions
+before you place the monitor there, and plan the monitor's connections together with the block's layout.
+The table gives what the routed layouts and the abstracts of the release runs hold in and over the
+keep-out.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of keep-out
+   :end-before: .. end of keep-out
 
 Hand-off
 --------
@@ -199,10 +242,13 @@ Sign-off report             laiwu_ive_signoff.json             the sign-off comm
 =========================== ================================== ==========================================
 
 The kit has a single set of extraction rules, so the three SPEF files hold the same extraction under
-each corner's name. In run base-r6 that extraction equals the sign-off command's own parasitics at SS,
-FF and TT, line for line apart from the date. The sign-off report is copied only when it was made from
-the same database, which the report's checksum of the database shows. After ``make signoff`` a missing
-or stale report stops the hand-off.
+each corner's name. The table compares each of them with the sign-off command's own parasitics of that
+corner. The sign-off report is copied only when it was made from the same database, which the report's
+checksum of the database shows. After ``make signoff`` a missing or stale report stops the hand-off.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of parasitics
+   :end-before: .. end of parasitics
 
 Timing views
 ~~~~~~~~~~~~
@@ -211,35 +257,41 @@ Each Liberty view is written in an OpenROAD session that loads only its own corn
 with several corners gives the fast view the slow corner's clock-to-output delays. The session reads the
 routed block with that corner's SPEF and a copy of the mode's SDC without the input driver and the output
 loads. Your own driver is then counted once, and each output table carries the whole load at its index
-points (1.44 to 92.16 fF). The setup and hold arcs are scalars, taken with an ideal edge at the input pin.
+points, which the last table of this section gives. The setup and hold arcs are scalars, taken with an
+ideal edge at the input pin.
 
 The views carry nominal delays. The writer, write_timing_model, leaves out the SDC's 5% derates (10% on
 the SRAMs) and the clock uncertainty. Apply your own uncertainty at the top, and allow for the block's
 derates as follows:
 
-- Clock-to-output arcs read 5.1 to 5.4% below the block's derated timing. A late derate of 5.4% on the
-  block's arcs at the top covers them.
-- Setup and hold arcs of the inputs read 13 to 46 ps low, because the derates act on the data path and
-  the clock tree in opposite directions inside the block. A derate on the block's arcs does not restore
-  this, so add the margins of the table below to your input paths.
+- Clock-to-output arcs read below the block's derated timing by the shares in the table below. A late
+  derate on the block's arcs at the top equal to the largest of them covers them.
+- Setup and hold arcs of the inputs read low by the figures in the table below, because the derates act
+  on the data path and the clock tree in opposite directions inside the block. A derate on the block's
+  arcs does not restore this, so add the margins of the second table to your input paths.
 
-==================== ================== ================== ==================
-Inputs               SS                 TT                 FF
-==================== ================== ================== ==================
-q_valid, q_data      24.1 to 45.6 ps    18.0 to 34.3 ps    14.5 to 27.8 ps
-r_ready              26.3 to 33.4 ps    20.4 to 25.4 ps    16.8 to 20.9 ps
-ring_in_valid,       20.5 to 38.9 ps    15.8 to 28.0 ps    13.0 to 21.4 ps
-ring_in_data
-==================== ================== ================== ==================
+.. include:: handoff_figures.rst
+   :start-after: .. start of liberty views
+   :end-before: .. end of liberty views
 
-The margins are the own Liberty check's figures for run base-r6 in functional mode (section Checking the
-timing views). Each range runs over the bits, both edges and both checks, and each figure is the block's
-derated timing less the view. The check's output gives the figure of every bit, and those of scan_in in
-the shift views.
+The figures come from the project's own Liberty check (section Checking the timing views). Each range
+runs over the bits, both edges and both checks, and each figure is the block's derated timing less the
+view. The margins below are those of functional mode. The check's output gives the figure of every bit,
+and those of scan_in in the shift views.
 
-The shift views have no arcs for scan_in and scan_out of chains 0, 1 and 15. OpenSTA does not time
+.. include:: handoff_figures.rst
+   :start-after: .. start of input margins
+   :end-before: .. end of input margins
+
+Some ports have no arcs, as listed below. q_data[49:40] are not connected and r_data[11:0] are constant.
+In the shift views some chains' scan_in and scan_out have no arcs either, because OpenSTA does not time
 registers behind a clock gate whose test enable is held high, and the first and last flops of those
-chains sit behind clock gates. Time those chains' ports from the routed netlist.
+chains sit behind clock gates. Time those ports from the routed netlist. The last row gives the load
+index of the views' output tables.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of no arcs
+   :end-before: .. end of no arcs
 
 The kit gives the SRAMs a typical view only, which every corner uses with a 10% derate. Timing figures of
 paths through an SRAM at SS and FF are therefore estimates, and so is the static drop, which rests on the
@@ -263,28 +315,69 @@ Input pins get an ideal edge, as in the views. The timer's figure is taken witho
 with the derates removed, which is what the views hold, and the derates' share is reported beside it. A
 view passes when every figure lies within 2 ps or 1% of the timer's, whichever is larger. The view's
 index point is the output driver's own delay at that load, while the timer adds the wire from the driver
-to the pin, and that difference reached 2.0 ps at SS in run base-r6. Input checks agreed within 0.002 ps.
-A view, pin, arc, table point, report line or file that is missing or cannot be read fails the check,
-and an arc that the timer cannot find fails too. The check leaves out the insertion arcs of clk and
-ring_clk and the arcs of rst_n and ring_rst_n, which rest on set_max_delay bounds. ``make self-tests`` runs the check on broken views (one
-delay moved by 20 ps, one setup arc removed, the SS view in the place of FF, a missing file and a file
-cut in half) and requires it to fail on each of them.
+to the pin, so the outputs differ from the timer more than the inputs do. Section Timing views gives the
+largest difference of each view. A view, pin, arc, table point, report line or file that is missing or
+cannot be read fails the check, and an arc that the timer cannot find fails too. The check leaves out
+the insertion arcs of clk and ring_clk and the arcs of rst_n and ring_rst_n, which rest on set_max_delay
+bounds. ``make self-tests`` runs the check on broken views (one delay moved by 20 ps, one setup arc
+removed, the SS view in the place of FF, a missing file and a file cut in half) and requires it to fail
+on each of them.
 
-On run base-r6's own views the check failed every view. Their clock-to-output tables counted the SDC's
-output load twice, which put the result link 52 ps high at SS (r_valid rising at 23.04 fF, 802.6 ps
-against 750.7 ps), 24 ps high at FF and 34 ps high at TT. The views are now written without the SDC's
-output loads. Written again so from run base-r6's database, all six views pass.
+Spare cells
+-----------
+
+From release 1.1 the layout carries clusters of spare cells spread over the logic band and the SRAM
+pockets, so that a change of a few gates can be made in metal alone. Each cluster holds these cells:
+
+- gates INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, AOI22x1, XOR2x1 and XNOR2x1, and an
+  inverter that makes a multiplexer with an AO22x1 or AOI22x1, because the library has no MUX2,
+- TIEHI and TIELO cells,
+- SDFHx1 flops.
+
+A spare is named ``spare_<cluster>_<kind>_<n>``. The gates' inputs are tied to their cluster's tie net and
+their outputs are left open. The spare flops are on the clock tree of clk and off the scan chains, with
+D, SI and SE tied, so they hold no state and take no part in scan shift.
+
+To make a metal-only change:
+
+1. Find the nearest spare of each kind that you need with ``scripts/find_spares.tcl``.
+2. Disconnect the spare's inputs from the cluster's tie net.
+3. Connect the spare into the changed nets.
+4. Route the changed nets in metal, leaving every cell where it stands.
+
+A spare flop is already clocked, so a change rewires only its D and QN.
+
+Decap
+-----
+
+From release 1.1 DECAP cells fill a share of the free sites in every row before routing, and the timing
+ECO stage removes those in the way of its own changes. The kit gives the DECAP cells no Liberty view, so
+sign-off's power and static drop figures leave them out, their leakage included.
 
 Sign-off status
 ---------------
 
-Both revisions are signed off on one flow, as release 1.0: ``make signoff`` from a fresh clone of commit
-c1bde56 gave SIGNOFF PASS for the base revision in run base-r10 (setup +13.6 ps at SS, hold +2.2 ps at
-FF, clock slew 31.2 ps at TT, port skew 33.4 ps at SS) and for the final revision in run final-r6 (setup
-+24.1 ps, hold +2.2 ps, clock slew 38.0 ps, port skew 43.0 ps). Each revision's hand-off report carries
-its PASS. The two revisions' 253 pins are equal on the routed databases and on the LEF abstracts (``make
-check-pins-routed`` in the same clone). The run's steps after an interruption were run by hand in the
-same clone; the README, section Release 1.0, lists what stays open.
+Release 1.0 is commit 98581d7. Its flow, RTL, constraints and sign-off configuration are those of commit
+c1bde56, and ``make signoff`` from a fresh clone of that commit made runs base-r10 (base revision) and
+final-r6 (final revision). Both revisions passed sign-off, and each revision's hand-off report carries
+its PASS.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of verdicts
+   :end-before: .. end of verdicts
+
+Their setup, hold and pulse-width slacks in each mode and corner, in ps, are as follows.
+
+.. include:: handoff_figures.rst
+   :start-after: .. start of slack
+   :end-before: .. end of slack
+
+Both revisions also passed the release bars (``signoff run --release``) on the same databases. The
+run's steps after an interruption were run by hand in the same clone, and the README, section Release
+1.0, lists what stays open.
+
+Spare cells, decap and the monitor's corridor come with release 1.1, which has not been run yet, so the
+sections on them give no figures.
 
 The base revision never produces the superseded status. The final revision retires a quote as
 superseded when a newer quote on the same context and side arrives, and otherwise gives the base's

@@ -452,7 +452,7 @@ port between launch and capture, so routing's earlier clock arrival on the ungat
 of its hold. The chains' first and last flops stay where placement put them. These cells have only a QN
 output, and every chain therefore inverts. scan_out is gated by scan_en and so is constant in func.
 Clock gates are ICGx* cells behind the project's wrapper, with their test enable on scan_en. Every flop
-shifts in shift mode.
+shifts in shift mode. The spare flops of section Spare cells are on no chain.
 
 Timing budgets
 --------------
@@ -614,6 +614,110 @@ The final revision came out at about 1% more cell area, not 8%: its compare read
 and side that the slot file already holds, and adds only a flag and an occupied bit a slot.
 
 The flow takes the core size from ``CORE_SIZE`` in ``flow/flow.mk``.
+
+Spare cells
+-----------
+
+The layout carries spare cells so that a change of a few gates can be made in metal alone once the base
+layers are made. They stand in clusters, each of the following cells in RVT, about 1% of the placed
+standard-cell area in all:
+
+=========== ============== ====== ===================================================
+Kind        Cell           Count  Use
+=========== ============== ====== ===================================================
+inv         INVx2          2      inversion, and with ao22 a 2-to-1 multiplexer
+buf         BUFx2          1      a buffer or a delay
+nand2       NAND2x1        2
+nor2        NOR2x1         2
+aoi21       AOI21x1        1
+oai21       OAI21x1        1
+ao22        AO22x1         1      with inv, the 2-to-1 multiplexer that the library lacks
+aoi22       AOI22x1        1
+xor2        XOR2x1         1      comparison and parity
+xnor2       XNOR2x1        1
+tiehi       TIEHIx1        1      a constant for a changed input
+tielo       TIELOx1        1
+flop        SDFHx1         2      a register, the scan flop that the design uses
+=========== ============== ====== ===================================================
+
+A cluster's cells are named ``spare_<cluster>_<kind>_<n>``. Two more tie cells a cluster,
+``spare_<cluster>_tie_gates`` and ``spare_<cluster>_tie_flops``, hold every input of its spare gates and
+the D, SI and SE inputs of its spare flops low. The outputs of the spare gates are open, and the gates, the
+tie cells and their nets are dont_touch. The spare flops' clock is on clk from placement on, so the clock
+tree takes them as sinks, and they are not dont_touch, since a dont_touch flop stops the tree builder. A
+change that uses a spare flop therefore rewires only its D and QN and leaves the tree as it is. Spare
+flops are on no scan chain, and the chain reorder, the floorplan check's chain count and every mean of
+the flops' clock arrival leave them out.
+
+The flow creates the clusters in the placement stage, after the chains are stitched, on a grid of 9
+columns and 8 rows over the core. A grid point in a macro or its halo moves to the nearest row, and a
+point that lands within half a grid step of a cluster already placed is dropped. The cells of a cluster
+lie side by side in one row, two sites apart, and are fixed once legalized. On the base revision this
+gives 68 clusters, 1,156 spare cells and 136 tie cells, 157 um2 in all (run base-r11).
+
+Every row site has a spare of each kind within 40 um, the Manhattan distance to the spare's centre, so
+that a change's new wires stay short against the 1.111 ns period. The floorplan check measures the reach
+of each kind from points 1 um apart along every row and fails above 40 um. On the base revision's
+placement the worst reach is 35.5 um, for inv at the core's east edge (run base-r11).
+
+Each spare flop's clock pin switches every cycle while its data stays low. From the kit's TT Liberty at a
+20 ps clock slew, a flop draws 0.604 fJ a cycle and loads the tree with 0.477 fF, and the power analysis
+of sign-off, which adds the Liberty's VDD and VSS groups, counts 1.30 uW a flop at 900 MHz. The 136 spare
+flops add about 0.18 mW on that count, 0.16% of the workload's 109.18 mW (run base-r10), without the tree
+buffers that drive them (the cell estimates, section Spare flops).
+
+Decap
+-----
+
+The kit's DECAP cells are placed at the end of the global-route stage, after the last timing repair and
+before detailed routing. Each gap between cells in a row takes decap in the middle half of its sites, from
+DECAPx10, DECAPx6 and DECAPx4 in RVT, so that at least a quarter of the gap stays free on each side. The
+smallest of these cells is 10 sites wide, so only gaps of 20 sites or more take any. The timing ECO stage
+removes the decap within 1 um of each cell that it adds or resizes, in its row and the rows next to it,
+before it legalizes, and reports the count. Fillers take what is left after routing.
+
+The target follows from the workload's charge. At TT the block draws 109.18 mW at 0.7 V and 900 MHz (run
+base-r10), 173 pC a cycle. Decap that had to supply a whole cycle's charge within 5% droop (35 mV) would
+need 4.95 nF. The DECAP cells hold 15 to 17 fF/um2 at TT, so even every free site of the base revision
+(15,237 um2 at global route) would hold about 250 pF, 5% of that figure. The cycle's charge is therefore
+carried by the grid from the chip's bumps and by the chip's own decoupling, which the integration notes
+leave to the chip, and the block's decap serves the fast local steps of current after each clock edge.
+Its share is set by the room that the timing ECO stage needs, half of each gap, which gives:
+
+=========================================== ====================================================
+Quantity                                    Base revision, run base-r11
+=========================================== ====================================================
+Decap cells after the ECO stage             15,947 (3,361 DECAPx10, 4,680 DECAPx6, 7,906 DECAPx4)
+Area                                        3,186 um2, 20.9% of the free sites
+Capacitance at TT, estimated                50.5 pF, 1.08 fF per um2 of core
+Charge within 5% droop                      1.8 pC, 1.0% of a cycle's, the block's mean current for
+                                            11 ps
+Leakage at TT, estimated                    0.22 uA, 0.15 uW
+=========================================== ====================================================
+
+The kit has no Liberty view of the DECAP cells, so sign-off's power and drop figures leave them out. Their
+capacitance and leakage are estimates from ngspice runs of the kit's extracted cell netlists with its
+BSIM-CMG models (the cell estimates, section Decap cells).
+
+Monitor corridor
+----------------
+
+The chip places its monitor in the keep-out. Its signals leave through a corridor held free of the
+block's wires by a routing blockage on M5, from the keep-out to the block's south edge:
+
+=================== ==================================================================================
+Item                Value
+=================== ==================================================================================
+Keep-out            x 138.813 to 148.813 um, y 76.540 to 86.540 um, no cells and no M1 to M4 wires
+Corridor            x 140.400 to 142.560 um, y 0 to 86.540 um, on M5, 45 tracks at the 0.048 um pitch
+=================== ==================================================================================
+
+The corridor runs south because that edge is the nearest that holds no pins at this x. It uses M5, the
+vertical layer above the SRAMs' obstruction, since CDFA stands below the keep-out and blocks M1 to M4. It
+lies between two pairs of M5 supply straps, so it takes no strap. M3 is blocked by CDFA, and M7 could be
+reached from the keep-out only through M6, whose straps and signal wires cross the corridor. The
+monitor's supply comes from the M5 straps over the keep-out, which the abstract gives as ports of VDD and
+VSS.
 
 Final revision
 --------------

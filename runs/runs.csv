@@ -17,3 +17,5 @@ base-r9,2026-12-24,bea8087,global route (make global-route in the clean clone of
 final-r5,2026-12-24,bea8087,sign-off run (make signoff-revision REV=final from a clean clone; second sign-off run at 69083c9),40,24.1,0.0,2.2,0,0,17715,99189,SIGNOFF PASS (second sign-off run after the pending list was emptied; the first failed only on the two stale rows); clock slew 38.0 ps at TT and port skew 43.0 ps at SS; route 5959 s at 12 threads with 0 violations; ECO 18 cells clean; base revision on this flow only to global route (base-r9)
 base-r10,2026-12-25,c1bde56,sign-off run (make signoff from a clean clone; finished by hand after an out-of-memory stop of the final ECO stage),40,13.6,0.0,2.2,0,0,17526,98056,SIGNOFF PASS 27 checks; clock slew 31.2 ps at TT and port skew 33.4 ps at SS; route 5411 s at 12 threads with 0 violations; ECO 14 cells clean; own checks and self-tests pass
 final-r6,2026-12-25,c1bde56,sign-off run (make signoff from a clean clone; ECO stage and make signoff-revision REV=final rerun by hand after two out-of-memory stops),40,24.1,0.0,2.2,0,0,17715,99189,SIGNOFF PASS 27 checks; databases the same bytes as final-r5; check-pins-routed PASS 253 pins; compare-netlists PASS 13210 equal 1315 superseded 0 mismatch
+base-r11,2026-12-25,fc799af,sign-off run (stage by stage in the repository's build; flow/spares.tcl before its supply fix and the old finishing report),40,23.5,0.0,2.1,0,0,17684,99357,"SIGNOFF FAIL on grid and ir only: the 2,312 supply pins of the dont_touch spare gates and tie cells were on no net (fixed in the flow, not rerouted); 27 checks passed with DRC and LVS; 68 spare clusters and 15,976 decap cells; route 6,283 s at 12 threads, router peak 44,116 MB; ECO 68 cells, 29 decap cells removed"
+final-r7,2026-12-25,fc799af,global route,40,0.65,0.0,-63.66,0,,,,hold repair at global route stopped with RSZ-0064 after one buffer (started at -210.7 ps at msg_valid); run final-r6 ended this stage at +5.02 ps; cause not found; not routed

@@ -7,14 +7,14 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r8-route.png" width="360" alt="Routed base revision, runs base-r8 and base-r10 (the same placement): SRAMs in orange, flops in blue, the keep-out in red">
+<img src="runs/images/base-r11-route.png" width="360" alt="Routed base revision of run base-r11: SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta">
 
-Both revisions are **signed off** on one flow: `make signoff` from a fresh clone of commit c1bde56 gave
-SIGNOFF PASS ive_base (run base-r10) and SIGNOFF PASS ive_final (run final-r6), 27 checks passed each,
-with the timing ECO stage on (runs/base-r10.rst). The run was interrupted once, when the final revision's
-ECO stage and the base revision's sign-off run together ran the machine out of memory; its remaining
-steps were run by hand in the same clone, and commit fd53506 makes the sign-off run wait for the router's
-lock. This is release 1.0 (section Release 1.0).
+Both revisions are **signed off** in release 1.0 (commit 98581d7, runs base-r10 and final-r6). Release 1.1,
+a base-layer revision of both in the same outline and pins, adds spare cells for metal-only changes,
+decap, and an access corridor for the chip's monitor in the keep-out, with an abstract that opens them. It
+is **not signed off**: the base revision went through sign-off once on its flow (run base-r11) and failed
+only on the supply pins of its dont_touch spare cells, which the flow now joins; neither revision has been
+routed since that fix (section Release 1.1).
 
 The base revision's RTL is frozen at commit 107c782, and its outline is fixed (236.088 x 198.450 um
 core). The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
@@ -35,7 +35,7 @@ before commit bea8087 (runs/base-r8.rst), and base-r7 its global route (runs/bas
 | Hold, routed | slack >= 0 at SS, TT and FF | +2.2 ps (FF) | +2.2 ps (FF) | base-r10, final-r6 |
 | Signal slew | at most 0.32 ns | pass, worst 0.316 ns | pass, worst 0.319 ns | base-r10, final-r6 |
 | Clock-pin slew at TT | at most 60 ps | 31.2 ps | 38.0 ps (102.8 ps in final-r4) | base-r10, final-r6 |
-| Port skew at the port registers | at most 5% of the period (55.6 ps) | 33.4 ps | 43.0 ps (62.7 ps in final-r4) | base-r10, final-r6 |
+| Port skew at the port registers | at most 5% of the period (55.6 ps) | 33.7 ps (worst corner) | 43.0 ps (62.7 ps in final-r4) | base-r10, final-r6 |
 | Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r10, final-r6 |
 | Pins | the final revision's equal the base's | | 253 pins equal on the routed databases and the LEF abstracts | base-r10 and final-r6, `make check-pins-routed` |
 | Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r10, final-r6, bench `+test=workload` |
@@ -65,8 +65,9 @@ power and the static drop are estimates.
 ## Using the repository
 
 You need the installed tools `signoff` (the project's sign-off), `yosys`, `openroad`, `verilator`,
-`iverilog`, `klayout`, Python 3 and `flock` (util-linux, for `make signoff`). The ASAP7 kit and its flow platform are read from `$FLOW_HOME`
-(default `/opt/orfs/flow`); nothing of the kit is copied here.
+`iverilog`, `klayout`, Python 3, `flock` (util-linux) and GNU `time` (at `/usr/bin/time`, for each stage's
+peak memory), and `ngspice` for `make estimates`. The ASAP7 kit and its flow platform are read from
+`$FLOW_HOME` (default `/opt/orfs/flow`) and `$PDK_ROOT`; nothing of the kit is copied here.
 
 | Command | What it does |
 |---|---|
@@ -76,7 +77,7 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, and the timing ECO stage on the routed database, which checks any router markers it leaves against the written database (`ECO=0` passes the routed database through) |
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
-| `make signoff` | both revisions side by side (`make -j2`), each through its flow with the ECO stage, the full sign-off run, the hand-off views, the own checks and their self-tests; then the pin comparison on the routed databases and abstracts and the comparison of the routed netlists' results. `ROUTE_THREADS` sets the router's threads and is an input of the route and ECO stages, so give the same value (12 in every recorded run) to every later make call on that build; the router, the ECO stage and the sign-off run serve one revision at a time |
+| `make signoff` | both revisions through global route side by side, then each revision's detailed route and ECO stage in turn, then for both side by side the finishing stage, the full sign-off run, the hand-off views, the own checks and their self-tests and the SRAM clock and scan-enable reports; then the pin comparison on the routed databases and abstracts and the comparison of the routed netlists' results. Every stage prints its time and the peak memory of its largest process. `ROUTE_THREADS` (default 12, the count of every recorded route) is an input of the route and ECO stages |
 | `make signoff-revision REV=final` | the same for one revision |
 | `make handoff` | the hand-off views of the finished revision in `build/REV/handoff/`: GDS, LEF, Liberty for each mode at SS, FF and TT, netlists, SPEF for each corner, SDC and the sign-off report (the integration notes, section Hand-off) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks, the Liberty views against the layout |
@@ -85,6 +86,11 @@ You need the installed tools `signoff` (the project's sign-off), `yosys`, `openr
 | `make tables cases` | regenerate the tables and the bench's case files from the model |
 | `make place REV=final`, `make bench-final` | the final revision (define `IVE_SUPERSEDE`, `designs/final.json`) through placement; its bench |
 | `make report-sram-clocks` | each SRAM's clock advance over the flops and its worst input hold on the finished database, with the SPEF for each corner |
+| `make report-scan-enable` | scan_en's latest arrival at SS and earliest at FF at every scan flop and clock-gate enable, against the clock there |
+| `make check-abstract` | the abstract's openings for the monitor (keep-out on M1 to M4, corridor on M5) and its supply ports |
+| `make estimates` | regenerate doc/cell_estimates.rst: the decap cells' capacitance and leakage in ngspice and the spare flops' clock power |
+| `make handoff-figures RUNS="base-rN final-rM"` | regenerate doc/handoff_figures.rst, the integration notes' figures, from the finished build of both revisions |
+| `SPARE_KIND=nand2 SPARE_AT="120 80" openroad -no_init -exit scripts/find_spares.tcl` | the spare cells of a kind nearest a point on the finished database, with their pins and nets, for a metal-only change |
 | `make check-pins`, `make check-pins-routed` | the two revisions' pins compared on their placed databases, or on their routed databases and LEF abstracts, then the check failing on a moved pin |
 
 Only SIGNOFF PASS from `signoff run` is signed off. Checks that are not met yet are listed in
@@ -96,7 +102,8 @@ The project's own checks cover what `signoff` does not:
 |---|---|---|
 | Scan shift | `scripts/scan_shift.py` | a pattern shifted through each of the 16 chains of the routed netlist in Icarus, with the inversion at each flop and each chain's length and order |
 | Four-state reset | `scripts/xcheck.py` | no control output unknown after reset, from an unknown state with traffic in flight, on the RTL and the routed netlist (design review R6) |
-| Floorplan and layout | `scripts/check_floorplan.tcl` | utilization (placed), aspect, keep-out, pin sides, macro orientation, routing and supply layers, chains, SLVT share |
+| Floorplan and layout | `scripts/check_floorplan.tcl` | utilization (placed), aspect, keep-out and the monitor corridor, pin sides, macro orientation, routing and supply layers, chains, SLVT share, spare cells (mix, ties, supplies, clock, reach) |
+| Abstract | `scripts/check_abstract.py` | the LEF abstract opens exactly the keep-out on M1 to M4 and the corridor on M5, covers the rest of the die on M1 to M9, and gives the monitor's supply ports |
 | Pin identity | `scripts/check_pins.py` | the two revisions' pins equal in name, net, direction, use, layer, shape and place, on DEF or LEF |
 | Revision comparison | `scripts/compare_revisions.py` | every bench test on the base and final RTL or netlists; each result equal to the base's word or a superseded result that the bench's window check accepts |
 | Liberty views | `scripts/check_liberty.py` | each view's clock-to-output arcs and setup and hold checks against OpenSTA on the routed netlist and its SPEF at the same corner, within 2 ps or 1% |
@@ -104,45 +111,111 @@ The project's own checks cover what `signoff` does not:
 Timing is flat: the block is one level with no hardened sub-blocks, so `signoff`'s own timing of the
 whole layout is the block's timing, and no flat timing across a hierarchy applies.
 
+## Releases
+
+Releases are named by the commit that holds them. A release's commit builds it again with `make signoff`
+from a fresh clone.
+
+| Release | Commit | Runs | Verdicts |
+|---|---|---|---|
+| 1.0 | 98581d7 | base-r10, final-r6 (runs/base-r10.rst) | SIGNOFF PASS ive_base and ive_final, 27 checks each; `--release` 28 each |
+| 1.1 | not made yet | base-r11 (runs/base-r11.rst) | base: SIGNOFF FAIL on grid and ir (spare supplies), 27 passed; final: not routed |
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its flow, RTL, constraints and sign-off configuration
-are those of commit c1bde56, at which runs base-r10 and final-r6 were made; the later commits change the
-Makefile's sign-off target (it now waits for the router's lock), the documents and the run records.
+Release 1.0 is commit 98581d7. Its flow, RTL, constraints and sign-off configuration are those of commit
+c1bde56, at which runs base-r10 and final-r6 were made; the later commits change the Makefile's sign-off
+target (it waits for the router's lock), the documents and the run records.
 
 Signed off, each by SIGNOFF PASS with 27 checks passed and nothing pending (`signoff/pending` is empty):
 
 - the base revision, run base-r10: setup +13.6 ps at SS, hold +2.2 ps at FF, clock slew 31.2 ps at TT,
-  port skew 33.4 ps at SS, static drop 1.33%, 109.18 mW on the workload at TT;
+  port skew 33.7 ps at the worst corner, static drop 1.33%, 109.18 mW on the workload at TT;
 - the final revision, run final-r6: setup +24.1 ps, hold +2.2 ps, clock slew 38.0 ps, port skew 43.0 ps,
   drop 1.32%, 109.82 mW, with 156 of the workload's 3,072 quotes superseded.
 
 Both revisions also passed `signoff run --release` on the same databases, in the same clone: SIGNOFF
 PASS ive_base, 28 passed, and SIGNOFF PASS ive_final, 28 passed (runs/base-r10.rst, section Release runs).
+Also passed there: the own checks and their self-tests on both revisions, the pin comparison on the
+routed databases and abstracts, and the routed netlists' results compared by sequence number (13,210 of
+14,525 equal, 1,315 superseded within the window, no mismatch).
 
-Also passed in the same clone: the own checks and their self-tests on both revisions, the pin
-comparison on the routed databases and abstracts (`make check-pins-routed`), and the routed netlists'
-results compared by sequence number (`make compare-netlists`: 13,210 of 14,525 equal, 1,315 superseded
-within the window, no mismatch).
+Runs base-r10 and final-r6 were finished by hand after an out-of-memory stop. The release's own commit was
+built again afterwards: `make signoff THREADS=7 ROUTE_THREADS=12` from a fresh clone of 98581d7 ran in one
+call from 07:57 to 13:47 UTC on 2026-12-25 and exited 0, with no step by hand. It gave SIGNOFF PASS
+ive_base and ive_final (29 checks passed each, the lock and record checks applying there), the own checks
+and self-tests of both revisions, 253 pins equal on the routed DEFs and abstracts, and COMPARE PASS on the
+routed netlists, and every sign-off figure above came out the same. The router's lock held the route and
+ECO peaks apart (base route 42.6 GB, final route 45.2 GB, final ECO stage 45.0 GB, of 47 GB) with about
+2 GB to spare. Its finishing stage printed a worst hold slack of -41.93 ps (base) and -49.87 ps (final),
+where sign-off read +2.2 ps: that report timed without wire parasitics, because the extraction in its
+session never reached the timer, and it was no miss (section Release 1.1).
 
-Open at the release, as listed in section Open points: `make signoff` ran to its end only with the help of
-the hand-run steps of runs/base-r10.rst, and with the lock added afterwards it has not been run from a
-fresh clone; the SRAMs' timing views are typical only, so paths through them, the power and the drop are
-estimates; the hold margins are small (+2.2 ps at FF on both revisions, beyond the 8 ps hold
-uncertainty); the Liberty views carry no on-chip variation derates.
+Open at release 1.0: the SRAMs' timing views are typical only, so paths through them, the power and the
+drop are estimates; the hold margins are small (+2.2 ps at FF on both revisions, beyond the 8 ps hold
+uncertainty); the Liberty views carry no on-chip variation derates; the abstract obstructs the keep-out
+on every layer, so the chip must cut it out by hand.
+
+## Release 1.1
+
+Release 1.1 keeps the RTL of both revisions (the base's RTL freeze and the final's define stand), the
+outline and the pins, and changes the layout and the hand-off:
+
+- Spare cells (the specification, section Spare cells): 68 clusters of gates and two scan flops each,
+  1,292 cells and 157 um2 on the base revision, with every row site within 40 um of a spare of each kind
+  (35.5 um worst, run base-r11). Spare flops are on the clock tree and on no chain.
+  `scripts/find_spares.tcl` lists the spares of a kind nearest a point.
+- Decap (section Decap): the middle half of each gap between cells, 15,976 cells and 3,192 um2 on the
+  base revision at global route, about 50 pF at TT. The kit has no Liberty view of DECAP cells, so
+  sign-off's power and drop figures leave them out; their capacitance and leakage are estimates in the
+  cell estimates document. The ECO stage removes decap beside its own changes (29 cells in run base-r11).
+- The monitor corridor (section Monitor corridor): M5 held free from the keep-out to the south edge, and
+  an abstract that opens exactly the keep-out on M1 to M4 and the corridor on M5, with the M5 straps over
+  the keep-out as supply ports. `scripts/check_abstract.py` checks the abstract.
+- The finishing stage's last report now times each mode at each corner with its own SDC, on an
+  extraction in a session of its own. On release 1.0's databases its functional figures equal sign-off's;
+  in shift mode it lists the registers that the kit's Liberty leaves without a rising edge behind clock
+  gates with SE high, which sign-off times.
+- `make report-scan-enable` gives scan_en's latest arrival at SS and earliest at FF at every scan flop and
+  clock-gate enable, and the integration notes give the tester's requirement that rests on it.
+- `make signoff` runs both revisions side by side to global route, then routes and repairs each in turn,
+  then finishes and checks both with every heavy step under the router's lock, and prints each stage's
+  peak memory. `ROUTE_THREADS` defaults to 12, the count of every recorded route.
+
+Run base-r11 took the base revision through sign-off on this flow before the spares' supply fix
+(runs/base-r11.rst). Sign-off passed 27 checks, DRC, LVS, timing and routing among them, with setup +23.5
+ps, hold +2.1 ps, clock slew 31.1 ps, port skew 30.8 ps and 109.45 mW (base-r10: +13.6 ps, +2.2 ps, 31.2
+ps, 33.7 ps, 109.18 mW), and failed on grid and ir, because global_connect had passed over the 1,156
+dont_touch spare gates and tie cells. The route took 6,283 s with a router peak of 44,116 MB (base-r10:
+5,411 s, 43,268 MB). The final revision reached global route only, where its hold repair stopped at
+-63.66 ps (run final-r6: +5.02 ps) for a reason not yet found.
 
 ## Open points
 
-- `make signoff` of runs base-r10 and final-r6 was interrupted: the final revision's ECO stage (44.5 GB)
-  and the base revision's sign-off run (up to about 20 GB) ran the machine's 47 GB out, and the kernel
-  stopped the ECO stage twice. The rest ran by hand in the same clone (runs/base-r10.rst). Commit
-  fd53506 makes the sign-off run of `make signoff-revision` take the router's lock, so that it never
-  shares the machine with a route or an ECO stage. That version of `make signoff` has not been run end to
-  end; with the routes, ECO stages and sign-off runs one at a time it should take about five and a half
-  hours, an estimate from the stage times of this run.
-- `ROUTE_THREADS` is an input of the route and ECO stages. A make call that reaches those stages with
-  another value, or without it where `THREADS` differs, starts the detailed route again; give
-  `ROUTE_THREADS=12` (the value of every recorded route) with every make call on a routed build.
+- Release 1.1 is not made. Next, in this order: route and sign off the base revision on the fixed spares
+  (the grid and ir checks of run base-r11), find why the final revision's hold repair at global route
+  stops at -63.66 ps (RSZ-0064 after one buffer, from -210.7 ps at msg_valid), then run `make signoff`
+  from a fresh clone of the release commit in one call and record it, with `make handoff-figures` for the
+  integration notes, whose figures still come from release 1.0's runs.
+- `make signoff` in its present order (both revisions to global route side by side, then each route and
+  ECO stage in turn, then the rest side by side with the heavy steps under the router's lock) has not run
+  end to end. From the stage times of runs base-r10 and base-r11 it should take about six and a half
+  hours. The router needs 43 to 44 GiB of the machine's 47 GiB whatever its allocator (runs/base-r11.rst),
+  so nothing over about 2 GB may run beside a route; the stage peaks that `make` now prints are the
+  measure.
+- Sign-off's grid check found the spare gates' missing supplies in run base-r11, and the floorplan check's
+  spares item does now too; the placement stage's own `check_power_grid` passed them, since it does not
+  look at instance pins.
+- The floorplan check's spares item fails on a spare that a metal-only change has used (its tie, output
+  or QN no longer spare); a later change must list the spares that it takes.
+- The M5 corridor holds 45 tracks. M6 stays obstructed over it, since the block's M6 straps and wires
+  cross it, so the monitor's signals stay on M5 down to the block's edge. The abstract's check reads the
+  LEF only; the routed database's wires in the corridor are held out by the routing blockage, and no own
+  check reads them there yet.
+- `scripts/check_pins.py` reads a LEF pin's shapes only from one PORT block; a pin with two fails the check
+  loudly. The abstract therefore adds the monitor's supply ports to the existing PORT of VDD and VSS.
+- `ROUTE_THREADS` is an input of the route and ECO stages and now defaults to 12. A make call on a routed
+  build with another value starts the detailed route again.
 - The port-register step of the tree stage works on the placement estimate, which misjudges the routed
   figure in both directions. In base-r10 it left 12 port registers over its 25 ps aim (worst 48.7 ps at
   the tree, alloc_sequence[15]), which read 33.4 ps routed; on the final revision it read 27.3 ps at the
@@ -153,14 +226,15 @@ uncertainty); the Liberty views carry no on-chip variation derates.
   not already have. Why the router keeps such markers after an ECO was not found. The check looks only
   in boxes 2 um around the markers, and any finding there that the routed database does not have stops
   the stage. In runs base-r10 and final-r6 the router ended both ECO stages with no marker.
-- Hold passes by 2.2 ps at FF on both revisions (base-r10, final-r6) beyond the 8 ps hold uncertainty.
-  In run base-r8 the SRAM advances moved by -12 to +10 ps from the tree to the routed database
-  (runs/base-r8.rst, `make report-sram-clocks`), and u_intake.u_fwd's fell from 32.1 to 20.0 ps at FF;
-  the final revision's worst hold endpoint in final-r6 is that SRAM's input wd_in[32]. The report was not
-  run on base-r10 or final-r6.
-- The router holds 35 to 46 GB on this block whatever its thread count (runs/base-r6-eco.rst, run
-  final-r4), and the ECO stage 26.8 GB (base) and 44.5 GB (final) in runs base-r10 and final-r6, so two of
-  them do not fit side by side in 47 GB. `make signoff` gives the router to one revision at a time.
+- Hold passes by 2.2 ps at FF on both revisions of release 1.0 (base-r10, final-r6) and by 2.1 ps on run
+  base-r11, beyond the 8 ps hold uncertainty. In run base-r8 the SRAM advances moved by -12 to +10 ps from
+  the tree to the routed database (runs/base-r8.rst, `make report-sram-clocks`), and u_intake.u_fwd's fell
+  from 32.1 to 20.0 ps at FF; the final revision's worst hold endpoint in final-r6 is that SRAM's input
+  wd_in[32]. `make report-sram-clocks` was not run on base-r10, final-r6 or base-r11; `make signoff` now
+  runs it on each revision.
+- The finishing stage's shift-mode figures leave out the registers behind clock gates whose SE is held
+  high: the kit's Liberty passes no rising edge through such a gate in OpenSTA, while sign-off times them.
+  The stage prints their count.
 - The global-route estimate against extraction is recorded for run base-r6 (runs/base-r6-correlation.rst):
   the hold shifts come from the clock (the trunk's spacing rule and shorter leaf routes), the slew and
   setup misses from weak drivers on long M5 and M6 wires. Margins of 25% slew, 15 ps setup and 17 ps hold
@@ -178,8 +252,10 @@ uncertainty); the Liberty views carry no on-chip variation derates.
   workload's (156 of 3,072 superseded) and the forward run's context-write phase. The stress run also
   repeats one quote in eight on purpose.
 - The Liberty views carry no on-chip variation derates, as `write_timing_model` leaves the SDC's derates
-  out; `scripts/check_liberty.py` therefore judges them against timing without derates. The abstract
-  obstructs the keep-out on every layer (the integration notes, section Supplies and keep-out).
+  out; `scripts/check_liberty.py` therefore judges them against timing without derates.
+- The decap's capacitance and leakage, and the spare flops' clock power, are estimates from the kit's
+  netlists, models and Liberty (doc/cell_estimates.rst); ngspice with these models reads 67% to 77% of the
+  Liberty's leakage on an inverter.
 
 ## Layout of the repository
 
