@@ -16,12 +16,33 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 
-# Route globally, stopping on any overflow
-global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 50 -verbose
+# Route globally, stopping on any overflow. Weigh wire resistance, since without it the overflow passes moved
+# clknet_6_52_0_clk_regs of the final revision's run final-r7, 80 um across, off its M6 crossing of CTX3 onto
+# 312 um of M4 and M5, and its leaf buffers' inputs read 649 ps of slew and hold -210 ps.
+global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 50 -verbose -resistance_aware
 puts "route: global route took [expr {[clock seconds] - $started}] s"
 
 # Repair what global-route parasitics show, then route the changes
 estimate_parasitics -global_routing
+
+# Stop on a clock pin over the slew limit, since repair leaves clock nets alone and such a detour otherwise
+# reaches hold repair unseen
+set clock_loads [all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf* $name] || [string match sram_clock_* $name]} { lappend clock_loads [get_pins $name/A] }
+}
+set worst_load ""
+set worst_slew 0.0
+foreach pin $clock_loads {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_load [get_full_name $pin]
+    }
+}
+puts [format "route: worst clock slew %.1f ps at the slow corner, at %s, of %d clock pins" $worst_slew $worst_load [llength $clock_loads]]
+if {$worst_slew > 320.0} { error "route: clock pin $worst_load reads [format %.1f $worst_slew] ps of slew, over the 320 ps limit" }
 # Aim 10% under the slew limit: in run base-r4, 23 internal nets that met 0.32 ns here read up to 0.342 ns
 # on the routed parasitics
 repair_design -slew_margin 10
