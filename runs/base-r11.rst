@@ -36,8 +36,9 @@ placement log has the cause, once for each of them: ``global_connect`` skips don
 dont_touch, were connected. ``flow/spares.tcl`` now calls ``global_connect`` before it marks the cells
 dont_touch (commit 9ff3950). The placement stage was run again with that fix, and the floorplan check
 passed all nine items on it, the spares item with no fault. A copy of this run's finished database with
-the 2,312 pins connected by script passed the grid check, 7 of 7 items (``signoff run --only
-lock,grid,ir,power`` in a scratch folder). The routed database of the fixed flow has not been made yet.
+the 2,312 pins connected by script passed grid (7 of 7 items), ir and power (``signoff run --only
+lock,grid,ir,power`` in a scratch folder): static drop 1.16% on VDD and 1.23% on VSS at 109.45 mW
+(base-r10: 1.33% and 1.26%). The routed database of the fixed flow has not been made yet.
 
 Stages
 ------
@@ -89,7 +90,8 @@ Port skew at the port registers 33.7 ps              30.8 ps
 Power on the workload, TT       109.18 mW            109.45 mW
 Clock power                     12.35 mW             12.46 mW
 Leakage                         1.580 mW             1.580 mW
-Static drop                     1.33% (VDD)          not run (ir stopped)
+Static drop, VDD and VSS        1.33%, 1.26%         1.16%, 1.23% (supplies joined
+                                                     by script)
 Wire length                     769,080 um           771,402 um
 =============================== ==================== ====================
 
@@ -100,14 +102,67 @@ Liberty view; its estimate is 50.5 pF and 0.15 uW at TT (the specification, sect
 Final revision
 --------------
 
-The final revision went through global route on the same flow. Its hold repair there started at -210.7 ps
-at msg_valid$_SDFF_PN0_/D, inserted one buffer, stopped with RSZ-0064 and left -63.66 ps, where run
-final-r6 ended the same stage at +5.02 ps with 258 buffers. A fresh global route of the written database
-reads -17.6 ps. The cause has not been found, and the final revision has not been routed on this flow.
+The final revision (run final-r7) went through global route on the same flow. Its hold repair there
+started at -210.7 ps at msg_valid$_SDFF_PN0_/D, stopped with RSZ-0064 and left -63.66 ps, where run
+final-r6 ended the same stage at +5.02 ps with 258 buffers. The stage's steps, rerun one at a time on its
+tree database, put the -210.7 ps at the global route's parasitic estimate, before any repair:
+
+.. code-block:: text
+
+   12 82.43 14.27  27.71 232.42 ^ clkbuf_6_52_0_clk_regs/Y
+   21 18.50 28.32 280.21 512.63 ^ clkbuf_leaf_209_clk_regs/Y
+   [INFO GRT-0237] Net clknet_6_52_0_clk_regs global route wire length: 311.79um
+
+The tree net clknet_6_52_0_clk_regs spans about 80 um and drives 11 leaf buffers. In run final-r6 it
+crossed CTX3 on M6 in 134 um; here the global router's overflow passes moved it onto 312 um of M4 and M5,
+and its leaf buffers' inputs read 649 ps of slew at SS. Without the overflow passes it read 119 um, and
+with the corridor's blockage removed it still detoured (226 um), so neither the corridor nor decap (not yet
+placed at that step) caused it. Repair leaves clock nets alone, so nothing stopped the stage. The hold
+repair then stopped on the two port registers whose paths had 31 to 65 ps of setup, against 88 to 118 ps
+for a hold buffer at SS.
+
+The global-route stage now routes with ``-resistance_aware``, which on this tree database gave hold
++5.04 ps after the stage's repairs with 74 hold buffers, setup +0.72 ps and the net's worst leaf slew
+102.7 ps, for about twice the global route's time (4.5 minutes), and moves clock wire from M5 to M6 and
+M7. The stage also stops when any clock pin reads over the 320 ps slew limit at SS; run without
+``-resistance_aware`` on the same tree database it stopped as it should::
+
+   route: worst clock slew 649.2 ps at the slow corner, at clkbuf_leaf_209_clk_regs/A, of 25742 clock pins
+   Error: global_route.tcl, 45 route: clock pin clkbuf_leaf_209_clk_regs/A reads 649.2 ps of slew, over
+   the 320 ps limit
+
+Both revisions were then taken to global route on that flow, with the spares' supply fix (runs base-r12 and
+final-r8, ``make -j2 global-route-base global-route-final``):
+
+=============================== ================== ================== ==================
+Figure at global route          final-r7           base-r12           final-r8
+=============================== ================== ================== ==================
+Setup, hold                     +0.65, -63.66 ps   +0.52, +5.08 ps    +0.72, +5.04 ps
+Hold buffers inserted           773 or more        46                 74
+Worst clock-pin slew at SS      649 ps             142.5 ps           137.5 ps
+Overflow, usage                 0, 25.75%          0, 24.63%          0, 25.68%
+Global route time               98 s               129 s              208 s
+Decap                           15,335 cells       16,009 cells       15,527 cells
+=============================== ================== ================== ==================
+
+Neither revision has been routed in detail with these changes.
+
+Finishing, abstract and reports
+-------------------------------
+
+After the sign-off run, the new finishing stage, the hand-off's layout view and the two reports were run on
+this run's ECO database by hand, outside make (make would have placed the fixed flow again first). The
+finishing report's functional figures equal sign-off's: setup +23.451 ps at SS and hold +2.117 ps at FF,
+with the same worst endpoints; in shift it lists 10,935 register clock pins behind clock gates that get no
+rising edge. The abstract opens the keep-out on M1 to M4 and the corridor on M5, with two VDD and two VSS
+ports on M5 over the keep-out, and ``scripts/check_abstract.py`` passed it (6 of 6 items) and its
+self-test (9 broken copies). The floorplan check found no wire in the corridor. The SRAM clock report gives
+advances of 7.9 to 47.9 ps at FF and worst SRAM input hold of 2.7 ps at u_intake.u_fwd.u_ram/wd_in[26].
+The scan-enable report gives 33.8 ps at FF after the edge and 3,168 ps of the SS cycle left before it
+under the shift constraints, and asks for scan_en at its port 2.38 ns before the clk edge at SS.
 
 Not run
 -------
 
-The hand-off views, own checks, self-tests and the two reports of ``make signoff-revision`` were not run on
-this database, and neither was the new finishing report: the stages after the sign-off run began with
-a placement of the fixed flow, and were stopped there.
+The Liberty views, own checks other than the floorplan check, the self-tests other than the abstract's,
+and ``signoff run --release`` were not run on this database.

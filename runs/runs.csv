@@ -18,4 +18,6 @@ final-r5,2026-12-24,bea8087,sign-off run (make signoff-revision REV=final from a
 base-r10,2026-12-25,c1bde56,sign-off run (make signoff from a clean clone; finished by hand after an out-of-memory stop of the final ECO stage),40,13.6,0.0,2.2,0,0,17526,98056,SIGNOFF PASS 27 checks; clock slew 31.2 ps at TT and port skew 33.4 ps at SS; route 5411 s at 12 threads with 0 violations; ECO 14 cells clean; own checks and self-tests pass
 final-r6,2026-12-25,c1bde56,sign-off run (make signoff from a clean clone; ECO stage and make signoff-revision REV=final rerun by hand after two out-of-memory stops),40,24.1,0.0,2.2,0,0,17715,99189,SIGNOFF PASS 27 checks; databases the same bytes as final-r5; check-pins-routed PASS 253 pins; compare-netlists PASS 13210 equal 1315 superseded 0 mismatch
 base-r11,2026-12-25,fc799af,sign-off run (stage by stage in the repository's build; flow/spares.tcl before its supply fix and the old finishing report),40,23.5,0.0,2.1,0,0,17684,99357,"SIGNOFF FAIL on grid and ir only: the 2,312 supply pins of the dont_touch spare gates and tie cells were on no net (fixed in the flow, not rerouted); 27 checks passed with DRC and LVS; 68 spare clusters and 15,976 decap cells; route 6,283 s at 12 threads, router peak 44,116 MB; ECO 68 cells, 29 decap cells removed"
-final-r7,2026-12-25,fc799af,global route,40,0.65,0.0,-63.66,0,,,,hold repair at global route stopped with RSZ-0064 after one buffer (started at -210.7 ps at msg_valid); run final-r6 ended this stage at +5.02 ps; cause not found; not routed
+final-r7,2026-12-25,fc799af,global route,40,0.65,0.0,-63.66,0,,,,"hold repair at global route stopped with RSZ-0064 (started at -210.7 ps at msg_valid): the overflow passes moved clknet_6_52_0_clk_regs onto 312 um of M4 and M5, 649 ps of slew at its leaf buffers; run final-r6 ended this stage at +5.02 ps; not routed"
+base-r12,2026-12-25,dc2ac29,global route (spares with joined supplies; global route resistance-aware with the clock-slew stop),40,0.52,0.0,5.08,0,,,,"worst clock-pin slew 142.5 ps at SS; 46 hold buffers; decap 16,009 cells, 3,197 um2; all nine floorplan items pass at placement"
+final-r8,2026-12-25,dc2ac29,global route (as base-r12),40,0.72,0.0,5.04,0,,,,"worst clock-pin slew 137.5 ps at SS, where final-r7 read 649 ps; 74 hold buffers; decap 15,527 cells, 3,065 um2"

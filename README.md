@@ -119,7 +119,7 @@ from a fresh clone.
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 98581d7 | base-r10, final-r6 (runs/base-r10.rst) | SIGNOFF PASS ive_base and ive_final, 27 checks each; `--release` 28 each |
-| 1.1 | not made yet | base-r11 (runs/base-r11.rst) | base: SIGNOFF FAIL on grid and ir (spare supplies), 27 passed; final: not routed |
+| 1.1 | not made yet | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst) | base-r11: SIGNOFF FAIL on grid and ir (spare supplies, since fixed), 27 passed; the rest to global route only |
 
 ## Release 1.0
 
@@ -187,16 +187,22 @@ Run base-r11 took the base revision through sign-off on this flow before the spa
 ps, hold +2.1 ps, clock slew 31.1 ps, port skew 30.8 ps and 109.45 mW (base-r10: +13.6 ps, +2.2 ps, 31.2
 ps, 33.7 ps, 109.18 mW), and failed on grid and ir, because global_connect had passed over the 1,156
 dont_touch spare gates and tie cells. The route took 6,283 s with a router peak of 44,116 MB (base-r10:
-5,411 s, 43,268 MB). The final revision reached global route only, where its hold repair stopped at
--63.66 ps (run final-r6: +5.02 ps) for a reason not yet found.
+5,411 s, 43,268 MB). The final revision reached global route only (run final-r7), where its hold repair
+stopped at -63.66 ps: the global router's overflow passes had moved a clock-tree net onto a 312 um detour
+on M4 and M5, with 649 ps of slew at its leaf buffers. The global-route stage now weighs wire resistance
+and stops on any clock pin over 320 ps; with that and the spares' supply fix, both revisions ended global
+route with hold +5.08 ps (base-r12) and +5.04 ps (final-r8), setup +0.52 and +0.72 ps, no overflow and a
+worst clock-pin slew of 142.5 and 137.5 ps at SS. Neither has been routed in detail on this flow.
 
 ## Open points
 
-- Release 1.1 is not made. Next, in this order: route and sign off the base revision on the fixed spares
-  (the grid and ir checks of run base-r11), find why the final revision's hold repair at global route
-  stops at -63.66 ps (RSZ-0064 after one buffer, from -210.7 ps at msg_valid), then run `make signoff`
-  from a fresh clone of the release commit in one call and record it, with `make handoff-figures` for the
-  integration notes, whose figures still come from release 1.0's runs.
+- Release 1.1 is not made. Next: route both revisions on the present flow (the spares' supply fix and the
+  resistance-aware global route of runs base-r12 and final-r8 have not reached detailed routing or
+  sign-off), then run `make signoff` from a fresh clone of the release commit in one call and record it,
+  with `make handoff-figures` for the integration notes, whose figures still come from release 1.0's runs.
+- The resistance-aware global route moves clock wire from M5 to M6 and M7 and takes about twice as long
+  (129 to 208 s). Its effect on the detailed route, the clock skew, the port registers' offsets and the
+  router's memory is not known yet.
 - `make signoff` in its present order (both revisions to global route side by side, then each route and
   ECO stage in turn, then the rest side by side with the heavy steps under the router's lock) has not run
   end to end. From the stage times of runs base-r10 and base-r11 it should take about six and a half
