@@ -61,14 +61,19 @@ ci: model-check bench bench-final mutants compare-revisions place early check-fl
 # the whole sign-off of both revisions from a clean checkout, then the comparisons between their layouts and
 # netlists. The router holds up to 45 GB of the machine's 47 GB and the final revision's ECO stage as much, so
 # only the stages ahead of them run side by side: both revisions to global route, then each revision's route
-# and ECO stage in turn, then the finishing, hand-off and checks of both side by side, where every step over
-# a few GB (the sign-off run, the Liberty check, the floorplan check's self-test) takes the router's lock.
+# and ECO stage in turn, then the finishing, hand-off and checks of both side by side. Every step over a few
+# GB (the sign-off run, the Liberty check, the floorplan check's self-test) takes HEAVY_LOCK, by default the
+# router's lock. Once both ECO stages have passed, no route is left to run, so each revision takes a lock of
+# its own and the two sign-off runs (11.5 GiB each at -j 7 in run base-r11) may run together; after a failed
+# route or ECO stage the last part keeps the router's lock, since it would run that stage again.
+HEAVY_LOCK ?= build/router.lock
 signoff:
 	status=0; \
 	$(MAKE) -j2 global-route-base global-route-final || status=1; \
 	$(MAKE) eco REV=base || status=1; \
 	$(MAKE) eco REV=final || status=1; \
-	$(MAKE) -j2 signoff-base signoff-final || status=1; \
+	if [ $$status = 0 ]; then split=SPLIT_HEAVY_LOCK=1; else split=; fi; \
+	$(MAKE) -j2 signoff-base signoff-final $$split || status=1; \
 	$(MAKE) check-pins-routed || status=1; \
 	$(MAKE) compare-netlists || status=1; \
 	exit $$status
@@ -77,14 +82,14 @@ global-route-base global-route-final:
 	$(MAKE) -j1 global-route REV=$(@:global-route-%=%)
 
 signoff-base signoff-final:
-	$(MAKE) -j1 signoff-revision REV=$(@:signoff-%=%)
+	$(MAKE) -j1 signoff-revision REV=$(@:signoff-%=%) $(if $(SPLIT_HEAVY_LOCK),HEAVY_LOCK=build/heavy-$(@:signoff-%=%).lock)
 
 # one revision's flow to GDS with its ECO stage, the command, the hand-off views, the own scripts, and the
-# SRAM clock and scan-enable reports in build/REV. The command waits for the router's lock and its peak memory
-# is printed.
+# SRAM clock and scan-enable reports in build/REV. The command waits for HEAVY_LOCK and its peak memory is
+# printed.
 signoff-revision: final
 	status=0; \
-	/usr/bin/time -f "signoff: $(REV) took %e s, peak %M kB" flock build/router.lock signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
+	/usr/bin/time -f "signoff: $(REV) took %e s, peak %M kB" flock $(HEAVY_LOCK) signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(REV) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff HANDOFF_SIGNOFF_REPORT=required || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) self-tests || status=1; \
@@ -111,7 +116,7 @@ check-abstract: handoff
 # OpenROAD sessions of about 3 GB at once
 LIBERTY_JOBS ?= 3
 check-liberty: handoff
-	flock build/router.lock $(PYTHON) scripts/check_liberty.py --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
+	flock $(HEAVY_LOCK) $(PYTHON) scripts/check_liberty.py --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
 
 # identical pins between the revisions, on their routed databases and abstracts
 check-pins-routed:
@@ -134,11 +139,11 @@ self-tests: final handoff check-selftest
 	$(PYTHON) scripts/scan_shift.py --self-test build/$(REV)/6_final.v build/$(REV)/scan_chains.txt --work build/scan_check/$(REV)
 	$(PYTHON) scripts/xcheck.py --self-test
 	$(ABSTRACT_CHECK) --self-test --work $(BUILD)/abstract_check
-	flock build/router.lock $(PYTHON) scripts/check_liberty.py --self-test --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
+	flock $(HEAVY_LOCK) $(PYTHON) scripts/check_liberty.py --self-test --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
 
 # the floorplan check failing once on each of its broken databases
 check-selftest: place
-	CHECK_SOURCE=build/$(REV)/3_place.odb flock build/router.lock sh scripts/check_selftest.sh
+	CHECK_SOURCE=build/$(REV)/3_place.odb flock $(HEAVY_LOCK) sh scripts/check_selftest.sh
 
 clean:
 	rm -rf build/$(REV)

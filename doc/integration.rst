@@ -376,8 +376,9 @@ Both revisions also passed the release bars (``signoff run --release``) on the s
 run's steps after an interruption were run by hand in the same clone, and the README, section Release
 1.0, lists what stays open.
 
-Spare cells, decap and the monitor's corridor come with release 1.1, which has not been run yet, so the
-sections on them give no figures.
+Spare cells, decap and the monitor's corridor come with release 1.1, which is not signed off yet, so the
+sections on them give no figures. The specification's sections Spare cells, Decap and Monitor corridor
+give the figures of the first run with them (base-r11).
 
 The base revision never produces the superseded status. The final revision retires a quote as
 superseded when a newer quote on the same context and side arrives, and otherwise gives the base's

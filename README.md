@@ -77,7 +77,7 @@ peak memory), and `ngspice` for `make estimates`. The ASAP7 kit and its flow pla
 | `make cts`, `make global-route`, `make route`, `make eco` | clock tree, global route with repair, detailed route, and the timing ECO stage on the routed database, which checks any router markers it leaves against the written database (`ECO=0` passes the routed database through) |
 | `make final` | everything up to the filled database, the GDS and the layout picture |
 | `make route ROUTE_END_ITERATION=0` | stops the detailed router after its first iteration (a dirty route, as in run base-r3) |
-| `make signoff` | both revisions through global route side by side, then each revision's detailed route and ECO stage in turn, then for both side by side the finishing stage, the full sign-off run, the hand-off views, the own checks and their self-tests and the SRAM clock and scan-enable reports; then the pin comparison on the routed databases and abstracts and the comparison of the routed netlists' results. Every stage prints its time and the peak memory of its largest process. `ROUTE_THREADS` (default 12, the count of every recorded route) is an input of the route and ECO stages |
+| `make signoff` | both revisions through global route side by side, then each revision's detailed route and ECO stage in turn, then for both side by side the finishing stage, the full sign-off run, the hand-off views, the own checks and their self-tests and the SRAM clock and scan-enable reports (once both ECO stages have passed, each revision's sign-off run, Liberty check and floorplan self-test take a lock of their own, `HEAVY_LOCK`, in place of the router's); then the pin comparison on the routed databases and abstracts and the comparison of the routed netlists' results. Every stage prints its time and the peak memory of its largest process. `ROUTE_THREADS` (default 12, the count of every recorded route) is an input of the route and ECO stages |
 | `make signoff-revision REV=final` | the same for one revision |
 | `make handoff` | the hand-off views of the finished revision in `build/REV/handoff/`: GDS, LEF, Liberty for each mode at SS, FF and TT, netlists, SPEF for each corner, SDC and the sign-off report (the integration notes, section Hand-off) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, floorplan and layout checks, the Liberty views against the layout |
