@@ -101,7 +101,7 @@ signoff-revision: final
 # the project's own sign-off scripts on the built revision
 own-checks: final
 	$(PYTHON) scripts/scan_shift.py build/$(REV)/6_final.v build/$(REV)/scan_chains.txt --work build/scan_check/$(REV)
-	$(PYTHON) scripts/xcheck.py --netlist build/$(REV)/6_final.v
+	$(PYTHON) scripts/xcheck.py --netlist build/$(REV)/6_final.v --work $(BUILD)/xcheck
 	$(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=build/$(REV)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) check-liberty
@@ -137,13 +137,13 @@ check-pins:
 # each own script seen to fail on broken inputs
 self-tests: final handoff check-selftest
 	$(PYTHON) scripts/scan_shift.py --self-test build/$(REV)/6_final.v build/$(REV)/scan_chains.txt --work build/scan_check/$(REV)
-	$(PYTHON) scripts/xcheck.py --self-test
+	$(PYTHON) scripts/xcheck.py --self-test --work $(BUILD)/xcheck_self_test
 	$(ABSTRACT_CHECK) --self-test --work $(BUILD)/abstract_check
 	flock $(HEAVY_LOCK) $(PYTHON) scripts/check_liberty.py --self-test --rev $(REV) --threads $(THREADS) --jobs $(LIBERTY_JOBS)
 
 # the floorplan check failing once on each of its broken databases
 check-selftest: place
-	CHECK_SOURCE=build/$(REV)/3_place.odb flock $(HEAVY_LOCK) sh scripts/check_selftest.sh
+	CHECK_SOURCE=build/$(REV)/3_place.odb CHECK_WORK=$(BUILD)/check_selftest flock $(HEAVY_LOCK) sh scripts/check_selftest.sh
 
 clean:
 	rm -rf build/$(REV)

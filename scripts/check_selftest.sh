@@ -2,7 +2,7 @@
 # Floorplan check self-test
 
 cd "$(dirname "$0")/.." || exit 1
-build=build/check_selftest
+build=${CHECK_WORK:-build/check_selftest}
 source=${CHECK_SOURCE:-build/base/3_place.odb}
 limit=${CHECK_TIMEOUT:-900}
 
@@ -24,7 +24,7 @@ echo "check_selftest: source $source"
 
 # Write the bad databases, each from a fresh read of the good one
 cat > $build/make_bad.tcl << 'EOF'
-set folder build/check_selftest
+set folder [file dirname [info script]]
 
 proc fresh {} {
     set db [odb::dbDatabase_create]

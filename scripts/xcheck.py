@@ -257,7 +257,11 @@ def main():
     parser.add_argument("--design", default="designs/base.json")
     parser.add_argument("--netlist", default="build/base/1_synth.v")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--work", default=BUILD, help="folder of the builds and logs, one for each run at a time")
     options = parser.parse_args()
+
+    global BUILD
+    BUILD = options.work
 
     design = os.path.join(ROOT, options.design)
     if not os.path.isfile(design):
