@@ -251,6 +251,7 @@ def self_test(files, seed):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Four-state reset simulation of laiwu_ive")
     parser.add_argument("--self-test", action="store_true", help="run the RTL mutants and expect each to fail")
     parser.add_argument("--rtl-only", action="store_true", help="skip the gate netlist")
@@ -259,8 +260,6 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default=BUILD, help="folder of the builds and logs, one for each run at a time")
     options = parser.parse_args()
-
-    global BUILD
     BUILD = options.work
 
     design = os.path.join(ROOT, options.design)
