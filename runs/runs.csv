@@ -21,3 +21,5 @@ base-r11,2026-12-25,fc799af,sign-off run (stage by stage in the repository's bui
 final-r7,2026-12-25,fc799af,global route,40,0.65,0.0,-63.66,0,,,,"hold repair at global route stopped with RSZ-0064 (started at -210.7 ps at msg_valid): the overflow passes moved clknet_6_52_0_clk_regs onto 312 um of M4 and M5, 649 ps of slew at its leaf buffers; run final-r6 ended this stage at +5.02 ps; not routed"
 base-r12,2026-12-25,dc2ac29,global route (spares with joined supplies; global route resistance-aware with the clock-slew stop),40,0.52,0.0,5.08,0,,,,"worst clock-pin slew 142.5 ps at SS; 46 hold buffers; decap 16,009 cells, 3,197 um2; all nine floorplan items pass at placement"
 final-r8,2026-12-25,dc2ac29,global route (as base-r12),40,0.72,0.0,5.04,0,,,,"worst clock-pin slew 137.5 ps at SS, where final-r7 read 649 ps; 74 hold buffers; decap 15,527 cells, 3,065 um2"
+base-r13,2026-12-25,7793f19,"global route; detailed route stopped in its fourth iteration (one-call make signoff from a fresh clone, ended by a watch script's wrong pattern)",40,0.52,0.0,5.08,0,,,,"global route repeated base-r12 exactly; route iterations 58, 77 and 53 min with 27,999, 3,137 and 1,879 violations, 793 at 70% of the fourth; router peak 43,709 MB; no route database written"
+final-r9,2026-12-25,7793f19,global route (the same call as base-r13),40,0.72,0.0,5.04,0,,,,"repeated final-r8 exactly; not routed in detail"

@@ -7,14 +7,14 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r11-route.png" width="360" alt="Routed base revision of run base-r11: SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta">
+<img src="runs/images/base-r11-route.png" width="360" alt="Routed base revision of run base-r11 (release 1.1 before its last fixes): SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta">
 
 Both revisions are **signed off** in release 1.0 (commit 98581d7, runs base-r10 and final-r6). Release 1.1,
 a base-layer revision of both in the same outline and pins, adds spare cells for metal-only changes,
 decap, and an access corridor for the chip's monitor in the keep-out, with an abstract that opens them. It
-is **not signed off**: the base revision went through sign-off once on its flow (run base-r11) and failed
-only on the supply pins of its dont_touch spare cells, which the flow now joins; neither revision has been
-routed since that fix (section Release 1.1).
+is **not made yet**. Its first one-call `make signoff` (run base-r13) was stopped by mistake during the
+base revision's detailed route, which had then run 3.5 hours, more than twice as long as in release 1.0.
+Neither revision of release 1.1 has passed sign-off (section Release 1.1).
 
 The base revision's RTL is frozen at commit 107c782, and its outline is fixed (236.088 x 198.450 um
 core). The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
@@ -119,7 +119,7 @@ from a fresh clone.
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 98581d7 | base-r10, final-r6 (runs/base-r10.rst) | SIGNOFF PASS ive_base and ive_final, 27 checks each; `--release` 28 each |
-| 1.1 | not made yet | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst) | base-r11: SIGNOFF FAIL on grid and ir (spare supplies, since fixed), 27 passed; the rest to global route only |
+| 1.1 | not made yet | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst) | base-r11: SIGNOFF FAIL on grid and ir (spare supplies, since fixed), 27 passed; base-r13: stopped in the base revision's detailed route; the rest to global route only |
 
 ## Release 1.0
 
@@ -179,8 +179,10 @@ outline and the pins, and changes the layout and the hand-off:
 - `make report-scan-enable` gives scan_en's latest arrival at SS and earliest at FF at every scan flop and
   clock-gate enable, and the integration notes give the tester's requirement that rests on it.
 - `make signoff` runs both revisions side by side to global route, then routes and repairs each in turn,
-  then finishes and checks both with every heavy step under the router's lock, and prints each stage's
-  peak memory. `ROUTE_THREADS` defaults to 12, the count of every recorded route.
+  then finishes and checks both side by side, each revision's heavy steps under a lock of its own once
+  no route is left, and prints each stage's peak memory. The four-state check and the floorplan
+  check's self-test work in each revision's own build folder, so that the two revisions' checks can run
+  together. `ROUTE_THREADS` defaults to 12, the count of every recorded route.
 
 Run base-r11 took the base revision through sign-off on this flow before the spares' supply fix
 (runs/base-r11.rst). Sign-off passed 27 checks, DRC, LVS, timing and routing among them, with setup +23.5
@@ -192,23 +194,35 @@ stopped at -63.66 ps: the global router's overflow passes had moved a clock-tree
 on M4 and M5, with 649 ps of slew at its leaf buffers. The global-route stage now weighs wire resistance
 and stops on any clock pin over 320 ps; with that and the spares' supply fix, both revisions ended global
 route with hold +5.08 ps (base-r12) and +5.04 ps (final-r8), setup +0.52 and +0.72 ps, no overflow and a
-worst clock-pin slew of 142.5 and 137.5 ps at SS. Neither has been routed in detail on this flow.
+worst clock-pin slew of 142.5 and 137.5 ps at SS.
+
+Run base-r13 is the first one-call `make signoff THREADS=7 SIGNOFF_ARGS=--record` from a fresh clone of
+commit 7793f19 (runs/base-r13.rst). Both revisions repeated runs base-r12 and final-r8 exactly through
+global route, in 40 minutes side by side. The base revision's detailed route then took 58, 77 and 53
+minutes for its first three iterations (27,999, 3,137 and 1,879 violations), with a router peak of 43,709
+MB, and its fourth iteration was at 70% with 793 violations when a watch script stopped the call by
+mistake: its pattern `^exit` matched the line `exit $status` that make echoes from the recipe. No
+database of the route was written. Each iteration took 1.7 to 2.1 times as long as in run base-r4, so at
+this pace the call needs about 9 hours. The same database routed on guides made without
+`-resistance_aware` ran its first iteration about 14% faster, which explains only a small part of the
+gap; this machine's processor may also be slower than that of the earlier runs, which was not
+recorded. The final revision has not been routed in detail on this flow.
 
 ## Open points
 
-- Release 1.1 is not made. Next: route both revisions on the present flow (the spares' supply fix and the
-  resistance-aware global route of runs base-r12 and final-r8 have not reached detailed routing or
-  sign-off), then run `make signoff` from a fresh clone of the release commit in one call and record it,
-  with `make handoff-figures` for the integration notes, whose figures still come from release 1.0's runs.
+- Release 1.1 is not made. The base revision's detailed route on its flow ran 1.7 to 2.1 times as long
+  per iteration as in run base-r4 (run base-r13), so the one-call `make signoff` would need about 9 hours.
+  Guides made without `-resistance_aware` made the first iteration only about 14% faster, and the earlier
+  runs' processor was not recorded, so the cause is open. Next: make the route fast enough, then the one-call run and `make handoff-figures` for the
+  integration notes, whose figures still come from release 1.0.
 - The resistance-aware global route moves clock wire from M5 to M6 and M7 and takes about twice as long
-  (129 to 208 s). Its effect on the detailed route, the clock skew, the port registers' offsets and the
-  router's memory is not known yet.
-- `make signoff` in its present order (both revisions to global route side by side, then each route and
-  ECO stage in turn, then the rest side by side with the heavy steps under the router's lock) has not run
-  end to end. From the stage times of runs base-r10 and base-r11 it should take about six and a half
-  hours. The router needs 43 to 44 GiB of the machine's 47 GiB whatever its allocator (runs/base-r11.rst),
-  so nothing over about 2 GB may run beside a route; the stage peaks that `make` now prints are the
-  measure.
+  (129 to 208 s alone, 312 and 476 s with both revisions side by side). Its effect on the clock skew and
+  the port registers' offsets after routing is not known yet.
+- `make signoff` in its present order has run end to end only in release 1.0's form. In run base-r13 its
+  stages to global route took 40 minutes, with at most 3.5 GiB a stage, and the base revision's route
+  held 43,709 MB at most in its first three iterations. The router needs 43 to 44 GiB of the machine's 47 GiB whatever its allocator
+  (runs/base-r11.rst), so nothing over about 2 GB may run beside a route. Once both ECO stages have passed,
+  each revision's heavy steps take a lock of their own, which has not run yet.
 - Sign-off's grid check found the spare gates' missing supplies in run base-r11, and the floorplan check's
   spares item does now too; the placement stage's own `check_power_grid` passed them, since it does not
   look at instance pins.
@@ -259,6 +273,9 @@ worst clock-pin slew of 142.5 and 137.5 ps at SS. Neither has been routed in det
   repeats one quote in eight on purpose.
 - The Liberty views carry no on-chip variation derates, as `write_timing_model` leaves the SDC's derates
   out; `scripts/check_liberty.py` therefore judges them against timing without derates.
+- The four-state reset check (`scripts/xcheck.py`) never sets the define `IVE_SUPERSEDE`, so its RTL runs
+  simulate the base revision's RTL for both revisions. On the final revision, only its runs on the routed
+  netlist check the final revision's own logic.
 - The decap's capacitance and leakage, and the spare flops' clock power, are estimates from the kit's
   netlists, models and Liberty (doc/cell_estimates.rst); ngspice with these models reads 67% to 77% of the
   Liberty's leakage on an inverter.
