@@ -10,10 +10,13 @@ set ::clock_tree_built 1
 read_constraints
 set started [clock seconds]
 
-# Keep signals on M2-M7 and clocks on M4-M7, with room left on the crowded lower layers
+# Keep signals on M2-M7 and clocks on M4-M7, with room left on the crowded lower layers. In run base-r13,
+# with M2 at 0.5 and M3 at 0.35, the guides used 46% of M2 and the detailed router's first iteration left
+# 15,109 of its 27,999 violations on M2 and 5,839 on M3. M2 at 0.65 and M3 at 0.45 move a quarter of M2's
+# global demand to M3 to M5 at the same wire length and without overflow (run base-r14).
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.2
 
 # Route globally, stopping on any overflow. Weigh wire resistance, since without it the overflow passes moved

@@ -96,6 +96,16 @@ an Intel Xeon at 2.00 GHz with 15 cores), so a slower processor is not ruled out
 itself points the same way: 312 and 476 s here with both revisions side by side, against 129 and 208 s
 alone in runs base-r12 and final-r8.
 
+Processor speed
+---------------
+
+On 2026-12-26 the global-route stage of this run was repeated alone on the same machine, from the run's
+own tree database, with nothing else running: the global route took 265 s, against 129 s in run base-r12
+on the same inputs, and gave the same result (962,069 um, 24.63% of the resources, no overflow). That
+step runs on one thread, so this machine takes about 2.05 times as long for the same work as the machine
+of run base-r12. That accounts for the route's 1.7 to 2.1 times: the route is not slower, the processor
+is.
+
 What the release needs
 ----------------------
 
