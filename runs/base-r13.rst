@@ -114,7 +114,8 @@ about 3.5 hours and their ECO stages in turn, then about an hour of finishing, s
 Release 1.1 needs a faster route before it can be made in one call. What to do next, in this order:
 
 - time a fixed piece of work on this machine against the records (the global-route stage of run
-  base-r12 alone, 129 s there) to tell a slower processor from a slower route;
+  base-r12 alone, 129 s there) to tell a slower processor from a slower route (done: section Processor
+  speed; the route was then made faster in run base-r14);
 - if the route itself is slower, route the plain guides to the end and compare the iterations after the
   first, which took the most time here;
 - let the router take 14 threads when nothing runs beside it;

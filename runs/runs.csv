@@ -23,3 +23,5 @@ base-r12,2026-12-25,dc2ac29,global route (spares with joined supplies; global ro
 final-r8,2026-12-25,dc2ac29,global route (as base-r12),40,0.72,0.0,5.04,0,,,,"worst clock-pin slew 137.5 ps at SS, where final-r7 read 649 ps; 74 hold buffers; decap 15,527 cells, 3,065 um2"
 base-r13,2026-12-25,7793f19,"global route; detailed route stopped in its fourth iteration (one-call make signoff from a fresh clone, ended by a watch script's wrong pattern)",40,0.52,0.0,5.08,0,,,,"global route repeated base-r12 exactly; route iterations 58, 77 and 53 min with 27,999, 3,137 and 1,879 violations, 793 at 70% of the fourth; router peak 43,709 MB; no route database written"
 final-r9,2026-12-25,7793f19,global route (the same call as base-r13),40,0.72,0.0,5.04,0,,,,"repeated final-r8 exactly; not routed in detail"
+base-r14,2026-12-26,8b2f7e4,"sign-off run (make signoff-revision REV=base in a fresh clone, from run base-r13's stages to the tree)",40,3.7,0.0,2.2,0,0,17669,99217,"global route with M2 0.65 and M3 0.45: iterations 0 to 2 20-29% faster than base-r13 on the same machine; route clean after 7 iterations in 10,822 s at 12 threads, peak 44,888 MB; ECO 21 cells, 1 decap removed, 1,609 s, 27.0 GiB; SIGNOFF PASS ive_base 28 checks; clock slew 26.1 ps at TT, port skew 27.6 ps, drop 1.15%/1.24%, 109.32 mW; base revision only"
+final-r10,2026-12-26,8b2f7e4,global route (make global-route REV=final in the clone of base-r14),40,0.32,0.0,5.03,0,,,,"M2 demand 209,129 against 286,426 in final-r9; 81 hold buffers; decap 15,540 cells, 3,066 um2; not routed in detail"

@@ -7,14 +7,15 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r11-route.png" width="360" alt="Routed base revision of run base-r11 (release 1.1 before its last fixes): SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta">
+<img src="runs/images/base-r14-route.png" width="360" alt="Routed base revision of run base-r14 (release 1.1's flow, base revision only): SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta">
 
 Both revisions are **signed off** in release 1.0 (commit 98581d7, runs base-r10 and final-r6). Release 1.1,
 a base-layer revision of both in the same outline and pins, adds spare cells for metal-only changes,
 decap, and an access corridor for the chip's monitor in the keep-out, with an abstract that opens them. It
-is **not made yet**. Its first one-call `make signoff` (run base-r13) was stopped by mistake during the
-base revision's detailed route, which had then run 3.5 hours, more than twice as long as in release 1.0.
-Neither revision of release 1.1 has passed sign-off (section Release 1.1).
+is **not made yet**: on the machine the project now runs on, which takes about twice as long as release
+1.0's, the one-call `make signoff` of both revisions needs 9.5 to 10 hours, more than a working session's eight. The base revision of release 1.1's flow passed
+sign-off on its own there: SIGNOFF PASS ive_base, 28 checks, in run base-r14; the final revision has not
+been routed on this flow (section Release 1.1).
 
 The base revision's RTL is frozen at commit 107c782, and its outline is fixed (236.088 x 198.450 um
 core). The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
@@ -119,7 +120,7 @@ from a fresh clone.
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 98581d7 | base-r10, final-r6 (runs/base-r10.rst) | SIGNOFF PASS ive_base and ive_final, 27 checks each; `--release` 28 each |
-| 1.1 | not made yet | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst) | base-r11: SIGNOFF FAIL on grid and ir (spare supplies, since fixed), 27 passed; base-r13: stopped in the base revision's detailed route; the rest to global route only |
+| 1.1 | not made yet | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst); base-r14, final-r10 (runs/base-r14.rst) | base-r11: SIGNOFF FAIL on grid and ir (spare supplies, since fixed), 27 passed; base-r13: stopped in the base revision's detailed route; base-r14 (commit 8b2f7e4): SIGNOFF PASS ive_base, 28 passed, base revision alone, not in one call; the rest to global route only |
 
 ## Release 1.0
 
@@ -205,24 +206,41 @@ mistake: its pattern `^exit` matched the line `exit $status` that make echoes fr
 database of the route was written. Each iteration took 1.7 to 2.1 times as long as in run base-r4, so at
 this pace the call needs about 9 hours. The same database routed on guides made without
 `-resistance_aware` ran its first iteration about 14% faster, which explains only a small part of the
-gap; this machine's processor may also be slower than that of the earlier runs, which was not
-recorded. The final revision has not been routed in detail on this flow.
+gap. The global-route stage of that run, repeated alone on the same machine, took 265 s where run
+base-r12 took 129 s on the same inputs with the same result: this machine's processor takes about twice as
+long for the same work, which accounts for the gap.
+
+Run base-r14 (runs/base-r14.rst) routed the base revision on this machine with the global router holding
+back more of M2 and M3 (adjustments 0.65 and 0.45, in place of 0.5 and 0.35), where the router's first
+iteration had left three quarters of its violations. The route came out clean after seven iterations in
+10,822 s at 12 threads, its first three iterations 20 to 29% faster than in run base-r13, with a router
+peak of 44,888 MB. Its ECO stage changed 21 cells and removed one decap cell, and the finishing stage's
+last report read the ECO stage's figures. The sign-off run gave SIGNOFF PASS ive_base with 28 checks
+passed (the lock among them): setup +3.7 ps at SS, hold +2.2 ps at FF, clock slew 26.1 ps at TT, port skew
+27.6 ps, static drop 1.15% on VDD and 1.24% on VSS, 109.32 mW, 99,217 placed cells. The spare gates'
+supplies, which failed grid and ir in run base-r11, are joined. The final revision went to global route on
+this flow (run final-r10: setup +0.32 ps, hold +5.03 ps, no overflow).
 
 ## Open points
 
-- Release 1.1 is not made. The base revision's detailed route on its flow ran 1.7 to 2.1 times as long
-  per iteration as in run base-r4 (run base-r13), so the one-call `make signoff` would need about 9 hours.
-  Guides made without `-resistance_aware` made the first iteration only about 14% faster, and the earlier
-  runs' processor was not recorded, so the cause is open. Next: make the route fast enough, then the one-call run and `make handoff-figures` for the
-  integration notes, whose figures still come from release 1.0.
+- Release 1.1 is not made. The machine that the project now runs on takes about twice as long as the
+  one of release 1.0 (runs/base-r13.rst, section Processor speed). Even with the faster route of run
+  base-r14, the one-call `make signoff` needs 9.5 to 10 hours there (runs/base-r14.rst, section Whole call), more than a working
+  session's eight. On a machine like release 1.0's it would take about 5 hours. Next: the one-call run on
+  such a machine, then `make handoff-figures` for the integration notes, whose figures still come from
+  release 1.0.
 - The resistance-aware global route moves clock wire from M5 to M6 and M7 and takes about twice as long
   (129 to 208 s alone, 312 and 476 s with both revisions side by side). Its effect on the clock skew and
   the port registers' offsets after routing is not known yet.
 - `make signoff` in its present order has run end to end only in release 1.0's form. In run base-r13 its
   stages to global route took 40 minutes, with at most 3.5 GiB a stage, and the base revision's route
-  held 43,709 MB at most in its first three iterations. The router needs 43 to 44 GiB of the machine's 47 GiB whatever its allocator
-  (runs/base-r11.rst), so nothing over about 2 GB may run beside a route. Once both ECO stages have passed,
-  each revision's heavy steps take a lock of their own, which has not run yet.
+  held 43,709 MB at most in its first three iterations; in run base-r14 the route peaked at 44,888 MB,
+  with about 3.5 GB of the machine free. The router needs 43 to 45 GB of the machine's 47 GiB whatever its
+  allocator (runs/base-r11.rst), so nothing over about 2 GB may run beside a route. Once both ECO stages
+  have passed, each revision's heavy steps take a lock of their own, which has not run yet.
+- The global route holds back 0.65 of M2 and 0.45 of M3 since run base-r14. Its effect on the route time
+  was measured on the base revision only, against run base-r13 on the same machine; the final revision's
+  route on these guides has not run.
 - Sign-off's grid check found the spare gates' missing supplies in run base-r11, and the floorplan check's
   spares item does now too; the placement stage's own `check_power_grid` passed them, since it does not
   look at instance pins.
