@@ -18,6 +18,7 @@ CLOCK_GATE_MODEL = ROOT / "tests/unit/ICGx1_ASAP7_75t_R.sv"
 SRAM_MODELS = [ROOT / "tb/models/fakeram_256x64.v", ROOT / "tb/models/fakeram_256x128.v"]
 CHAINS = 16
 RING_CHAIN = 15
+SPARE_PREFIX = "spare_"
 SNAPSHOTS = 16
 FLUSH = 96
 
@@ -259,7 +260,11 @@ def check(netlist, chain_file, work, timeout, seed):
     print(f"scan: reading {chain_file} and {netlist}")
     chains = read_chains(chain_file)
     _, cells, empty = read_netlist(netlist)
+    # Spare flops (spare_*) are on the clock tree but on no chain, by the specification's section Spare cells
     flops = {name for name, cell in cells.items() if re.match(r"(SDF|DFF|DHL|DLL)", cell)}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    flops -= spares
+    print(f"scan: {len(spares)} spare flops ({SPARE_PREFIX}*) left out, since they are on no chain")
     listed = {name for chain in chains for name in chain}
     if listed - flops:
         fail(f"{len(listed - flops)} chain file entries are no flop of the netlist, first {min(listed - flops)}")
