@@ -146,9 +146,9 @@ def prepare_gate(netlist):
             os.replace(f"{ROOT}/{target}.part", f"{ROOT}/{target}")
         unpacked.append(target)
 
-    # Copy the netlist, since the flow may rewrite it meanwhile, without the routed netlist's fill and tap
-    # cells, which have no Liberty function and no pins
-    physical = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$")
+    # Copy the netlist, since the flow may rewrite it meanwhile, without the routed netlist's fill, tap and
+    # decap cells, which have no Liberty function and no pins
+    physical = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL|DECAPx\d+)_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$")
     dropped = 0
     with open(f"{ROOT}/{netlist}") as source, open(f"{ROOT}/{BUILD}/1_synth.v", "w") as copy:
         for line in source:
@@ -156,7 +156,7 @@ def prepare_gate(netlist):
                 dropped += 1
                 continue
             copy.write(line)
-    say(f"gate: copied {netlist} without {dropped} fill and tap cells, writing cell models from {len(unpacked)} Liberty files")
+    say(f"gate: copied {netlist} without {dropped} fill, tap and decap cells, writing cell models from {len(unpacked)} Liberty files")
 
     script = f"read_liberty -ignore_miss_func {' '.join(unpacked)}; opt_clean; write_verilog -noattr {BUILD}/cells.v"
     code = run(["yosys", "-q", "-p", script], f"{ROOT}/{BUILD}/cells.log", BUILD_SECONDS)
