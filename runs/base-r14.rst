@@ -217,4 +217,50 @@ comparisons of pins and netlists between the revisions on routed databases.
 Own checks
 ----------
 
-OWN_SECTION
+After the sign-off run, the call wrote the hand-off views (abstract, netlists, SPEF, SDC and the Liberty
+views) and went on to the own checks, where the scan-shift check failed on the routed netlist:
+
+.. code-block:: text
+
+   scan: reading build/base/scan_chains.txt and build/base/6_final.v
+   scan: 136 flops are on no chain, first spare_00_flop_1
+   SCAN SHIFT FAIL
+
+The 136 flops are the spare flops, which by the specification (section Spare cells) are on no chain;
+``scripts/scan_shift.py`` counted them as chain flops, since no routed netlist with spares had reached it
+before (run base-r11 ran only the floorplan check of the own checks). make stopped the own checks there,
+so the four-state check, the floorplan check on the finished database, the Liberty check and the
+abstract's check did not run in this call. Of the self-tests, the floorplan check's passed (all 14
+cases, 196 s) and the scan-shift check's failed the same way, so the four-state check's, the abstract's
+and the Liberty check's self-tests did not run either. The SRAM clock and scan-enable reports ran after
+them.
+
+The scan-shift check now leaves out the spare flops by their prefix and says how many (commit 33d7240).
+After the call, the own checks and self-tests that make had not reached were run by hand in the same clone,
+side by side, each in its own work folder:
+
+======================================== ==========================================================
+Check                                    Result
+======================================== ==========================================================
+Scan shift, routed netlist (fixed        PASS: 16 chains, 1601 cycles, 136 spare flops left out,
+script)                                  489 s
+Floorplan check on 6_final.odb           all items passed; spares 68 clusters, 1,292 cells, worst
+                                         reach 35.5 um (inv); utilisation judged at placement only
+Abstract check                           PASS, 6 of 6 items
+Abstract check's self-test               PASS, 9 bad copies each fail on their item
+Four-state check on the routed netlist   FAIL, gate build: ``Unknown module type:
+                                         DECAPx10_ASAP7_75t_R`` and 16,001 more; the script dropped
+                                         fill and tap cells from its copy of the netlist, but not
+                                         decap cells, which have no Liberty view. Its RTL runs
+                                         passed. Fixed in the script (commit 3e08c1b); the
+                                         rerun had not ended when this record was written
+Liberty check                            running when this record was written
+Scan-shift check's self-test             running when this record was written
+Four-state check's and Liberty check's   not run
+self-tests
+======================================== ==========================================================
+
+Both failures are of the project's own scripts on the first routed netlist with spares and decap, not of
+the layout. The SRAM clock report gives advances of 21.7 to 43.1 ps early and 37.1 to 82.7 ps late, and a worst SRAM input hold of
+5.6 ps at u_loop.u_rcpv.u_ram/addr_in[6]; the scan-enable report skipped the 136 spare flops' enable pins
+(tied low) and read 23,192 enable pins.
