@@ -241,9 +241,9 @@ this flow (run final-r10: setup +0.32 ps, hold +5.03 ps, no overflow).
 - Run base-r14 was the first routed netlist with spares and decap to reach the own checks, and two of
   them failed on it: the scan-shift check counted the 136 spare flops as chain flops, and the four-state
   check's gate build did not drop the decap cells, which have no Liberty view. Both scripts are fixed;
-  the scan-shift check then passed on that netlist, and the four-state check's gate run, the Liberty
-  check and the self-tests of the scan-shift, four-state and Liberty checks have not yet passed on a
-  routed netlist of release 1.1's flow (runs/base-r14.rst, section Own checks).
+  the scan-shift check and its self-test then passed on that netlist, as did the Liberty check. The
+  four-state check's gate run and the self-tests of the four-state and Liberty checks have not yet
+  passed on a routed netlist of release 1.1's flow (runs/base-r14.rst, section Own checks).
 - The global route holds back 0.65 of M2 and 0.45 of M3 since run base-r14. Its effect on the route time
   was measured on the base revision only, against run base-r13 on the same machine; the final revision's
   route on these guides has not run.
