@@ -47,17 +47,32 @@ set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_edge -max $ring_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
-# Resets, each given its own clock for the timer's bookkeeping
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+# Core reset, clk. Its level closes the quote and result links and the core's taking of ring accesses
+# from the first edge after it falls, so the fall is timed like an input of clk. Its rise may come at any
+# time, because every gate that the pin reaches is held closed by the synchronized reset then.
+set core_reset_budget 100
+set_input_delay {*}$core_edge -max $core_reset_budget [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+
+# Ring reset, ring_clk, which closes ring_out_valid and the node's post the same way
+set ring_reset_budget 4000
+set_input_delay {*}$ring_edge -max $ring_reset_budget [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
 
 # Asynchronous inputs and the ring crossing
 set crossing_bound 1111
 
-# Bound each reset from its pin to its synchronizer, because both are asynchronous to every clock
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Leave the resets without a hold check, since their synchronizers sample them at any time
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Bound each reset from its pin to its synchronizer, because a release is asynchronous to every clock. The
+# bound counts from the pin's input delay.
+set core_reset_synchronizer [get_pins {u_core_reset.first_stage*/D}]
+set ring_reset_synchronizer [get_pins {u_ring_reset.first_stage*/D}]
+set_max_delay [expr {$core_reset_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports rst_n] \
+    -to $core_reset_synchronizer
+set_max_delay [expr {$ring_reset_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports ring_rst_n] \
+    -to $ring_reset_synchronizer
+
+# Leave the synchronizers without a hold check, since they sample the pins at any time
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [concat $core_reset_synchronizer $ring_reset_synchronizer]
 
 # Bound the ring handshake to one core period, because the request and its held data cross unrelated clocks
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -3,6 +3,7 @@
 module ive_quote_link (
     input  wire         clk,
     input  wire         reset,
+    input  wire         reset_pin_n,
 
     input  wire         q_valid,
     input  wire [95:0]  q_data,
@@ -47,6 +48,7 @@ module ive_quote_link (
     wire       accept;
     wire [1:0] word_type;
     wire       slot_next;
+    wire       open;
     reg        ready;
 
     // Hold the link behind a forward update. The intake raises intake_hold from the cycle
@@ -56,10 +58,14 @@ module ive_quote_link (
     // Give the entry cycle to a ring access first
     assign ring_intake_grant = ring_intake_request && !blocked;
 
-    // Drive q_ready from a register, so that neither q_valid nor the core reset reaches the pin
-    // through logic. The register covers reset, free slots and a forward update taken in the
-    // cycle before, which the intake does not yet hold.
-    assign q_ready = ready && !intake_hold && !ring_intake_request;
+    // Drive q_ready from registers, so that q_valid never reaches the pin. The register covers
+    // reset, free slots and a forward update taken in the cycle before, which the intake does not
+    // yet hold.
+    assign open = ready && !intake_hold && !ring_intake_request;
+
+    // Close the link on the reset pin's level, because the synchronized reset comes two edges
+    // after the pin falls. The pin's fall is timed to clk as a reset path.
+    assign q_ready = open && reset_pin_n;
 
     // Take the word and pop a slot for a quote
     assign accept = q_valid && q_ready;
@@ -85,17 +91,17 @@ module ive_quote_link (
             msg_valid <= ring_intake_grant || (accept && !word_type[1]);
     end
 
-    // Capture the word whenever the link is ready, so that q_valid, which arrives late in the
+    // Capture the word whenever the link is open, so that q_valid, which arrives late in the
     // cycle, reaches only the valid, allocation and ready flops. msg_valid qualifies the rest.
     always @(posedge clk) begin
         if (ring_intake_grant)
             msg_kind <= KIND_RING;
-        else if (q_ready)
+        else if (open)
             msg_kind <= word_type;
     end
 
     always @(posedge clk) begin
-        if (q_ready) begin
+        if (open) begin
             msg_slot <= free_slot;
             msg_value <= q_data[31:0];
             msg_context <= q_data[61:51];

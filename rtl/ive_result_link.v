@@ -3,6 +3,7 @@
 module ive_result_link (
     input  wire        clk,
     input  wire        reset,
+    input  wire        reset_pin_n,
 
     input  wire        done_available,
     input  wire [5:0]  done_slot,
@@ -15,7 +16,7 @@ module ive_result_link (
     input  wire [2:0]  read_status,
     input  wire [4:0]  read_passes,
 
-    output reg         r_valid,
+    output wire        r_valid,
     output wire [95:0] r_data,
     input  wire        r_ready,
 
@@ -33,6 +34,8 @@ module ive_result_link (
     reg [83:0] spare_word;
     reg  [5:0] output_slot;
     reg [83:0] word;
+    reg        offer_valid;
+    wire       taken;
     wire       fetch_room;
     wire       pick_move;
     wire       output_load;
@@ -75,9 +78,14 @@ module ive_result_link (
         end
     end
 
+    // Offer no word while the reset pin is low, because the synchronized reset comes two edges
+    // after the pin falls. The pin's fall is timed to clk as a reset path.
+    assign r_valid = offer_valid && reset_pin_n;
+    assign taken = r_valid && r_ready;
+
     // Keep a spare copy of the fetched word, which holds it when the output is still taken up.
     // r_ready only selects and enables from here on.
-    assign output_load = !r_valid || r_ready;
+    assign output_load = !offer_valid || taken;
 
     always @(posedge clk) begin
         if (reset)
@@ -96,9 +104,9 @@ module ive_result_link (
     // Offer the word and hold it until taken
     always @(posedge clk) begin
         if (reset)
-            r_valid <= 1'b0;
+            offer_valid <= 1'b0;
         else
-            r_valid <= !output_load || spare_valid || fetch_valid;
+            offer_valid <= !output_load || spare_valid || fetch_valid;
     end
 
     always @(posedge clk) begin
@@ -115,7 +123,7 @@ module ive_result_link (
         if (reset)
             free_push <= 1'b0;
         else
-            free_push <= r_valid && r_ready;
+            free_push <= taken;
     end
 
     always @(posedge clk)

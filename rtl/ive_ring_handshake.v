@@ -6,6 +6,7 @@ module ive_ring_handshake (
     input              ring_reset,
     input              test_enable,
     input              ring_post,
+    input              ring_capture,
     input              ring_post_write,
     input      [3:0]   ring_post_target,
     input      [15:0]  ring_post_address,
@@ -19,6 +20,7 @@ module ive_ring_handshake (
     // core side
     input              clk,
     input              reset,
+    input              reset_pin_n,
     output reg         core_request,
     output             core_write,
     output     [3:0]   core_target,
@@ -85,12 +87,14 @@ module ive_ring_handshake (
     end
 
     // Hold the request until the ring side sees the acknowledge. The core reads these registers directly
-    // (core_write to core_data), so their paths into the clk domain are bounded by set_max_delay.
+    // (core_write to core_data), so their paths into the clk domain are bounded by set_max_delay. They load
+    // on the accepted access whatever the ring reset pin does, so that a toggle never goes out without its
+    // words; the ring side is idle then, so the core reads none of them.
     wire request_clk;
 
     ive_clock_gate u_request_gate (
         .clk(ring_clk),
-        .enable(ring_post),
+        .enable(ring_capture),
         .test_enable(test_enable),
         .gated_clk(request_clk)
     );
@@ -162,7 +166,8 @@ module ive_ring_handshake (
     end
 
     // Follow the request toggle while either side is in reset, so that both toggles restart equal. An access
-    // open at a core reset is thereby acknowledged as dropped. An access that the core holds at a ring reset
+    // open at a core reset is thereby acknowledged as dropped. No new access is taken once the reset pin is
+    // low, ahead of the synchronized reset. An access that the core holds at a ring reset
     // is marked stale, and the acknowledge toggle is kept unequal until the core finishes it, so that the ring
     // side stays busy and cannot change the held request.
     always @(posedge clk) begin
@@ -183,7 +188,7 @@ module ive_ring_handshake (
             end
         end else if (core_ring_reset) begin
             core_acknowledge_toggle <= core_request_toggle;
-        end else if (core_new_request) begin
+        end else if (core_new_request && reset_pin_n) begin
             core_request <= 1'b1;
             core_pending <= 1'b1;
         end

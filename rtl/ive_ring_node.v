@@ -3,16 +3,18 @@
 module ive_ring_node (
     input              ring_clk,
     input              ring_reset,
+    input              ring_reset_pin_n,
     input              test_enable,
 
     // ring
     input              ring_in_valid,
     input      [7:0]   ring_in_data,
-    output reg         ring_out_valid,
+    output             ring_out_valid,
     output reg [7:0]   ring_out_data,
 
     // handshake, ring side
     output             ring_post,
+    output             ring_capture,
     output             ring_post_write,
     output     [3:0]   ring_post_target,
     output     [15:0]  ring_post_address,
@@ -68,6 +70,7 @@ module ive_ring_node (
     reg [1:0]   reported_outcome;
     reg [7:0]   status;
     reg [7:0]   forward_byte;
+    reg         forward_valid;
 
     // take bytes only once the input has been seen idle
     wire taking = armed && ring_in_valid;
@@ -148,8 +151,10 @@ module ive_ring_node (
         end
     end
 
-    // post an accepted access
-    assign ring_post = taking && at_status && addressed && access && status == STATUS_ACCEPTED;
+    // Post an accepted access only while the reset pin is high, because the synchronized ring reset comes
+    // two edges after the pin falls. The request words load on the accepted access alone.
+    assign ring_capture = taking && at_status && addressed && access && status == STATUS_ACCEPTED;
+    assign ring_post = ring_capture && ring_reset_pin_n;
     assign ring_post_write = operation == OPERATION_WRITE;
     assign ring_post_target = target;
     assign ring_post_address = address;
@@ -195,11 +200,14 @@ module ive_ring_node (
     // forward one cycle later
     always @(posedge ring_clk) begin
         if (ring_reset) begin
-            ring_out_valid <= 1'b0;
+            forward_valid <= 1'b0;
         end else begin
-            ring_out_valid <= taking;
+            forward_valid <= taking;
         end
     end
+
+    // pass no byte while the reset pin is low
+    assign ring_out_valid = forward_valid && ring_reset_pin_n;
 
     always @(posedge ring_clk) begin
         if (ring_reset || !taking) begin

@@ -32,6 +32,7 @@ module laiwu_ive #(
 
     // Ring node to handshake
     wire         ring_post;
+    wire         ring_capture;
     wire         ring_post_write;
     wire [3:0]   ring_post_target;
     wire [15:0]  ring_post_address;
@@ -180,12 +181,14 @@ module laiwu_ive #(
     ive_ring_node u_ring (
         .ring_clk          (ring_clk),
         .ring_reset        (ring_reset),
+        .ring_reset_pin_n  (ring_rst_n),
         .test_enable       (scan_en),
         .ring_in_valid     (ring_in_valid),
         .ring_in_data      (ring_in_data),
         .ring_out_valid    (ring_out_valid),
         .ring_out_data     (ring_out_data),
         .ring_post         (ring_post),
+        .ring_capture      (ring_capture),
         .ring_post_write   (ring_post_write),
         .ring_post_target  (ring_post_target),
         .ring_post_address (ring_post_address),
@@ -202,6 +205,7 @@ module laiwu_ive #(
         .ring_reset        (ring_reset),
         .test_enable       (scan_en),
         .ring_post         (ring_post),
+        .ring_capture      (ring_capture),
         .ring_post_write   (ring_post_write),
         .ring_post_target  (ring_post_target),
         .ring_post_address (ring_post_address),
@@ -213,6 +217,7 @@ module laiwu_ive #(
         .ring_read_data    (ring_read_data),
         .clk               (clk),
         .reset             (reset),
+        .reset_pin_n       (rst_n),
         .core_request      (core_request),
         .core_write        (core_write),
         .core_target       (core_target),
@@ -263,6 +268,7 @@ module laiwu_ive #(
     ive_quote_link u_link (
         .clk                 (clk),
         .reset               (reset),
+        .reset_pin_n         (rst_n),
         .q_valid             (q_valid),
         .q_data              (q_data),
         .q_ready             (q_ready),
@@ -458,6 +464,7 @@ module laiwu_ive #(
     ive_result_link u_result (
         .clk            (clk),
         .reset          (reset),
+        .reset_pin_n    (rst_n),
         .done_available (done_available),
         .done_slot      (done_slot),
         .done_pop       (done_pop),

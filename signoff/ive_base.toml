@@ -80,6 +80,19 @@ to = ["u_ring_reset.first_stage"]
 modes = ["func"]
 reason = "asynchronous ring reset pin, synchronized to ring_clk"
 
+# each reset pin's level also closes its domain's ports and posts from the first edge after it falls
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin's level closes q_ready, r_valid and the core's taking of ring accesses from the first clk edge after it falls; the fall is timed to clk by its input delay, and a flop that samples it while it changes is cleared by the synchronized reset two edges later; the rise reaches only gates that the synchronized reset holds closed"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset pin's level closes ring_out_valid and the node's post from the first ring_clk edge after it falls; the fall is timed to ring_clk by its input delay, and a flop that samples it while it changes is cleared by the synchronized ring reset two edges later; the rise reaches only gates that the synchronized ring reset holds closed"
+
 # each domain's synchronized reset reaches the other domain's half of the handshake through a synchronizer
 [[crossing]]
 scheme = "reset"
