@@ -50,7 +50,7 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 # Core reset, clk. Its level closes the quote and result links and the core's taking of ring accesses
 # from the first edge after it falls, so the fall is timed like an input of clk. Its rise may come at any
 # time, because every gate that the pin reaches is held closed by the synchronized reset then.
-set core_reset_budget 100
+set core_reset_budget 50
 set_input_delay {*}$core_edge -max $core_reset_budget [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 
