@@ -23,6 +23,7 @@ cases: tables
 model-check:
 	$(PYTHON) scripts/check_generated.py
 	cd model && $(PYTHON) ive_accuracy.py --quotes 2000 --spread 1 --bound 1e-3
+	cd model && $(PYTHON) ive_accuracy.py --quotes 20000 --spread 1 --years 0.05 0.08 --volatility 0.08 0.1 --moneyness 0.85 1 --bound 1.6e-3
 
 # register-transfer checks through sign-off
 bench:

@@ -16,6 +16,10 @@ def main():
     parser.add_argument("--bound", type=float, default=None, help="fail if the relative sigma error exceeds this")
     parser.add_argument("--spread", type=float, default=2.0, help="largest |k| in units of total volatility")
     parser.add_argument("--step-tol", type=int, default=ive_model.LIMIT_DEFAULTS["step_tol"])
+    parser.add_argument("--years", type=float, nargs=2, default=[0.05, 2.0], help="range of expiries drawn")
+    parser.add_argument("--volatility", type=float, nargs=2, default=[0.08, 1.0], help="range of sigma drawn")
+    parser.add_argument("--moneyness", type=float, nargs=2, default=None,
+                        help="range of |k| drawn, as fractions of its bound, with either sign")
     arguments = parser.parse_args()
 
     generator = random.Random(arguments.seed)
@@ -27,13 +31,19 @@ def main():
     passes_total = 0
     statuses = {}
     counted = 0
+    over = {5e-4: 0, 1e-3: 0}
     for number in range(arguments.quotes):
 
         # draw a quote inside the specified domain
-        years = generator.uniform(0.05, 2.0)
-        volatility = generator.uniform(0.08, 1.0)
+        years = generator.uniform(*arguments.years)
+        volatility = generator.uniform(*arguments.volatility)
         total = volatility * math.sqrt(years)
-        moneyness = generator.uniform(-1.0, 1.0) * min(1.0, arguments.spread * total)
+        bound = min(1.0, arguments.spread * total)
+        if arguments.moneyness is None:
+            moneyness = generator.uniform(-1.0, 1.0) * bound
+        else:
+            moneyness = generator.uniform(*arguments.moneyness) * bound
+            moneyness = -moneyness if generator.random() < 0.5 else moneyness
         put = generator.random() < 0.5
         exponent, fraction = ive_encode.strike(forward * math.exp(moneyness))
         strike = ive_encode.strike_value(exponent, fraction)
@@ -57,6 +67,8 @@ def main():
             continue
         counted += 1
         relative = abs(sigma / 2 ** 24 - reference) / reference
+        for threshold in over:
+            over[threshold] += relative > threshold
         if relative > worst["relative"]:
             worst = {"relative": relative, "sigma": sigma / 2 ** 24, "reference": reference, "k": moneyness,
                      "years": years, "put": put, "passes": passes}
@@ -65,6 +77,7 @@ def main():
     print(f"mean passes {passes_total / arguments.quotes:.3f}")
     print(f"compared {counted}, worst relative sigma error {worst['relative']:.3e}")
     print(f"worst case {worst}")
+    print("over " + ", ".join(f"{threshold:g}: {count}" for threshold, count in over.items()))
     if arguments.bound is not None and worst["relative"] > arguments.bound:
         print(f"ACCURACY FAIL: {worst['relative']:.3e} exceeds {arguments.bound:.3e}")
         raise SystemExit(1)
