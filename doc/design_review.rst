@@ -84,7 +84,8 @@ their plusargs and flow runs by their stage.
      - A synchronous reset does not reach slot-state flops behind a closed clock gate. Slots left in
        loop after a reset in mid-traffic are never freed, and after enough resets q_ready stays low. At
        power-up those flops are unknown and r_valid can be X.
-     - The clock-gate wrapper's enable includes the synchronized reset.
+     - No flop behind a clock gate has a reset, and every reader of such a flop is qualified by a flop
+       that has one, so a reset needs no open gate.
      - The four-state reset simulation ``scripts/xcheck.py`` (``make own-checks``): Icarus from an unknown
        state with quotes and ring frames in flight, on the RTL and on the routed netlist, after
        power-up and after each reset alone; no control output unknown. ``+test=reset_core``,

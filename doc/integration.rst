@@ -103,17 +103,21 @@ follows.
 =========== ========== ======================= ============================================
 Reset       Active     Minimum length          Enters the block through
 =========== ========== ======================= ============================================
-rst_n       low        30 ns (3 ring_clk       a two-flop synchronizer on clk
-                       periods)
-ring_rst_n  low        30 ns (3 ring_clk       a two-flop synchronizer on ring_clk
-                       periods)
+rst_n       low        30 ns (3 ring_clk       a two-flop synchronizer on clk, and gates on
+                       periods)                q_ready, r_valid and the core's take of a
+                                               ring access
+ring_rst_n  low        30 ns (3 ring_clk       a two-flop synchronizer on ring_clk, and gates
+                       periods)                on ring_out_valid and the node's post
 =========== ========== ======================= ============================================
 
-Both resets are asynchronous at the pins, and the specification, section Minimum reset lengths, derives
-their length. You can apply them in any order, together, or one alone. While the core is in reset,
-q_ready and r_valid stay low and the ring answers in reset. A core reset keeps the tables, contexts and
-forwards, but returns the limit registers to their reset values, so you must write any limits of your own
-again after it.
+Both resets can change at any time, and the specification, section Minimum reset lengths, derives their
+length. You can apply them in any order, together, or one alone. While rst_n is low, q_ready and r_valid
+are low from the first rising edge of clk, and while ring_rst_n is low, so is ring_out_valid. For a fall
+to act at the next edge, drive rst_n so that it falls within 50 ps of a rising edge of clk, and
+ring_rst_n within 4 ns of a rising edge of ring_clk, counted like the links' input delays. While the core
+is in reset the ring answers in reset. A core reset keeps the tables, contexts and forwards, but returns
+the limit registers to their reset values, so you must write any limits of your own again after it. A
+forward update taken less than the forward hold before the reset may be lost, so send it again.
 
 Scan
 ----

@@ -57,8 +57,9 @@ Prices and forwards are unsigned with 16 fraction bits (Q16.16), in the same cur
 strike. A word of a reserved type is taken and discarded.
 
 q_ready is high when the core is out of reset, a slot is free and no earlier message holds the link.
-A forward update holds the link from the cycle after it is taken until its forward word has been
-written, which is given as the forward hold in the specification, section Intake. Every
+When every slot is taken, q_ready rises at most two rising edges of clk after the edge at which a result
+word is taken. A forward update holds the link from the cycle after it is taken until its forward word
+has been written, which is given as the forward hold in the specification, section Intake. Every
 message, quote or forward update, needs a free slot to be taken, although a forward update does not
 occupy one.
 
@@ -83,9 +84,11 @@ Status codes:
 Code   Name          Meaning
 ====== ============= =============================================================================
 0      converged     the last move of v was within the step tolerance
-1      pass limit    the quote reached the pass limit first; sigma is from the last v
+1      pass limit    the quote reached the pass limit first; sigma is from the last v'
 2      bounds        the normalized price lies outside the no-arbitrage bounds, the log-moneyness
-                     lies outside the moneyness limit, or the forward is zero; sigma is 0
+                     lies outside the moneyness limit, the forward is zero, K/F lies outside
+                     2^-8 to 4, or the σ limits leave no code strictly inside the bracket; sigma
+                     is 0
 3      superseded    a newer quote on the same context and side arrived; sigma is 0. The base
                      revision never produces this code
 4 to 7 reserved      never produced
@@ -124,7 +127,9 @@ than 21 bytes is acted on by no node. It is passed on with its hop count reduced
 fetch to the node, with the data bytes that the node filled in. A refused
 access gets the first code that applies, in the order in reset, bad target, busy.
 After a ring reset, and after the node's own reset synchronizer releases, a node ignores and passes
-nothing until it has seen ring_in_valid low, so that the rest of a cut frame is never decoded.
+nothing until it has seen ring_in_valid low, so that the rest of a cut frame is never decoded. The first
+byte of a frame is taken at the earliest at the fourth rising edge of ring_clk after ring_rst_n rises,
+with ring_in_valid low at the third. A frame that starts earlier is ignored whole.
 
 Operations:
 
@@ -134,8 +139,11 @@ Code   Name      Action
 0      status    reports the outcome of the last access in the status byte; no access
 1      write     writes data to target and address
 2      read      posts a read of target and address
-3      fetch     returns the last read's data in the data bytes and its outcome in status
+3      fetch     returns the data of the last read, which a write leaves as it is, in the data
+                 bytes, and the outcome of the last access in status
 ====== ========= ========================================================================
+
+A status or fetch frame reports the outcome as it stands when byte 4 of the frame reaches the node.
 
 Status byte as the addressed node fills it in:
 
@@ -177,8 +185,8 @@ Target Name      Address     Data     Contents
 9      LIMITS    0 to 4      32 bits  limit registers
 ====== ========= =========== ======== ===============================================
 
-Data of fewer than 128 bits sits in the low bits of the data bytes (bytes 12 to 19 for 64 bits). Other
-targets and addresses are refused as bad target.
+Data of fewer than 128 bits sits in the low bits of the data bytes (bytes 12 to 19 for 64 bits), and in
+a fetch the data bytes above them read as 0. Other targets and addresses are refused as bad target.
 
 Context word
 ~~~~~~~~~~~~
@@ -225,7 +233,9 @@ Bits        Field    Meaning
 =========== ======== ========================================================================
 
 The ranges, scales and the interpolation are given in the specification, section Tables. The reference
-model's generator writes the contents that the specification assumes.
+model's generator writes the contents that the specification assumes. RCPV and RCPG use value bits 62:32,
+and RCPV, CDF, DENS and RCPG use slope bits 25:0, so keep their values below 2^31 and their slopes within
+±2^25. The contents of the specification, section Tables, do.
 
 Limit registers
 ~~~~~~~~~~~~~~~
@@ -249,18 +259,26 @@ Resets
 Reset            Clears                                                             Minimum low time
 ================ ================================================================== ===================
 rst_n            slots, pipelines, both links, limits, the core side of the ring    3 ring_clk periods
-                 handshake. SRAM contents survive.
+                 handshake. SRAM contents survive. A forward update taken less
+                 than the forward hold before the reset may be lost, so send it
+                 again.
 ring_rst_n       the ring node, its frame decoder, its side of the handshake and    3 ring_clk periods
                  the outcome register
 ================ ================================================================== ===================
 
-Both resets are asynchronous at the pins and take effect through two-flop synchronizers. While rst_n
-is low, q_ready and r_valid are low, and q_ready rises no earlier than the third clk cycle after rst_n
-rises. The ring node answers in reset to every access while it sees the core in reset. An access that
-a core reset cuts ends as dropped and is never performed later, while a write that its memory took
-before the reset ends as done. While ring_rst_n is low, ring_out_valid is low and the core starts no
-new ring access. An access that the core had already started into the intake or the loop still
-completes, but the ring reset clears the outcome register, so it reads idle.
+Each reset pin closes its own ports from the first rising edge of its clock at which it is low, and
+the logic behind them is reset through a two-flop synchronizer. While rst_n is low, q_ready and r_valid
+are low, so no quote or result word moves, and the core takes no new ring access. While ring_rst_n is
+low, ring_out_valid is low and the node posts no access. For a fall to act at the next edge, rst_n must
+fall within 50 ps, and ring_rst_n within 4 ns, after a rising edge of its clock, counted like the links'
+input delays. A later fall acts from the edge after. A rise can come at any time, and the first quote
+can be taken at the fourth rising edge of clk after rst_n rises (the fifth for a rise close to an edge).
+
+The ring node answers in reset to every access while it sees the core in reset. It sees each edge of
+rst_n more than one clk period plus one ring_clk period, and at most two of each (22.2 ns), after the
+edge. An access that a core reset cuts ends as dropped and is never performed later, while a write that
+its memory took before the reset ends as done. An access that the node posted before ring_rst_n fell is
+still performed, but the ring reset clears the outcome register, so it reads idle.
 
 Where requests meet
 -------------------

@@ -127,6 +127,10 @@ The normal tables take d in Q4.19. With a = min(\|d\|, 2^23 − 1)::
 N(d) is tail(d) from CDFA or CDFB when d < 0, and 2^24 − tail(d) otherwise. n(d) is the same lookup
 in DENS.
 
+The loop uses value bits 62:32 of RCPV and RCPG, and slope bits 25:0 of RCPV, CDFA, CDFB, DENS and RCPG.
+The arithmetic above therefore holds for values below 2^31 and slopes within ±2^25 in those tables, which
+every word of the contents above meets.
+
 Forward word
 ~~~~~~~~~~~~
 
@@ -229,7 +233,7 @@ v − v_true is about D / n(d1). A price test would report such a quote converge
 Retire arithmetic
 ~~~~~~~~~~~~~~~~~
 
-The volatility is σ = v × 1/√T, with the v of the last pass::
+The volatility is σ = v' × 1/√T, with the v' of the last pass::
 
     σ = min((v × rsqrt_t) >> 14, 2^32 − 1)       Q8.24
 
@@ -239,40 +243,51 @@ Accuracy
 --------
 
 The accuracy is specified over expiries of 0.05 to 2 years, σ of 0.08 to 1.0, and \|k\| up to the total
-volatility σ√T (and at most 1), for calls and puts. The model's accuracy run draws 2,000 quotes evenly
-over this domain on a forward of 100, prices each in double precision, and rounds the price and strike to
-their codes. The reference σ is the double-precision inversion of the coded price, scaled by the coded
-1/√T, which leaves only the error of the block's arithmetic. It is measured on converged quotes whose
-vega, as dC/dσ, is at least 0.01. You run it from the model folder::
+volatility σ√T (and at most 1), for calls and puts. The worst relative σ error over this domain is
+1.6e-3. It is largest for short-dated, low-volatility quotes near the \|k\| bound, and is set by the
+arithmetic, not the RTL, because the reference model gives the same words.
 
-    python3 ive_accuracy.py --quotes 2000 --spread 1
+The model's accuracy run draws quotes evenly over a region on a forward of 100, prices each in double
+precision, and rounds the price and strike to their codes. The reference σ is the double-precision
+inversion of the coded price, scaled by the coded 1/√T, which leaves only the error of the block's
+arithmetic. It is measured on converged quotes whose vega, as dC/dσ, is at least 0.01. You run it from
+the model folder, for example::
 
-    quotes 2000, statuses {0: 2000}
-    mean passes 3.236
-    compared 2000, worst relative sigma error 5.248e-04
+    python3 ive_accuracy.py --quotes 1000000 --spread 1 --seed 13
 
-With ``--spread 2`` the quotes reach twice that \|k\|::
+    quotes 1000000, statuses {0: 1000000}
+    compared 1000000, worst relative sigma error 1.347e-03
 
-    quotes 2000, statuses {0: 1998, 1: 2}
-    mean passes 4.158
-    compared 1998, worst relative sigma error 1.104e-03
+The stated worst error rests on these runs of 1,000,000 quotes each:
 
-===================== ======================== ============= =========================================
-Domain of \|k\|         Statuses                 Mean passes   Worst relative σ error
-===================== ======================== ============= =========================================
-up to σ√T             2,000 converged          3.236         5.25e-4
-up to 2σ√T            1,998 converged,         4.158         1.10e-3
-                      2 pass limit
-===================== ======================== ============= =========================================
+================================================================ ====== ============== =======================
+Region drawn                                                     Seeds  Pass limit     Worst relative σ error
+================================================================ ====== ============== =======================
+the whole domain                                                 11-14  none           1.189e-3, 1.228e-3,
+                                                                                       1.347e-3, 1.248e-3
+T 0.05 to 0.1, σ 0.08 to 0.12                                    21-22  none           1.530e-3, 1.523e-3
+T 0.05 to 0.08, σ 0.08 to 0.1, \|k\| 0.85 to 1 of its bound       31-33  9, 9 and 5     1.571e-3, 1.561e-3,
+                                                                                       1.557e-3
+================================================================ ====== ============== =======================
 
-The model check (``make model-check``) repeats the first run and fails when the worst error exceeds
-1e-3.
+In the four runs over the whole domain, 272 to 306 quotes in a million exceed 5e-4, and 6 to 11 exceed
+1e-3. The last region (``--years 0.05 0.08 --volatility 0.08 0.1 --moneyness 0.85 1``) is about 20,000
+times as dense as the whole domain. Its worst case is a put at
+T = 0.074, σ = 0.0810 and k = 0.0219, which converged in 5 passes. A few quotes in a million of that
+region end at the pass limit of 12 instead of converging, and are not compared.
+
+A sample of 2,000 quotes over the whole domain (``--quotes 2000 --spread 1``, seed 1) gives a worst error of
+5.25e-4 and a mean of 3.236 passes. With ``--spread 2`` the quotes reach twice the \|k\| bound, and the
+same sample gives 1,998 converged and 2 at the pass limit, a mean of 4.158 passes and a worst error of
+1.10e-3.
+
+The model check (``make model-check``) repeats the 2,000-quote sample and fails when its worst error
+exceeds 1e-3, and draws 20,000 quotes in the last region of the table and fails when one exceeds 1.6e-3.
 
 The tables limit the accuracy, not the convergence test. With step_tol cut from 8 codes to 1
-(``--step-tol 1``) the worst error of the first run is 5.307e-04 against 5.248e-04, while the mean grows
-to 4.720 passes.
-Both worst cases are the same short-dated put (T = 0.133 years, σ = 0.112), at k = 0.036 in the first run
-and 0.071 in the second, which took 5 and 10 passes.
+(``--step-tol 1``) the worst error of the 2,000-quote sample is 5.307e-04 against 5.248e-04, while the mean
+grows to 4.720 passes. The worst cases of both 2,000-quote samples are the same short-dated put
+(T = 0.133 years, σ = 0.112), at k = 0.036 and 0.071, which took 5 and 10 passes.
 
 Convergence becomes linear when \|k\| / v^2 is large. The slope of the interpolated price with respect to v
 is N'(d1) (k/v^2 + 1/2) − r N'(d2) (k/v^2 − 1/2), where N' is the slope of the interpolated CDF. With the
@@ -402,10 +417,23 @@ clk        1.111 ns     10 ns        core, from the chip's PLL
 ring_clk   10 ns        10 ns        asynchronous to clk in every mode
 ========== ============ ============ =======================================================
 
-rst_n resets the core and ring_rst_n the ring. Both are asynchronous at the pins and enter their own
+func is specified and signed off at a clk period of 1.111 ns only, and the minimum reset lengths and
+the ring's bounds below are derived from it.
+
+rst_n resets the core and ring_rst_n the ring. Both can change at any time, and each enters its own
 domain through a two-flop synchronizer. Every flop has a synchronous reset or none, because no ASAP7
-scan flop has an asynchronous reset. The clock-gate wrapper's enable includes the synchronized reset,
-so that a reset reaches flops behind a closed gate. A core reset clears slots, pipelines, both links and
+scan flop has an asynchronous reset. No flop behind a clock gate has a reset, and every reader of such a
+flop is qualified by a flop that has one, so a reset needs no open gate.
+
+The synchronized reset comes two edges after the pin falls, so each pin's level also closes its ports
+from the first edge. rst_n gates q_ready, r_valid and the result link's take of a word, and the core's
+taking of a new ring request. ring_rst_n gates ring_out_valid and the node's post. The node loads the
+request words on an accepted access whatever the pin does, so a toggle never crosses without its words.
+These gates are timed from the pin's fall like inputs, rst_n with a budget of 50 ps and ring_rst_n with
+the ring's 4 ns. A rise reaches only gates that the synchronized reset still holds closed, and a flop
+that samples a fall while it changes is cleared by the synchronized reset two edges later.
+
+A core reset clears slots, pipelines, both links and
 the core half of the handshake, and returns the limits to their reset values. SRAM contents survive it.
 A ring reset clears the ring node and its half of the handshake, and its synchronized copy holds the
 core half idle. The core then never sees a request that was not made. The interface document, section
@@ -499,6 +527,8 @@ q_ready                     clk          400 ps       5 fF    about 550 ps, flop
 r_ready                     clk          560 ps                about 490 ps, pin to flop
 r_valid, r_data             clk          560 ps       20 fF   about 390 ps, flop to pin
 ring_in_*, ring_out_*       ring_clk     4 ns         10 fF   about 5.7 ns
+rst_n, its fall             clk          50 ps                 about 470 ps, pin to r_valid
+ring_rst_n, its fall        ring_clk     4 ns                  about 1.7 ns, pin to ring_out_valid
 scan_in, scan_out           clk or       4 ns in      10 fF
                             ring_clk     shift
 =========================== ============ ============ ======= =================================
@@ -771,7 +801,8 @@ e ≥ a + 2          superseded, with the pass count of this exit (1 for the fir
 The older quote therefore retires at its first exit at or after a + 2, unless it finishes before then.
 
 You can place the exits from the pins. A quote taken at edge a0 while no other token waits for the
-loop head has its first exit at a0 + 44. Each further pass ends 24 edges after the one before, because a
+loop head has its first exit at a0 + 44. A quote taken one edge after another has every exit 2 edges
+later than alone, because its token goes through the waiting queue. Each further pass ends 24 edges after the one before, because a
 returning token enters the loop head at once, whatever else waits. Only a ring access to a loop table
 can park a returning token and delay its later exits. A parked token is queued as waiting (section
 Slot control), so each of its later exits comes as many edges later as it waits. The result word of an exit, superseded or not,

@@ -56,7 +56,7 @@ before commit bea8087 (runs/base-r8.rst), and base-r7 its global route (runs/bas
 | SLVT share | at most 25% | 0.4% of routed cells | 0.4% | base-r10, final-r6 |
 | Global route | no overflow | 0 overflow, 24.58% of resources | 0 overflow, 25.64% | base-r10, final-r6 |
 | Slots | 40 to 64 | 40 | 40 | base-r4 |
-| Sigma accuracy | stated in the specification | 5.2e-4 worst relative, \|k\| up to v | same model | `model/ive_accuracy.py --spread 1` |
+| Sigma accuracy | stated in the specification | 1.6e-3 worst relative over the domain (1.571e-3 the largest seen in 9 million quotes; 5.25e-4 in the 2,000-quote sample), on converged quotes | same model | `model/ive_accuracy.py` (specification, section Accuracy) |
 
 The placed cell count is twice the plan's estimate. The exact-width multipliers and the pipeline flops
 that carry the loop's token account for most of it, and the planned size is corrected in the
