@@ -44,6 +44,13 @@ sources.VSS = [["M9", 47.36, 11.0], ["M9", 133.76, 11.0], ["M9", 220.16, 11.0],
                ["M9", 4.16, 146.0], ["M9", 90.56, 146.0], ["M9", 176.96, 146.0],
                ["M9", 47.36, 191.0], ["M9", 133.76, 191.0], ["M9", 220.16, 191.0]]
 
+# the core reset's fall, timed to clk because its level closes the links from the next edge (the interface,
+# section Resets)
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.05]
+
 # scan chains are stitched after placement; functional mode holds scan_en low
 [[inserted]]
 hold = { scan_en = 0 }
