@@ -70,6 +70,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2",
+      "+test=reset_edge",
       "+test=forward +ring_ns=1.25",
       "+test=stress +ring_ns=1.25",
       "+test=limits +ring_ns=1.25",

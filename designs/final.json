@@ -74,6 +74,7 @@
       "+test=reset_core +revision=final",
       "+test=reset_ring +revision=final",
       "+test=reset_both +verilator+rand+reset+2 +revision=final",
+      "+test=reset_edge +revision=final",
       "+test=forward +ring_ns=1.25 +revision=final",
       "+test=stress +ring_ns=1.25 +revision=final",
       "+test=limits +ring_ns=1.25 +revision=final",

@@ -223,6 +223,8 @@ module laiwu_ive_tb;
     longint       cycle = 0;
     realtime      cycle_time = 0.0;
     bit           checks_on = 1'b0;
+    bit           sampled_q_valid = 1'b0;
+    bit           sampled_r_valid = 1'b0;
     int           core_low_edges = 0;
     int           core_high_edges = 0;
     int           last_low_length = 0;
@@ -254,7 +256,6 @@ module laiwu_ive_tb;
     bit           previous_valid = 1'b0;
     int           previous_position = 0;
     int           previous_state = NODE_RESET;
-    int           previous_low_edges = 0;
     int           frame_position = 0;
     int           frame_kind = FRAME_CHECKED;
     logic [7:0]   frame_in [0:20];
@@ -280,6 +281,9 @@ module laiwu_ive_tb;
     int           counter [0:COUNTERS-1];
     int           parks_delayed = 0;
     int           parks_held = 0;
+    int           edge_core_resets = 0;
+    int           edge_ring_resets = 0;
+    int           edge_withdrawn = 0;
 
     // report a failure and stop after a few
     task automatic fail(input string text);
@@ -342,8 +346,10 @@ module laiwu_ive_tb;
         cycle = cycle + 1;
         cycle_time = $realtime;
         result_taken = 1'b0;
+        sampled_q_valid = q_valid;
+        sampled_r_valid = r_valid;
 
-        // follow the core reset as a two-flop synchronizer sees it
+        // count edges in and out of the core reset
         if (!rst_n) begin
             core_low_edges = core_low_edges + 1;
             core_high_edges = 0;
@@ -354,7 +360,7 @@ module laiwu_ive_tb;
             core_low_edges = 0;
             core_high_edges = core_high_edges + 1;
         end
-        if (core_low_edges == 4) begin
+        if (core_low_edges == 1) begin
             cut_quotes();
         end
 
@@ -365,13 +371,21 @@ module laiwu_ive_tb;
                 fail($sformatf("scan_out %04h while scan_en is low", scan_out));
             end
 
-            // no transfer in reset
-            if (core_low_edges >= 4 || (core_high_edges <= 2 && core_high_edges > 0 && last_low_length >= 4)) begin
+            // Close both links at every edge with rst_n low. The simulation has no delays, so a fall anywhere in
+            // the cycle acts at the next edge, not only one within the pin's input delay.
+            if (!rst_n) begin
                 if (q_ready) begin
-                    fail("q_ready high while the core is in reset");
+                    fail($sformatf("q_ready high at clk edge %0d of a core reset", core_low_edges));
                 end
                 if (r_valid) begin
-                    fail("r_valid high while the core is in reset");
+                    fail($sformatf("r_valid high at clk edge %0d of a core reset", core_low_edges));
+                end
+            end else if (core_high_edges <= 2 && last_low_length >= 4) begin
+                if (q_ready) begin
+                    fail($sformatf("q_ready high at clk edge %0d after a core reset", core_high_edges));
+                end
+                if (r_valid) begin
+                    fail($sformatf("r_valid high at clk edge %0d after a core reset", core_high_edges));
                 end
             end
 
@@ -387,8 +401,8 @@ module laiwu_ive_tb;
             hold_pending = r_valid && !r_ready;
             held_data = r_data;
 
-            // take a result
-            if (r_valid && r_ready) begin
+            // take a result, unless the word moved in reset
+            if (r_valid && r_ready && rst_n) begin
                 result_taken = 1'b1;
                 errors_before = errors;
                 take_result(r_data);
@@ -470,7 +484,7 @@ module laiwu_ive_tb;
         endcase
     end
 
-    // a core reset cuts every quote in the core
+    // a core reset cuts every quote taken before its first low edge
     task automatic cut_quotes();
         int index;
         for (index = 0; index < quotes_enqueued; index++) begin
@@ -506,6 +520,14 @@ module laiwu_ive_tb;
         quote_state[index] = QUOTE_ACCEPTED;
         quote_accepted_at[index] = cycle;
         quote_accepted_time[index] = $realtime;
+
+        // a quote taken with rst_n low is an error, and the reset clears it
+        if (!rst_n) begin
+            fail($sformatf("quote %0d taken at clk edge %0d of a core reset", index, core_low_edges));
+            quote_state[index] = QUOTE_CUT;
+            quotes_cut = quotes_cut + 1;
+            return;
+        end
         quotes_in_core = quotes_in_core + 1;
     endtask
 
@@ -855,21 +877,27 @@ module laiwu_ive_tb;
         out_valid = ring_out_valid;
         out_data = ring_out_data;
 
-        // check the output for the byte sampled one edge ago
+        // check the output for the byte sampled one edge ago, which ring_rst_n low holds back
         if (ring_checks_on) begin
-            if ((previous_state == NODE_RESET && previous_low_edges >= 3) || previous_state == NODE_WAIT_LOW) begin
+            if (!ring_rst_n) begin
+                if (out_valid) begin
+                    fail($sformatf("ring_out_valid high at ring_clk edge %0d of a ring reset", ring_low_edges + 1));
+                end
+            end else if (previous_state != NODE_ACTIVE) begin
                 if (out_valid) begin
                     fail("ring_out_valid high while the node must pass nothing");
                 end
-            end else if (previous_state == NODE_ACTIVE) begin
-                if (out_valid != previous_valid) begin
-                    fail($sformatf("ring_out_valid %0d one cycle after ring_in_valid %0d", out_valid,
-                                   previous_valid));
-                end
+            end else if (out_valid != previous_valid) begin
+                fail($sformatf("ring_out_valid %0d one cycle after ring_in_valid %0d", out_valid, previous_valid));
             end
         end
         if (previous_valid) begin
             frame_out[previous_position] = out_data;
+        end
+
+        // A frame that ended at the last edge loses its last byte at the output, but the node may have posted it.
+        if (!ring_rst_n && previous_valid && !in_valid && frame_kind == FRAME_CHECKED) begin
+            frame_kind = FRAME_UNCERTAIN;
         end
         if (previous_valid && !in_valid) begin
             close_frame(previous_position + 1);
@@ -881,9 +909,9 @@ module laiwu_ive_tb;
             ring_high_edges = 0;
             node_state = NODE_RESET;
 
-            // The node's synchronizer lets two more bytes through, so a frame that ends there may be taken.
-            if (in_valid || previous_valid) begin
-                frame_kind = ring_low_edges >= 3 ? FRAME_CUT : FRAME_UNCERTAIN;
+            // no byte taken at a low edge is posted
+            if (in_valid) begin
+                frame_kind = FRAME_CUT;
             end
         end else begin
             ring_low_edges = 0;
@@ -918,7 +946,6 @@ module laiwu_ive_tb;
         previous_valid = in_valid;
         previous_position = frame_position;
         previous_state = node_state;
-        previous_low_edges = ring_low_edges;
         ring_last_valid = in_valid;
         ring_edge_time = $realtime;
         ring_edges = ring_edges + 1;
@@ -1627,6 +1654,164 @@ module laiwu_ive_tb;
         repeat (6) ring_step();
     endtask
 
+    // wait for the next clk edge after the core side has taken it
+    task automatic core_step();
+        longint seen;
+        seen = cycle;
+        wait (cycle != seen);
+    endtask
+
+    // queue a quote on context 0 that gets no result, because r_ready stays low until a reset cuts it
+    task automatic queue_quote(input int index);
+        link_word[link_tail] = {2'd0, 32'(index), 11'd0, 1'b0, 10'd0, 8'd0, 32'h0001_0000};
+        link_gap[link_tail] = 0;
+        link_flags[link_tail] = '0;
+        quote_state[index] = QUOTE_QUEUED;
+        quote_first[index] = 0;
+        quote_count[index] = '0;
+        quote_group[index] = '0;
+        quote_flags[index] = '0;
+        quote_trial[index] = '0;
+        quote_key[index] = '0;
+        quote_sequence[index] = 32'(index);
+        quote_newer_at[index] = -1;
+        quotes_enqueued = index + 1;
+        link_tail = link_tail + 1;
+    endtask
+
+    // take back the messages that the link has not sent
+    task automatic withdraw_link();
+        int position;
+        for (position = link_head; position < link_tail; position++) begin
+            if (link_word[position][95:94] == 2'd0) begin
+                quote_state[int'(link_word[position][77:62])] = QUOTE_NONE;
+                edge_withdrawn = edge_withdrawn + 1;
+            end
+        end
+        link_tail = link_head;
+        offering = 1'b0;
+        gap_loaded = 1'b0;
+    endtask
+
+    // rst_n falls a fraction of a period after an edge that takes a quote while a result waits
+    task automatic edge_core_trial(input real fraction);
+        int first;
+        int index;
+        int waited;
+        realtime fall_time;
+
+        // let one result wait with r_ready low
+        ready_mode = READY_LOW;
+        first = quotes_enqueued;
+        queue_quote(first);
+        waited = 0;
+        while (!sampled_r_valid && waited < 1000) begin
+            core_step();
+            waited = waited + 1;
+        end
+        if (!sampled_r_valid) begin
+            fail("no result word offered within 1000 cycles of a quote");
+            return;
+        end
+
+        // keep q_valid high and wait for an edge that takes a quote
+        for (index = 1; index <= 8; index++) begin
+            queue_quote(first + index);
+        end
+        waited = 0;
+        while (quote_state[first + 2] == QUOTE_QUEUED && waited < 100) begin
+            core_step();
+            waited = waited + 1;
+        end
+        if (quote_state[first + 2] != QUOTE_ACCEPTED || !sampled_r_valid) begin
+            fail($sformatf("quote %0d not taken with a result waiting", first + 2));
+            return;
+        end
+
+        // fall after that edge, and judge the next one with q_valid still high
+        #(fraction);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        $display("[%0.3f ns] rst_n falls %0.3f ns after a clk edge that took quote %0d with a result waiting",
+                 $realtime, fraction, first + 2);
+        core_step();
+        if (!sampled_q_valid) begin
+            fail("q_valid low at the first clk edge of the core reset");
+        end
+        edge_core_resets = edge_core_resets + 1;
+
+        // hold the reset for its minimum length, with the unsent quotes taken back before it ends
+        repeat (20) core_step();
+        withdraw_link();
+        repeat (2) core_step();
+        if ($realtime < fall_time + 3.0 * ring_ns) begin
+            #(fall_time + 3.0 * ring_ns - $realtime);
+        end
+        rst_n = 1'b1;
+        repeat (40) core_step();
+    endtask
+
+    // ring_rst_n falls a fraction of a period after an edge, so that a write frame's status byte comes at its
+    // first or second low edge
+    task automatic edge_ring_trial(input int status_edge, input int address);
+        logic [31:0] header;
+        logic [127:0] first_word;
+        logic [127:0] second_word;
+        logic [127:0] data;
+        logic [7:0] outcome;
+        bit good;
+
+        header = {8'h00, 2'(RING_WRITE), 2'b00, 4'(TARGET_CTX), 16'(address)};
+        first_word = {$urandom, $urandom, $urandom, $urandom};
+        second_word = ~first_word;
+
+        // write a known word
+        ring_write(header, first_word, WRITE_RETRY, 0, 0);
+
+        // cut the next write before its status byte
+        build_frame(header, second_word);
+        fork
+            send_frame(1'b0);
+            begin
+                wait (transmit_busy && transmit_position == 21 - status_edge);
+                #(0.3 * ring_ns);
+                ring_rst_n = 1'b0;
+                $display("[%0.3f ns] ring_rst_n falls with the status byte of a write to CTX word %0d due at edge %0d",
+                         $realtime, address, status_edge);
+                #(3.0 * ring_ns);
+                ring_rst_n = 1'b1;
+            end
+        join
+        if (received_kind == FRAME_CHECKED) begin
+            fail("a write frame passed whole across a ring reset");
+        end
+        edge_ring_resets = edge_ring_resets + 1;
+
+        // check that the first word is still there
+        wait_ring_settled();
+        status_frame(outcome);
+        if (outcome != 8'(STATUS_IDLE)) begin
+            fail($sformatf("status after a ring reset is %02h, not idle", outcome));
+        end
+        ring_read(header, 1'b1, data, good);
+        if (good && data !== first_word) begin
+            fail($sformatf("CTX word %0d is %032h after a ring reset with the status byte at edge %0d, expected %032h (cut write %032h)",
+                           address, data, status_edge, first_word, second_word));
+        end
+    endtask
+
+    // reset pins that fall just after an edge, with traffic on the ports they close
+    task automatic reset_edge_test();
+        $display("[%0.1f ns] phase core reset after an edge", $realtime);
+        edge_core_trial(0.03);
+        edge_core_trial(0.7);
+        $display("[%0.1f ns] phase ring reset before a status byte", $realtime);
+        edge_ring_trial(1, 20);
+        edge_ring_trial(2, 21);
+        $display("reset edge: %0d core resets judged at their first edge, %0d quotes taken back unsent, %0d write frames %s",
+                 edge_core_resets, edge_withdrawn, edge_ring_resets, "cut before their status byte");
+    endtask
+
     task automatic fill_slots(input int mode, input int quiet);
         int waited;
         stall_clear = 1'b1;
@@ -1975,10 +2160,14 @@ module laiwu_ive_tb;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
 
-        // read the program
+        // read the program, or make a header for the directed reset test, which has none
         #0;
-        $readmemh({case_folder, "/", test_name, "/program.hex"}, program_memory);
-        $readmemh({case_folder, "/", test_name, "/expect.hex"}, expect_memory);
+        if (test_name == "reset_edge") begin
+            program_memory[0] = {8'(OP_HEADER), 24'd0, 32'd50, 128'd0};
+        end else begin
+            $readmemh({case_folder, "/", test_name, "/program.hex"}, program_memory);
+            $readmemh({case_folder, "/", test_name, "/expect.hex"}, expect_memory);
+        end
         if (entry_code(0) != 8'(OP_HEADER)) begin
             $display("BENCH FAIL: no program for test %s under %s", test_name, case_folder);
             $finish;
@@ -2011,7 +2200,10 @@ module laiwu_ive_tb;
         ready_mode = READY_HIGH;
         repeat (6) @(posedge ring_clk);
 
-        // run the program
+        // run the directed test or the program
+        if (test_name == "reset_edge") begin
+            reset_edge_test();
+        end
         position = 1;
         while (entry_code(position) != 8'(OP_END)) begin
             execute(position);

@@ -49,10 +49,6 @@ module xcheck_tb;
     // Every reset lasts exactly the specification's minimum, 3 ring_clk periods
     localparam real RESET_NS = 30.0;
 
-    // Judge the reset values from the third edge after a reset is asserted, which covers the
-    // two-flop synchronizer and the register behind it
-    localparam int SETTLE_EDGES = 3;
-
     // ports
     logic        clk = 1'b0;
     logic        rst_n = 1'b1;
@@ -196,9 +192,24 @@ module xcheck_tb;
         end
     end
 
+    // close both links at every clk edge with rst_n low
+    always @(posedge clk) begin
+        if (rst_n === 1'b0 && (q_ready !== 1'b0 || r_valid !== 1'b0)) begin
+            fail($sformatf("q_ready %b and r_valid %b at clk edge %0d of a core reset", q_ready, r_valid,
+                           core_low_edges + 1));
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_rst_n === 1'b0 && ring_out_valid !== 1'b0) begin
+            fail($sformatf("ring_out_valid %b at ring_clk edge %0d of a ring reset", ring_out_valid,
+                           ring_low_edges + 1));
+        end
+    end
+
     // Judge the core outputs in mid-cycle, once the first reset has been seen
     always @(negedge clk) begin
-        if (core_low_edges >= SETTLE_EDGES) begin
+        if (core_low_edges != 0) begin
             core_seen_low = 1'b1;
         end
 
@@ -218,14 +229,14 @@ module xcheck_tb;
             if ($isunknown(scan_out)) begin
                 fail_unknown($sformatf("scan_out is %b", scan_out));
             end
-            if (core_low_edges >= SETTLE_EDGES && (q_ready !== 1'b0 || r_valid !== 1'b0)) begin
+            if (core_low_edges != 0 && (q_ready !== 1'b0 || r_valid !== 1'b0)) begin
                 fail($sformatf("q_ready %b and r_valid %b during a core reset", q_ready, r_valid));
             end
         end
     end
 
     always @(negedge ring_clk) begin
-        if (ring_low_edges >= SETTLE_EDGES) begin
+        if (ring_low_edges != 0) begin
             ring_seen_low = 1'b1;
         end
         if (!ring_seen_low) begin
@@ -237,7 +248,7 @@ module xcheck_tb;
             if ($isunknown(ring_out_valid)) begin
                 fail_unknown($sformatf("ring_out_valid is %b", ring_out_valid));
             end
-            if (ring_low_edges >= SETTLE_EDGES && ring_out_valid !== 1'b0) begin
+            if (ring_low_edges != 0 && ring_out_valid !== 1'b0) begin
                 fail($sformatf("ring_out_valid %b during a ring reset", ring_out_valid));
             end
         end
@@ -442,7 +453,9 @@ module xcheck_tb;
         end
     endtask
 
+    // Fall 30 ps after the clk edge, within the pin's input delay, and never on an edge
     task automatic pulse_core_reset();
+        #0.03;
         rst_n = 1'b0;
         #(RESET_NS);
         rst_n = 1'b1;
