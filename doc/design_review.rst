@@ -2,7 +2,7 @@ LAIWU-IVE design review
 =======================
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and
-recomputing its budgets. Rows R1 to R10 are the faults found there. Rows R11 to R15 are later failing cases
+recomputing its budgets. Rows R1 to R10 are the faults found there. Rows R11 to R16 are later failing cases
 that also held for the plan. Rows S1 to S8 come from reading the plan of release 1.1 (spare cells, decap,
 the monitor's corridor, scan enable and a one-call release) against the released flow, its run records and
 the sign-off command's documentation. Every fix is part of the specification. The test column names testbench runs by
@@ -160,6 +160,17 @@ their plusargs and flow runs by their stage.
      - A zero step keeps v and counts as converged.
      - The accuracy run ``python3 model/ive_accuracy.py --quotes 2000 --spread 1`` (every quote
        converged), ``+test=limits``.
+   * - R16
+     - serious
+     - A reset pin falls a fraction of a period after an edge. The links and the ring node see only the
+       synchronized reset, which rises two edges later, so up to three quotes are taken and never
+       answered, three result words leave, and ring bytes pass. A write frame whose status byte comes at
+       the first low ring_clk edge is posted and performed.
+     - Each pin's level gates its ports and posts: rst_n closes q_ready, r_valid and the core's taking of
+       a ring access, and ring_rst_n closes ring_out_valid and the node's post. The fall is timed to
+       the pin's clock (rst_n 50 ps, ring_rst_n 4 ns). The release stays synchronous.
+     - ``+test=reset_edge``, and every bench run and the four-state check judging each edge at which a
+       reset pin is low. Sign-off timing of the pins' paths to the ports.
    * - S1
      - serious
      - Spare flops made dont_touch stop the clock tree builder (ODB-0370). Spare flops with their clock
