@@ -50,8 +50,11 @@ q_valid, q_data[95:0], q_ready      west   clk        400 ps     5 fF    the mar
 r_valid, r_data[95:0], r_ready      east   clk        560 ps     20 fF   the trigger block, across a channel
 ring_in_valid, ring_in_data[7:0]    south  ring_clk   4 ns               previous instance or ring master
 ring_out_valid, ring_out_data[7:0]  south  ring_clk   4 ns       10 fF   next instance or ring master
-clk, rst_n                          south                                core clock and reset
-ring_clk, ring_rst_n                south                                ring clock and reset
+clk                                 south                                core clock
+rst_n                               south  clk, fall  50 ps              core reset
+ring_clk                            south                                ring clock
+ring_rst_n                          south  ring_clk,  4 ns               ring reset
+                                           fall
 scan_en, scan_in[15:0]              south  clk or     4 ns in            the chip's scan controller
                                            ring_clk   shift
 scan_out[15:0]                      south  clk or     4 ns in    10 fF   the chip's scan controller

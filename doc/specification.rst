@@ -266,7 +266,7 @@ Region drawn                                                     Seeds  Pass lim
 the whole domain                                                 11-14  none           1.189e-3, 1.228e-3,
                                                                                        1.347e-3, 1.248e-3
 T 0.05 to 0.1, σ 0.08 to 0.12                                    21-22  none           1.530e-3, 1.523e-3
-T 0.05 to 0.08, σ 0.08 to 0.1, \|k\| 0.85 to 1 of its bound       31-33  9, 9 and 5     1.571e-3, 1.561e-3,
+T 0.05 to 0.08, σ 0.08 to 0.1, \|k\| 0.85 to 1 of its bound      31-33  9, 9 and 5     1.571e-3, 1.561e-3,
                                                                                        1.557e-3
 ================================================================ ====== ============== =======================
 
