@@ -194,6 +194,12 @@ read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 progress "read $sdc_copy"
 
+# Cut the reset pins' paths, which reach q_ready, r_valid and ring_out_valid through one gate each. Their
+# combinational arcs would otherwise stand in for those outputs' clock-to-output arcs, and they are not
+# judged here.
+set_false_path -from [get_ports {rst_n ring_rst_n}]
+progress "reset pins' paths cut, their combinational arcs not judged"
+
 # Put the table load on each checked output and an ideal edge on every input, as the views assume
 set checked_ports {}
 foreach group $groups {
