@@ -112,7 +112,10 @@ proc read_view {file} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    if {![regexp {cell\s*\(\s*"?laiwu_ive"?\s*\)} $text]} { error "no cell laiwu_ive in $file" }
+    if {![regexp -indices {cell\s*\(\s*"?laiwu_ive"?\s*\)\s*\{} $text cell_match]} { error "no cell laiwu_ive in $file" }
+
+    # Fail a view cut short between two pin groups, which parse on their own
+    if {[block_end $text [lindex $cell_match 1]] < 0} { error "group of cell laiwu_ive not closed" }
     set view [dict create pins {} arcs {}]
     set start 0
     while {[regexp -indices -start $start {(?:^|\s)pin\("([^"]+)"\)\s*\{} $text match name_range]} {
