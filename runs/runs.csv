@@ -25,3 +25,5 @@ base-r13,2026-12-25,7793f19,"global route; detailed route stopped in its fourth 
 final-r9,2026-12-25,7793f19,global route (the same call as base-r13),40,0.72,0.0,5.04,0,,,,"repeated final-r8 exactly; not routed in detail"
 base-r14,2026-12-26,8b2f7e4,"sign-off run (make signoff-revision REV=base in a fresh clone, from run base-r13's stages to the tree)",40,3.7,0.0,2.2,0,0,17669,99217,"global route with M2 0.65 and M3 0.45: iterations 0 to 2 20-29% faster than base-r13 on the same machine; route clean after 7 iterations in 10,822 s at 12 threads, peak 44,888 MB; ECO 21 cells, 1 decap removed, 1,609 s, 27.0 GiB; SIGNOFF PASS ive_base 28 checks; clock slew 26.1 ps at TT, port skew 27.6 ps, drop 1.15%/1.24%, 109.32 mW; base revision only"
 final-r10,2026-12-26,8b2f7e4,global route (make global-route REV=final in the clone of base-r14),40,0.32,0.0,5.03,0,,,,"M2 demand 209,129 against 286,426 in final-r9; 81 hold buffers; decap 15,540 cells, 3,066 um2; not routed in detail"
+base-r15,2026-12-26,b7aa14f,"sign-off run (make signoff from a fresh clone of cebd43d, stopped after the tree for the reset budget and restarted at b7aa14f; later steps run in turn by the same targets at 84e05ed)",40,8.2,0.0,2.1,0,0,17636,99167,"reset pins gate their ports and posts (RTL change after the freeze); rst_n fall budget 50 ps after 100 ps missed by 26.6 ps at the tree (final); route clean in 6,557 s at 12 threads, peak 44,869 MB; ECO 16 cells, 3 decap removed, 665 s; SIGNOFF PASS ive_base 28 checks; clock slew 31.7 ps, port skew 20.9 ps, drop 1.43%/1.28%, 109.16 mW; own checks and self-tests pass (Liberty check after two script fixes)"
+final-r11,2026-12-26,b7aa14f,global route (the same call as base-r15); detailed route started after base-r15's sign-off target,40,0.02,0.0,5.03,0,,,,"placement -10.24 ps (q_ready), tree +0.64 ps; 64 hold buffers at global route; decap 15,524 cells, 3,062 um2; wire 979,172 um"

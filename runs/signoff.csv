@@ -5,19 +5,19 @@ ive_base,bench_latency_first_cycles,52
 ive_base,bench_latency_step_cycles,24
 ive_base,bench_stream_end_ns,49801.1
 ive_base,bench_stream_start_ns,38621.1
-ive_base,cell_area_um2,17525.7
+ive_base,cell_area_um2,17635.6
 ive_base,core_area_um2,46851.7
 ive_base,die_area_um2,48747.5
 ive_base,excepted_endpoints,1140
-ive_base,exceptions,8
-ive_base,hold_slack_ns,0.002241
-ive_base,max_delays_ns,1.111
+ive_base,exceptions,9
+ive_base,hold_slack_ns,0.002119
+ive_base,max_delays_ns,7.383
 ive_base,period_ns,1.111
-ive_base,power_mw,109.178
-ive_base,setup_slack_ns,0.013599
-ive_base,synth_cells,90110
+ive_base,power_mw,109.163
+ive_base,setup_slack_ns,0.008151
+ive_base,synth_cells,89880
 ive_base,timed_endpoints,94928
-ive_base,wire_length_um,769080
+ive_base,wire_length_um,758133
 ive_final,bench_cycles_per_quote,3.202
 ive_final,bench_iterations_per_quote,3.166
 ive_final,bench_latency_first_cycles,52
