@@ -167,3 +167,30 @@ Liberty check's self-test                PASS, 7 of 7 (after commit 5876f6c)
 The SRAM clock report gives advances of 30.4 to 47.1 ps early and 55.4 to 84.8 ps late, and a worst SRAM
 input hold of 10.6 ps at u_loop.u_rcpg.u_ram/addr_in[5]. The scan-enable report reads 23,192 enable pins,
 latest 2,423.7 ps at SS and earliest 149.2 ps at FF on clk. The sign-off target took 4,071 s in all.
+
+Final revision
+--------------
+
+The final revision's detailed route started at 19:08 UTC, after the base revision's sign-off target, at 12
+threads. Its peak reached 45,233 MB in the second iteration, with about 1 GB of the machine free. At 21:00
+UTC it was in its seventh iteration:
+
+=========== ============ ===============
+Iteration   Violations   base-r15
+=========== ============ ===============
+0           26,907       26,235
+1           2,926        2,751
+2           1,598        1,338
+3           79           52
+4           11           2
+5           9            2
+=========== ============ ===============
+
+Not run
+-------
+
+The final revision's ECO stage, finishing, sign-off run, hand-off views and own checks on the RTL with the
+reset fix; the pin comparison on the routed databases and abstracts (``make check-pins-routed``); the
+comparison of the routed netlists' results (``make compare-netlists``); ``make handoff-figures``;
+``signoff run --release``. The pins of both revisions come from the same floorplan script and matched on
+the placed databases in every earlier run, but were not compared here.

@@ -7,54 +7,60 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r14-route.png" width="360" alt="Routed base revision of run base-r14 (release 1.1's flow, base revision only): SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta">
+<img src="runs/images/base-r15-route.png" width="360" alt="Routed base revision of run base-r15 (release 1.1 with the reset fix, base revision): SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta">
 
-Both revisions are **signed off** in release 1.0 (commit 98581d7, runs base-r10 and final-r6). Release 1.1,
-a base-layer revision of both in the same outline and pins, adds spare cells for metal-only changes,
-decap, and an access corridor for the chip's monitor in the keep-out, with an abstract that opens them. It
-is **not made yet**: on the machine the project now runs on, which takes about twice as long as release
-1.0's, the one-call `make signoff` of both revisions needs 9.5 to 10 hours, more than a working session's eight. The base revision of release 1.1's flow passed
-sign-off on its own there: SIGNOFF PASS ive_base, 28 checks, in run base-r14; the final revision has not
-been routed on this flow (section Release 1.1).
+Both revisions are **signed off** in release 1.0 (commit 98581d7, runs base-r10 and final-r6). Release 1.1
+is a revision of both in the same outline and pins. It adds spare cells for metal-only changes, decap, and
+an access corridor for the chip's monitor in the keep-out, and it changes the RTL of both revisions after
+the freeze, so that each reset pin closes its ports from the first edge after it falls (the interface,
+section Resets). Release 1.0 does not have that change: its ports take up to three quotes, send up to
+three result words and pass ring bytes after a reset pin falls.
 
-The base revision's RTL is frozen at commit 107c782, and its outline is fixed (236.088 x 198.450 um
-core). The final revision adds superseded-quote retirement under the define `IVE_SUPERSEDE`
-(`designs/final.json`, `signoff/ive_final.toml`) in the same outline and pins.
+Release 1.1 is **not made yet**. Its base revision passed sign-off (SIGNOFF PASS ive_base, 28 checks, run
+base-r15) and the project's own checks. Its final revision has not been through sign-off on this RTL
+(run final-r11 was in its detailed route at hand-in), so the pin comparison and the comparison of the routed netlists'
+results have not run either (section Release 1.1).
+
+The RTL was frozen at commit 107c782 and changed once since, in both revisions, for the reset pins (commit
+cebd43d). The outline is fixed (236.088 x 198.450 um core). The final revision adds superseded-quote
+retirement under the define `IVE_SUPERSEDE` (`designs/final.json`, `signoff/ive_final.toml`) in the same
+outline and pins.
 
 ## Targets and results
 
-Each figure names its run. Runs base-r10 and final-r6 are `make signoff` of both revisions from a fresh
-clone of commit c1bde56, finished by hand after an interruption (runs/base-r10.rst); the final revision's
-databases are the same bytes as those of run final-r5 (runs/final-r5.rst), made from a clean clone of
-commit bea8087, whose stage inputs are the same. Run base-r8 is the base revision on the clock tree stage
-before commit bea8087 (runs/base-r8.rst), and base-r7 its global route (runs/base-r7.rst).
+Each figure names its run. The base revision's figures are those of release 1.1's RTL, from run base-r15:
+`make signoff` of both revisions from a fresh clone of commit b7aa14f, its later steps run in turn by the
+same targets (runs/base-r15.rst). The final revision's figures are still those of release 1.0's RTL, from
+run final-r6, before the reset fix (runs/base-r10.rst); the final revision of release 1.1's RTL reached
+global route in run final-r11.
 
-| Target | Specification | Base revision | Final revision | Run |
+| Target | Specification | Base revision | Final revision (release 1.0) | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks | base-r10, final-r6 |
-| Setup, routed | slack >= 0 in func and shift, SS | +13.6 ps | +24.1 ps | base-r10, final-r6 |
-| Hold, routed | slack >= 0 at SS, TT and FF | +2.2 ps (FF) | +2.2 ps (FF) | base-r10, final-r6 |
-| Signal slew | at most 0.32 ns | pass, worst 0.316 ns | pass, worst 0.319 ns | base-r10, final-r6 |
-| Clock-pin slew at TT | at most 60 ps | 31.2 ps | 38.0 ps (102.8 ps in final-r4) | base-r10, final-r6 |
-| Port skew at the port registers | at most 5% of the period (55.6 ps) | 33.7 ps (worst corner) | 43.0 ps (62.7 ps in final-r4) | base-r10, final-r6 |
-| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r10, final-r6 |
-| Pins | the final revision's equal the base's | | 253 pins equal on the routed databases and the LEF abstracts | base-r10 and final-r6, `make check-pins-routed` |
-| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r10, final-r6, bench `+test=workload` |
-| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r10, final-r6 |
-| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r10, final-r6, bench `+test=latency` |
-| Power and energy, workload at TT | | 109.18 mW, 397 pJ a quote | 109.82 mW, 391 pJ a quote | base-r10, final-r6 |
-| Static drop | at most 3% per rail | 1.33% (VDD), 1.26% (VSS) | 1.32%, 1.22% | base-r10, final-r6 |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r10, final-r6 |
-| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r10, final-r6 |
-| Equal results | the final's results equal the base's on every quote not superseded | | 13,210 of 14,525 equal, 1,315 superseded within the window, 0 mismatches, on the RTL and on the routed netlists | `make compare-revisions` at commit 3d3b063; `make compare-netlists` on base-r10's and final-r6's routed netlists |
-| Cells | about 48,000 placed (plan) | 90,110 synthesized, 98,056 routed | 90,938 synthesized, 99,189 routed | base-r10, final-r6 |
-| Utilization | 50% at placement (final about 54%) | 49.6% (16,406 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r10, final-r6, floorplan check |
-| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r10, final-r6, floorplan check |
-| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r10, final-r6, `scripts/scan_shift.py` |
-| Reset from an unknown state | no control output unknown | none in 6 runs | none in 6 runs | base-r10, final-r6, `scripts/xcheck.py` |
-| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r10, final-r6, `scripts/check_liberty.py` |
-| SLVT share | at most 25% | 0.4% of routed cells | 0.4% | base-r10, final-r6 |
-| Global route | no overflow | 0 overflow, 24.58% of resources | 0 overflow, 25.64% | base-r10, final-r6 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks; not yet signed off on release 1.1's RTL | base-r15, final-r6 |
+| Setup, routed | slack >= 0 in func and shift, SS | +8.2 ps | +24.1 ps | base-r15, final-r6 |
+| Hold, routed | slack >= 0 at SS, TT and FF | +2.1 ps (FF) | +2.2 ps (FF) | base-r15, final-r6 |
+| Signal slew | at most 0.32 ns | pass, worst 0.301 ns | pass, worst 0.319 ns | base-r15, final-r6 |
+| Clock-pin slew at TT | at most 60 ps | 31.7 ps | 38.0 ps | base-r15, final-r6 |
+| Port skew at the port registers | at most 5% of the period (55.6 ps) | 20.9 ps (worst corner) | 43.0 ps | base-r15, final-r6 |
+| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r15, final-r6 |
+| Reset pins | no transfer at an edge with a reset pin low | every bench run and the four-state check judge each such edge; `+test=reset_edge` passes | fails before the fix (release 1.0) | bench at commit 84e05ed, base-r15 |
+| Pins | the final revision's equal the base's | | not compared on release 1.1's layout | |
+| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r15, final-r6, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r15, final-r6 |
+| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r15, final-r6, bench `+test=latency` |
+| Power and energy, workload at TT | | 109.16 mW, 397 pJ a quote | 109.82 mW, 391 pJ a quote | base-r15, final-r6 |
+| Static drop | at most 3% per rail | 1.43% (VDD), 1.28% (VSS) | 1.32%, 1.22% | base-r15, final-r6 |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.59% and 99.52%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r15, final-r6 |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r15, final-r6 |
+| Equal results | the final's results equal the base's on every quote not superseded | | RTL: 13,246 of 14,561 equal, 1,315 superseded within the window, 0 mismatches; routed netlists of release 1.1 not compared | `make compare-revisions` at commit 84e05ed |
+| Cells | about 48,000 placed (plan) | 89,880 synthesized, 99,167 routed | 90,938 synthesized, 99,189 routed | base-r15, final-r6 |
+| Utilization | 50% at placement (final about 54%) | 49.9% (16,521 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r15, final-r6, floorplan check |
+| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r15, final-r6, floorplan check |
+| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r15, final-r6, `scripts/scan_shift.py` |
+| Reset from an unknown state | no control output unknown, no transfer with a reset pin low | none in 6 runs | none in 6 runs (release 1.0's looser check) | base-r15, final-r6, `scripts/xcheck.py` |
+| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r15, final-r6, `scripts/check_liberty.py` |
+| SLVT share | at most 25% | 0.4% of routed cells | 0.4% | base-r15, final-r6 |
+| Global route | no overflow | 0 overflow, 26.28% of resources | 0 overflow, 25.64% (final-r11: 0, 27.04%) | base-r15, final-r6 |
 | Slots | 40 to 64 | 40 | 40 | base-r4 |
 | Sigma accuracy | stated in the specification | 1.6e-3 worst relative over the domain (1.571e-3 the largest seen in 9 million quotes; 5.25e-4 in the 2,000-quote sample), on converged quotes | same model | `model/ive_accuracy.py` (specification, section Accuracy) |
 
@@ -120,7 +126,7 @@ from a fresh clone.
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 98581d7 | base-r10, final-r6 (runs/base-r10.rst) | SIGNOFF PASS ive_base and ive_final, 27 checks each; `--release` 28 each |
-| 1.1 | not made yet | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst); base-r14, final-r10 (runs/base-r14.rst) | base-r11: SIGNOFF FAIL on grid and ir (spare supplies, since fixed), 27 passed; base-r13: stopped in the base revision's detailed route; base-r14 (commit 8b2f7e4): SIGNOFF PASS ive_base, 28 passed, base revision alone, not in one call; the rest to global route only |
+| 1.1 | not made yet | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst); base-r14, final-r10 (runs/base-r14.rst); base-r15, final-r11 (runs/base-r15.rst) | base-r14 (commit 8b2f7e4, before the reset fix): SIGNOFF PASS ive_base, 28 passed; base-r15 (commits b7aa14f to 84e05ed, with the reset fix): SIGNOFF PASS ive_base, 28 passed, own checks and self-tests pass; final-r11: global route, then detailed route, in its seventh iteration with 9 violations at hand-in |
 
 ## Release 1.0
 
@@ -159,8 +165,14 @@ on every layer, so the chip must cut it out by hand.
 
 ## Release 1.1
 
-Release 1.1 keeps the RTL of both revisions (the base's RTL freeze and the final's define stand), the
-outline and the pins, and changes the layout and the hand-off:
+Release 1.1 keeps the outline and the pins, changes the RTL of both revisions once for the reset pins, and
+changes the layout and the hand-off:
+
+- Reset pins (the interface, section Resets): each pin closes its ports from the first edge after it
+  falls. rst_n gates q_ready, r_valid and the core's taking of a ring access, and ring_rst_n gates
+  ring_out_valid and the node's post, with their falls timed to their clocks (50 ps and 4 ns). The bench
+  and the four-state check judge every edge at which a pin is low, and `+test=reset_edge` drops each pin
+  just after an edge with transfers waiting.
 
 - Spare cells (the specification, section Spare cells): 68 clusters of gates and two scan flops each,
   1,292 cells and 157 um2 on the base revision, with every row site within 40 um of a spare of each kind
@@ -221,29 +233,46 @@ passed (the lock among them): setup +3.7 ps at SS, hold +2.2 ps at FF, clock sle
 supplies, which failed grid and ir in run base-r11, are joined. The final revision went to global route on
 this flow (run final-r10: setup +0.32 ps, hold +5.03 ps, no overflow).
 
+Runs base-r15 and final-r11 (runs/base-r15.rst) build both revisions again on the RTL with the reset fix,
+from a fresh clone, on a machine that routed about 1.65 times as fast as that of run base-r14. With a
+100 ps budget for rst_n's fall, the path from rst_n on the south edge to r_valid on the east edge missed by
+26.6 ps after the tree stage's repair in the final revision, since most of it is wire across the block;
+the budget is 50 ps. The base revision then routed clean in 6,557 s (router peak 44,869 MB), its ECO stage
+changed 16 cells and removed 3 decap cells, and sign-off gave SIGNOFF PASS ive_base with 28 checks passed:
+setup +8.2 ps at SS, hold +2.1 ps at FF, clock slew 31.7 ps at TT, port skew 20.9 ps, static drop 1.43% on
+VDD and 1.28% on VSS, 109.16 mW, 99,167 placed cells. The own checks and their self-tests passed on it: scan shift through all 16 chains, the four-state check on the RTL and the routed netlist (6 runs), the floorplan check placed and routed, the Liberty check (6 of 6 views) and the abstract check. The Liberty check and its self-test passed only after two fixes of the script, which the reset arcs had exposed (runs/base-r15.rst, section Own checks). The final revision ended global route
+with setup +0.02 ps and hold +5.03 ps and no overflow. Its detailed route started after the base revision's sign-off target and was in its seventh iteration at hand-in (violations 26,907, 2,926, 1,598, 79, 11 and 9 after the first six), so its ECO stage and sign-off have not run.
+
 ## Open points
 
-- Release 1.1 is not made. The machine that the project now runs on takes about twice as long as the
-  one of release 1.0 (runs/base-r13.rst, section Processor speed). Even with the faster route of run
-  base-r14, the one-call `make signoff` needs 9.5 to 10 hours there (runs/base-r14.rst, section Whole call), more than a working
-  session's eight. On a machine like release 1.0's it would take about 5 hours. Next: the one-call run on
-  such a machine, then `make handoff-figures` for the integration notes, whose figures still come from
-  release 1.0.
+- Release 1.1 is not made. The final revision on the RTL with the reset fix has not been through its
+  detailed route, ECO stage and sign-off (run final-r11 was in its detailed route at hand-in), and neither have the pin comparison
+  on the routed databases, `make compare-netlists` and `make handoff-figures` for the integration notes,
+  whose figures still come from release 1.0. Next: `make signoff` from a fresh clone, or on a build that
+  holds run final-r11's databases, `make signoff-final`, `make check-pins-routed` and
+  `make compare-netlists`.
+- rst_n must fall within 50 ps of a rising edge of clk, counted from the mean clock arrival at the port
+  registers, for q_ready and r_valid to close at the next edge; a later fall closes them an edge later.
+  The budget is set by the path from rst_n on the south edge to r_valid on the east edge, which the fixed
+  pins make about 450 ps long, so the chip has little room for wire ahead of the pin.
+- The reset pins' gates are listed to sign-off's crossing check as their own crossings, taken on their
+  written reason and not verified structurally. A flop that samples a fall while it changes is cleared by
+  the synchronized reset two edges later; nothing checks that beyond the bench and the four-state check.
+- Some bench programs drop a reset exactly on a clk edge (`+test=reset_core`, step 0, delay 0). They pass
+  because the simulator orders the testbench's write before the design's sampling there, which the runs
+  rely on.
+- In the accuracy run's densest region (T 0.05 to 0.08, σ 0.08 to 0.1, \|k\| near its bound), 5 to 9 quotes
+  in a million end at the pass limit of 12 instead of converging; their σ is not compared.
+
 - The resistance-aware global route moves clock wire from M5 to M6 and M7 and takes about twice as long
   (129 to 208 s alone, 312 and 476 s with both revisions side by side). Its effect on the clock skew and
   the port registers' offsets after routing is not known yet.
-- `make signoff` in its present order has run end to end only in release 1.0's form. In run base-r13 its
-  stages to global route took 40 minutes, with at most 3.5 GiB a stage, and the base revision's route
-  held 43,709 MB at most in its first three iterations; in run base-r14 the route peaked at 44,888 MB,
-  with about 3.5 GB of the machine free. The router needs 43 to 45 GB of the machine's 47 GiB whatever its
+- `make signoff` in its present order has run end to end only in release 1.0's form. In run base-r15 its
+  stages to global route ran in one call, and the rest was run target by target in the same order, but
+  with the base revision's sign-off target ahead of the final revision's route, so that one revision was
+  signed off within the session. The router needs 43 to 45 GB of the machine's 47 GiB whatever its
   allocator (runs/base-r11.rst), so nothing over about 2 GB may run beside a route. Once both ECO stages
   have passed, each revision's heavy steps take a lock of their own, which has not run yet.
-- Run base-r14 was the first routed netlist with spares and decap to reach the own checks, and two of
-  them failed on it: the scan-shift check counted the 136 spare flops as chain flops, and the four-state
-  check's gate build did not drop the decap cells, which have no Liberty view. Both scripts are fixed;
-  the scan-shift check and its self-test then passed on that netlist, as did the Liberty check. The
-  four-state check's gate run and the self-tests of the four-state and Liberty checks have not yet
-  passed on a routed netlist of release 1.1's flow (runs/base-r14.rst, section Own checks).
 - The global route holds back 0.65 of M2 and 0.45 of M3 since run base-r14. Its effect on the route time
   was measured on the base revision only, against run base-r13 on the same machine; the final revision's
   route on these guides has not run.
