@@ -192,5 +192,5 @@ Not run
 The final revision's ECO stage, finishing, sign-off run, hand-off views and own checks on the RTL with the
 reset fix; the pin comparison on the routed databases and abstracts (``make check-pins-routed``); the
 comparison of the routed netlists' results (``make compare-netlists``); ``make handoff-figures``;
-``signoff run --release``. The pins of both revisions come from the same floorplan script and matched on
-the placed databases in every earlier run, but were not compared here.
+``signoff run --release``. The pin comparison on the placed databases (``make check-pins``) is part of
+``make ci``.
