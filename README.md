@@ -258,6 +258,9 @@ with setup +0.02 ps and hold +5.03 ps and no overflow. Its detailed route starte
 - The reset pins' gates are listed to sign-off's crossing check as their own crossings, taken on their
   written reason and not verified structurally. A flop that samples a fall while it changes is cleared by
   the synchronized reset two edges later; nothing checks that beyond the bench and the four-state check.
+- The Liberty views hold combinational arcs from rst_n to q_ready and r_valid and from ring_rst_n to
+  ring_out_valid, and setup and hold arcs for rst_n. `scripts/check_liberty.py` cuts the reset pins' paths
+  to measure the clock arcs and does not judge those arcs against the layout.
 - Some bench programs drop a reset exactly on a clk edge (`+test=reset_core`, step 0, delay 0). They pass
   because the simulator orders the testbench's write before the design's sampling there, which the runs
   rely on.
