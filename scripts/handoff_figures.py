@@ -801,7 +801,7 @@ def gather(build, runs):
         for mode in modes:
             row = [clock, mode]
             skew = [clock, mode]
-            counts, limits = set(), set()
+            counts, limits = {}, set()
             for revision in REVISIONS:
                 worst = None
                 for corner in corners:
@@ -815,16 +815,22 @@ def gather(build, runs):
                         r"registers over", text, f"port registers of {clock}")
                     need(abs(float(mean) - row_value) < 0.001, f"port registers of {clock}",
                          f"mean {mean} against clock_arrival {row_value:.4f}")
-                    counts.add(int(count))
+                    counts.setdefault(revision, set()).add(int(count))
                     limits.add(float(limit))
                     if worst is None or float(value) > worst[0]:
                         worst = (float(value), corner, int(over))
                 skew.append(f"{1000 * worst[0]:.1f} ({worst[1]})")
                 skew.append(str(worst[2]))
             arrival_rows.append(row)
-            need(len(counts) == 1 and len(limits) == 1, f"port registers of {clock}",
-                 "the revisions count other registers or limits")
-            skew_rows.append(skew[:2] + [str(counts.pop()), f"{1000 * limits.pop():.1f}"] + skew[2:])
+            # the count may differ between the revisions, since the registers that end the scan chains at
+            # scan_out are port registers too and the chains are stitched by placement; within a revision
+            # every corner must count the same registers
+            need(all(len(found) == 1 for found in counts.values()) and len(limits) == 1,
+                 f"port registers of {clock}", "the corners count other registers, or the revisions other limits")
+            per_revision = [next(iter(counts[revision])) for revision in REVISIONS]
+            count_text = (str(per_revision[0]) if len(set(per_revision)) == 1
+                          else " / ".join(f"{n} ({runs[r]})" for n, r in zip(per_revision, REVISIONS)))
+            skew_rows.append(skew[:2] + [count_text, f"{1000 * limits.pop():.1f}"] + skew[2:])
     header = ["Clock", "Mode"] + [f"{corner} {runs[revision]}" for revision in REVISIONS for corner in corners]
     out.append(("Clock arrival", part("clock arrival", table(header, arrival_rows),
                                       "The mean clock arrival at the port registers is in ns, as sign-off measures "
