@@ -27,3 +27,5 @@ base-r14,2026-12-26,8b2f7e4,"sign-off run (make signoff-revision REV=base in a f
 final-r10,2026-12-26,8b2f7e4,global route (make global-route REV=final in the clone of base-r14),40,0.32,0.0,5.03,0,,,,"M2 demand 209,129 against 286,426 in final-r9; 81 hold buffers; decap 15,540 cells, 3,066 um2; not routed in detail"
 base-r15,2026-12-26,b7aa14f,"sign-off run (make signoff from a fresh clone of cebd43d, stopped after the tree for the reset budget and restarted at b7aa14f; later steps run in turn by the same targets at 84e05ed)",40,8.2,0.0,2.1,0,0,17636,99167,"reset pins gate their ports and posts (RTL change after the freeze); rst_n fall budget 50 ps after 100 ps missed by 26.6 ps at the tree (final); route clean in 6,557 s at 12 threads, peak 44,869 MB; ECO 16 cells, 3 decap removed, 665 s; SIGNOFF PASS ive_base 28 checks; clock slew 31.7 ps, port skew 20.9 ps, drop 1.43%/1.28%, 109.16 mW; own checks and self-tests pass (Liberty check after two script fixes)"
 final-r11,2026-12-26,b7aa14f,global route (the same call as base-r15); detailed route started after base-r15's sign-off target,40,0.02,0.0,5.03,0,,,,"placement -10.24 ps (q_ready), tree +0.64 ps; 64 hold buffers at global route; decap 15,524 cells, 3,062 um2; wire 979,172 um"
+final-r12,2026-12-27,d364489,"sign-off run (the targets of make signoff from a fresh clone, in turn from one script, final revision first)",40,22.3,0.0,1.9,0,0,17810,100318,"route clean after 9 iterations in 8,149 s at 12 threads, peak 46,646 MB; ECO 15 cells, 833 s; SIGNOFF PASS ive_final 28 checks; clock slew 29.0 ps, port skew 26.9 ps, drop 1.26%/1.29%, 109.63 mW; own checks and self-tests pass; check-pins-routed PASS 253 pins"
+base-r16,2026-12-27,d364489,"sign-off run (the same script as final-r12)",40,8.2,0.0,2.1,0,0,17636,99167,"every figure through the ECO stage equal to base-r15; route clean after 7 iterations in 6,805 s; SIGNOFF PASS ive_base 28 checks, every recorded figure equal to base-r15; compare-netlists PASS 13246 equal 1315 superseded 0 mismatch"

@@ -24,16 +24,16 @@ ive_final,bench_latency_first_cycles,52
 ive_final,bench_latency_step_cycles,24
 ive_final,bench_stream_end_ns,49550
 ive_final,bench_stream_start_ns,38621.1
-ive_final,cell_area_um2,17714.5
+ive_final,cell_area_um2,17810.5
 ive_final,core_area_um2,46851.7
 ive_final,die_area_um2,48747.5
 ive_final,excepted_endpoints,1140
-ive_final,exceptions,8
-ive_final,hold_slack_ns,0.002199
-ive_final,max_delays_ns,1.111
+ive_final,exceptions,9
+ive_final,hold_slack_ns,0.001942
+ive_final,max_delays_ns,7.383
 ive_final,period_ns,1.111
-ive_final,power_mw,109.818
-ive_final,setup_slack_ns,0.024125
-ive_final,synth_cells,90938
+ive_final,power_mw,109.629
+ive_final,setup_slack_ns,0.022349
+ive_final,synth_cells,91062
 ive_final,timed_endpoints,95252
-ive_final,wire_length_um,800605
+ive_final,wire_length_um,781253

@@ -7,7 +7,7 @@ Results leave on a second 96-bit link, out of order, tagged with the quote's seq
 strike contexts and limits are loaded over an 8-bit register ring. The block is one flat ASAP7
 partition clocked at 900 MHz at the slow corner, with 12 SRAMs, and the chip carries four copies.
 
-<img src="runs/images/base-r15-route.png" width="360" alt="Routed base revision of run base-r15 (release 1.1 with the reset fix, base revision): SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta">
+<img src="runs/images/base-r15-route.png" width="360" alt="Routed base revision of run base-r15 (release 1.1, base revision): SRAMs in orange, flops in blue, spare clusters in green, decap in pale green, the keep-out in red and the monitor corridor in magenta"> <img src="runs/images/final-r12-route.png" width="360" alt="Routed final revision of run final-r12 (release 1.1, final revision), in the same colours">
 
 Both revisions are **signed off** in release 1.0 (commit 98581d7, runs base-r10 and final-r6). Release 1.1
 is a revision of both in the same outline and pins. It adds spare cells for metal-only changes, decap, and
@@ -16,10 +16,11 @@ the freeze, so that each reset pin closes its ports from the first edge after it
 section Resets). Release 1.0 does not have that change: its ports take up to three quotes, send up to
 three result words and pass ring bytes after a reset pin falls.
 
-Release 1.1 is **not made yet**. Its base revision passed sign-off (SIGNOFF PASS ive_base, 28 checks, run
-base-r15) and the project's own checks. Its final revision has not been through sign-off on this RTL
-(run final-r11 was in its detailed route at hand-in), so the pin comparison and the comparison of the routed netlists'
-results have not run either (section Release 1.1).
+Release 1.1 is commit d364489. Runs base-r16 and final-r12 built both revisions from a fresh clone of it
+(runs/base-r16.rst): SIGNOFF PASS ive_base and SIGNOFF PASS ive_final, 28 checks each, and on the final
+revision the project's own checks and their self-tests, on the base revision the own checks. The two
+revisions' pins are equal on their routed databases and abstracts, and their routed netlists' results
+agree on every quote that the final revision does not supersede (section Release 1.1).
 
 The RTL was frozen at commit 107c782 and changed once since, in both revisions, for the reset pins (commit
 cebd43d). The outline is fixed (236.088 x 198.450 um core). The final revision adds superseded-quote
@@ -28,39 +29,37 @@ outline and pins.
 
 ## Targets and results
 
-Each figure names its run. The base revision's figures are those of release 1.1's RTL, from run base-r15:
-`make signoff` of both revisions from a fresh clone of commit b7aa14f, its later steps run in turn by the
-same targets (runs/base-r15.rst). The final revision's figures are still those of release 1.0's RTL, from
-run final-r6, before the reset fix (runs/base-r10.rst); the final revision of release 1.1's RTL reached
-global route in run final-r11.
+Each figure names its run. The figures are those of release 1.1, from runs base-r16 and final-r12 (runs/base-r16.rst):
+the targets of `make signoff` on a fresh clone of commit d364489, run in turn by one script. Run base-r16
+repeated run base-r15's figures (runs/base-r15.rst).
 
-| Target | Specification | Base revision | Final revision (release 1.0) | Run |
+| Target | Specification | Base revision | Final revision | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks; not yet signed off on release 1.1's RTL | base-r15, final-r6 |
-| Setup, routed | slack >= 0 in func and shift, SS | +8.2 ps | +24.1 ps | base-r15, final-r6 |
-| Hold, routed | slack >= 0 at SS, TT and FF | +2.1 ps (FF) | +2.2 ps (FF) | base-r15, final-r6 |
-| Signal slew | at most 0.32 ns | pass, worst 0.301 ns | pass, worst 0.319 ns | base-r15, final-r6 |
-| Clock-pin slew at TT | at most 60 ps | 31.7 ps | 38.0 ps | base-r15, final-r6 |
-| Port skew at the port registers | at most 5% of the period (55.6 ps) | 20.9 ps (worst corner) | 43.0 ps | base-r15, final-r6 |
-| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r15, final-r6 |
-| Reset pins | no transfer at an edge with a reset pin low | every bench run and the four-state check judge each such edge; `+test=reset_edge` passes | fails before the fix (release 1.0) | bench at commit 84e05ed, base-r15 |
-| Pins | the final revision's equal the base's | | not compared on release 1.1's layout | |
-| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r15, final-r6, bench `+test=workload` |
-| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r15, final-r6 |
-| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r15, final-r6, bench `+test=latency` |
-| Power and energy, workload at TT | | 109.16 mW, 397 pJ a quote | 109.82 mW, 391 pJ a quote | base-r15, final-r6 |
-| Static drop | at most 3% per rail | 1.43% (VDD), 1.28% (VSS) | 1.32%, 1.22% | base-r15, final-r6 |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.59% and 99.52%; 29 of 30 and 19 of 20 | pass; 99.6% and 99.5%; 29 of 30 and 19 of 20 | base-r15, final-r6 |
-| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r15, final-r6 |
-| Equal results | the final's results equal the base's on every quote not superseded | | RTL: 13,246 of 14,561 equal, 1,315 superseded within the window, 0 mismatches; routed netlists of release 1.1 not compared | `make compare-revisions` at commit 84e05ed |
-| Cells | about 48,000 placed (plan) | 89,880 synthesized, 99,167 routed | 90,938 synthesized, 99,189 routed | base-r15, final-r6 |
-| Utilization | 50% at placement (final about 54%) | 49.9% (16,521 um2 of cells over 33,105 um2 of rows) | 50.1% (16,570 um2) | base-r15, final-r6, floorplan check |
-| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r15, final-r6, floorplan check |
-| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r15, final-r6, `scripts/scan_shift.py` |
-| Reset from an unknown state | no control output unknown, no transfer with a reset pin low | none in 6 runs | none in 6 runs (release 1.0's looser check) | base-r15, final-r6, `scripts/xcheck.py` |
-| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r15, final-r6, `scripts/check_liberty.py` |
-| SLVT share | at most 25% | 0.4% of routed cells | 0.4% | base-r15, final-r6 |
-| Global route | no overflow | 0 overflow, 26.28% of resources | 0 overflow, 25.64% (final-r11: 0, 27.04%) | base-r15, final-r6 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | base-r16, final-r12 |
+| Setup, routed | slack >= 0 in func and shift, SS | +8.2 ps | +22.3 ps | base-r16, final-r12 |
+| Hold, routed | slack >= 0 at SS, TT and FF | +2.1 ps (FF) | +1.9 ps (FF) | base-r16, final-r12 |
+| Signal slew | at most 0.32 ns | pass, worst 0.301 ns | pass, worst 0.318 ns | base-r16, final-r12 |
+| Clock-pin slew at TT | at most 60 ps | 31.7 ps | 29.0 ps | base-r16, final-r12 |
+| Port skew at the port registers | at most 5% of the period (55.6 ps) | 20.9 ps (worst corner) | 26.9 ps (SS) | base-r16, final-r12 |
+| Detailed route, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | same | base-r16, final-r12 |
+| Reset pins | no transfer at an edge with a reset pin low | every bench run and the four-state check judge each such edge; `+test=reset_edge` passes | same | base-r16, final-r12 |
+| Pins | the final revision's equal the base's | | 253 pins equal on the routed DEFs and abstracts | base-r16, final-r12, `make check-pins-routed` |
+| Throughput | at most 4.0 cycles a quote | 3.276 | 3.202, 156 of 3,072 quotes superseded | base-r16, final-r12, bench `+test=workload` |
+| Passes a quote | about three (at least 2.7) | 3.243 | 3.166 | base-r16, final-r12 |
+| Latency, one pass and each further pass | at most 60 and 30 cycles | 52 and 24 | 52 and 24 | base-r16, final-r12, bench `+test=latency` |
+| Power and energy, workload at TT | | 109.16 mW, 397 pJ a quote | 109.63 mW, 390 pJ a quote | base-r16, final-r12 |
+| Static drop | at most 3% per rail | 1.43% (VDD), 1.28% (VSS) | 1.26%, 1.29% | base-r16, final-r12 |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.59% and 99.52%; 29 of 30 and 19 of 20 | pass; 99.59% and 99.53%; 29 of 30 and 20 of 20 | base-r16, final-r12 |
+| Netlists | bench on both netlists, equivalence, RTL match, structure, crossings | pass | pass | base-r16, final-r12 |
+| Equal results | the final's results equal the base's on every quote not superseded | | routed netlists: 13,246 of 14,561 results equal, 1,315 superseded within the window, 0 mismatches (the RTL gives the same counts) | base-r16, final-r12, `make compare-netlists` |
+| Cells | about 48,000 placed (plan) | 89,880 synthesized, 99,167 routed | 91,062 synthesized, 100,318 routed | base-r16, final-r12 |
+| Utilization | 50% at placement (final about 54%) | 49.9% (16,521 um2 of cells over 33,105 um2 of rows) | 50.5% (16,717 um2) | base-r16, final-r12, floorplan check |
+| Aspect, keep-out, pin sides, macro orientation | as specified | pass, placed and routed | pass, placed and routed | base-r16, final-r12, floorplan check |
+| Scan | 16 chains, each shifts | all 16 shift in the routed netlist | all 16 shift | base-r16, final-r12, `scripts/scan_shift.py` |
+| Reset from an unknown state | no control output unknown, no transfer with a reset pin low | none in 6 runs | none in 6 runs | base-r16, final-r12, `scripts/xcheck.py` |
+| Liberty views against the layout | within 2 ps or 1% | 6 of 6 views | 6 of 6 views | base-r16, final-r12, `scripts/check_liberty.py` |
+| SLVT share | at most 25% | 0.4% of routed cells | 0.4% | base-r16, final-r12 |
+| Global route | no overflow | 0 overflow, 26.28% of resources | 0 overflow, 27.04% | base-r16, final-r12 |
 | Slots | 40 to 64 | 40 | 40 | base-r4 |
 | Sigma accuracy | stated in the specification | 1.6e-3 worst relative over the domain (1.571e-3 the largest seen in 9 million quotes; 5.25e-4 in the 2,000-quote sample), on converged quotes | same model | `model/ive_accuracy.py` (specification, section Accuracy) |
 
@@ -126,7 +125,7 @@ from a fresh clone.
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 98581d7 | base-r10, final-r6 (runs/base-r10.rst) | SIGNOFF PASS ive_base and ive_final, 27 checks each; `--release` 28 each |
-| 1.1 | not made yet | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst); base-r14, final-r10 (runs/base-r14.rst); base-r15, final-r11 (runs/base-r15.rst) | base-r14 (commit 8b2f7e4, before the reset fix): SIGNOFF PASS ive_base, 28 passed; base-r15 (commits b7aa14f to 84e05ed, with the reset fix): SIGNOFF PASS ive_base, 28 passed, own checks and self-tests pass; final-r11: global route, then detailed route, in its seventh iteration with 9 violations at hand-in |
+| 1.1 | d364489 | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst); base-r14, final-r10 (runs/base-r14.rst); base-r15, final-r11 (runs/base-r15.rst); base-r16, final-r12 (runs/base-r16.rst) | base-r16 and final-r12 (commit d364489): SIGNOFF PASS ive_base and ive_final, 28 passed each; final revision's own checks and self-tests pass; pins equal on the routed databases and abstracts; routed netlists' results compared (COMPARE PASS, 0 mismatches). own checks of both revisions pass; base revision's self-tests: base-r15 (commits b7aa14f to 84e05ed, the same flow inputs) |
 
 ## Release 1.0
 
@@ -241,16 +240,30 @@ the budget is 50 ps. The base revision then routed clean in 6,557 s (router peak
 changed 16 cells and removed 3 decap cells, and sign-off gave SIGNOFF PASS ive_base with 28 checks passed:
 setup +8.2 ps at SS, hold +2.1 ps at FF, clock slew 31.7 ps at TT, port skew 20.9 ps, static drop 1.43% on
 VDD and 1.28% on VSS, 109.16 mW, 99,167 placed cells. The own checks and their self-tests passed on it: scan shift through all 16 chains, the four-state check on the RTL and the routed netlist (6 runs), the floorplan check placed and routed, the Liberty check (6 of 6 views) and the abstract check. The Liberty check and its self-test passed only after two fixes of the script, which the reset arcs had exposed (runs/base-r15.rst, section Own checks). The final revision ended global route
-with setup +0.02 ps and hold +5.03 ps and no overflow. Its detailed route started after the base revision's sign-off target and was in its seventh iteration at hand-in (violations 26,907, 2,926, 1,598, 79, 11 and 9 after the first six), so its ECO stage and sign-off have not run.
+with setup +0.02 ps and hold +5.03 ps and no overflow; that build was lost with its session before the
+final revision's detailed route had ended.
+
+Runs base-r16 and final-r12 (runs/base-r16.rst) are release 1.1: the targets of `make signoff` on a fresh
+clone of commit d364489, whose flow inputs are those of runs base-r15 and final-r11, run in turn from one
+script with the final revision first. Every figure through global route, the base revision's route
+(clean after seven iterations with the same violation counts, in 6,805 s) and its ECO stage (setup
++8.15 ps, hold +2.12 ps) repeated run base-r15. The final revision routed clean after nine iterations in 8,149 s at 12 threads (router peak
+46,646 MB), and its ECO stage resized or added 15 cells. Sign-off gave SIGNOFF PASS ive_final with 28
+checks passed: setup +22.3 ps at SS, hold +1.9 ps at FF, clock slew 29.0 ps at TT, port skew 26.9 ps,
+static drop 1.26% on VDD and 1.29% on VSS, 109.63 mW, 100,318 placed cells; and SIGNOFF PASS ive_base with
+28 checks passed, every figure equal to run base-r15's (setup +8.2 ps, hold +2.1 ps, 109.16 mW). On the final revision the own checks and their self-tests passed:
+scan shift through all 16 chains, the four-state check on the RTL and the routed netlist (6 runs), the
+floorplan check placed (utilization 50.5%) and routed, the Liberty check (6 of 6 views) and the abstract
+check. The routed DEFs and abstracts of the two revisions give the same 253 pins, and
+`make compare-netlists` ran every bench test on both routed netlists: 13,246 of 14,561 results equal,
+1,315 superseded within the window, no mismatch (COMPARE PASS). The base revision's own checks passed on this
+build too (scan shift, four-state check, floorplan check placed and routed, Liberty check, abstract check);
+its self-tests ran on run base-r15 only.
 
 ## Open points
 
-- Release 1.1 is not made. The final revision on the RTL with the reset fix has not been through its
-  detailed route, ECO stage and sign-off (run final-r11 was in its detailed route at hand-in), and neither have the pin comparison
-  on the routed databases, `make compare-netlists` and `make handoff-figures` for the integration notes,
-  whose figures still come from release 1.0. Next: `make signoff` from a fresh clone, or on a build that
-  holds run final-r11's databases, `make signoff-final`, `make check-pins-routed` and
-  `make compare-netlists`.
+- The base revision's self-tests of the own checks ran on run base-r15, not on run base-r16; the final
+  revision's ran on final-r12. `signoff run --release` has not run on release 1.1.
 - rst_n must fall within 50 ps of a rising edge of clk, counted from the mean clock arrival at the port
   registers, for q_ready and r_valid to close at the next edge; a later fall closes them an edge later.
   The budget is set by the path from rst_n on the south edge to r_valid on the east edge, which the fixed
@@ -270,15 +283,14 @@ with setup +0.02 ps and hold +5.03 ps and no overflow. Its detailed route starte
 - The resistance-aware global route moves clock wire from M5 to M6 and M7 and takes about twice as long
   (129 to 208 s alone, 312 and 476 s with both revisions side by side). Its effect on the clock skew and
   the port registers' offsets after routing is not known yet.
-- `make signoff` in its present order has run end to end only in release 1.0's form. In run base-r15 its
-  stages to global route ran in one call, and the rest was run target by target in the same order, but
-  with the base revision's sign-off target ahead of the final revision's route, so that one revision was
-  signed off within the session. The router needs 43 to 45 GB of the machine's 47 GiB whatever its
-  allocator (runs/base-r11.rst), so nothing over about 2 GB may run beside a route. Once both ECO stages
-  have passed, each revision's heavy steps take a lock of their own, which has not run yet.
-- The global route holds back 0.65 of M2 and 0.45 of M3 since run base-r14. Its effect on the route time
-  was measured on the base revision only, against run base-r13 on the same machine; the final revision's
-  route on these guides has not run.
+- `make signoff` in its present order has run end to end only in release 1.0's form. Release 1.1 (runs
+  base-r16 and final-r12) ran its targets in turn from one script, with the final revision's route first,
+  and runs base-r15 and final-r11 ran them in turn with the base revision first. The router needs 43 to
+  46.6 GB of the machine's 47 GiB (final-r12: 46,646 MB), so nothing over about 1 GB may run beside its
+  first iterations. The split lock for the two sign-off runs after both ECO stages has not run.
+- The global route holds back 0.65 of M2 and 0.45 of M3 since run base-r14. With it the final revision's
+  route took 8,149 s (final-r12) and the base's 6,805 s (base-r16) on the same machine; the final
+  revision's route was not run on the earlier guides on this machine, so its effect there is not measured.
 - Sign-off's grid check found the spare gates' missing supplies in run base-r11, and the floorplan check's
   spares item does now too; the placement stage's own `check_power_grid` passed them, since it does not
   look at instance pins.
@@ -302,8 +314,9 @@ with setup +0.02 ps and hold +5.03 ps and no overflow. Its detailed route starte
   not already have. Why the router keeps such markers after an ECO was not found. The check looks only
   in boxes 2 um around the markers, and any finding there that the routed database does not have stops
   the stage. In runs base-r10 and final-r6 the router ended both ECO stages with no marker.
-- Hold passes by 2.2 ps at FF on both revisions of release 1.0 (base-r10, final-r6) and by 2.1 ps on run
-  base-r11, beyond the 8 ps hold uncertainty. In run base-r8 the SRAM advances moved by -12 to +10 ps from
+- Hold passes by 2.1 ps at FF on the base revision and 1.9 ps on the final revision of release 1.1
+  (base-r16, final-r12), and by 2.2 ps on both of release 1.0 (base-r10, final-r6), beyond the 8 ps hold
+  uncertainty. In run base-r8 the SRAM advances moved by -12 to +10 ps from
   the tree to the routed database (runs/base-r8.rst, `make report-sram-clocks`), and u_intake.u_fwd's fell
   from 32.1 to 20.0 ps at FF; the final revision's worst hold endpoint in final-r6 is that SRAM's input
   wd_in[32]. `make report-sram-clocks` was not run on base-r10, final-r6 or base-r11; `make signoff` now
