@@ -233,9 +233,10 @@ Bits        Field    Meaning
 =========== ======== ========================================================================
 
 The ranges, scales and the interpolation are given in the specification, section Tables. The reference
-model's generator writes the contents that the specification assumes. RCPV and RCPG use value bits 62:32,
-and RCPV, CDF, DENS and RCPG use slope bits 25:0, so keep their values below 2^31 and their slopes within
-±2^25. The contents of the specification, section Tables, do.
+model's generator writes the contents that the specification assumes. RCPV and RCPG keep 31 bits of the
+interpolated result, and RCPV, CDF, DENS and RCPG use slope bits 25:0. Keep the value and value + slope of
+each RCPV and RCPG word from 0 to 2^31 − 1, and the slopes of those four tables from −2^25 to 2^25 − 1.
+The contents of the specification, section Tables, do.
 
 Limit registers
 ~~~~~~~~~~~~~~~

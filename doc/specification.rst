@@ -31,7 +31,7 @@ Slot control             Holds every quote in flight, chooses the token   flip-f
                          that enters the loop, retires finished quotes
 Loop                     One Newton or bisection step a pass              RCPV, CDFA, CDFB, DENS,   22
                                                                           RCPG
-Retire and result link   σ = v × 1/√T, status, result word, valid/ready   none                      6
+Retire and result link   σ = v' × 1/√T, status, result word, valid/ready  none                      6
 Register ring            8-bit daisy chain on ring_clk, loads tables,     none
                          contexts and limits
 ======================== ================================================ ========================= ======
@@ -127,9 +127,10 @@ The normal tables take d in Q4.19. With a = min(\|d\|, 2^23 − 1)::
 N(d) is tail(d) from CDFA or CDFB when d < 0, and 2^24 − tail(d) otherwise. n(d) is the same lookup
 in DENS.
 
-The loop uses value bits 62:32 of RCPV and RCPG, and slope bits 25:0 of RCPV, CDFA, CDFB, DENS and RCPG.
-The arithmetic above therefore holds for values below 2^31 and slopes within ±2^25 in those tables, which
-every word of the contents above meets.
+The loop keeps 31 bits of the interpolated result of RCPV and RCPG, and uses slope bits 25:0 of RCPV,
+CDFA, CDFB, DENS and RCPG. The arithmetic above therefore holds where the value and value + slope of each
+RCPV and RCPG word lie from 0 to 2^31 − 1, and the slopes of those five tables from −2^25 to 2^25 − 1.
+Every word of the contents above does.
 
 Forward word
 ~~~~~~~~~~~~
@@ -235,7 +236,7 @@ Retire arithmetic
 
 The volatility is σ = v' × 1/√T, with the v' of the last pass::
 
-    σ = min((v × rsqrt_t) >> 14, 2^32 − 1)       Q8.24
+    σ = min((v' × rsqrt_t) >> 14, 2^32 − 1)      Q8.24
 
 σ is 0 for status bounds and superseded. The passes field of the result is the pass count, 1 to 31.
 
