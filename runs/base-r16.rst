@@ -150,8 +150,13 @@ base-r15's (runs/signoff.csv kept its base rows unchanged): setup +8.151 ps, hol
 
 ``make own-checks REV=base THREADS=7`` ran after the comparisons, on its own: scan shift PASS (16 chains,
 1601 cycles), the four-state check PASS (6 runs), the floorplan check placed (utilization 49.9%) and routed
-with every item passed, the Liberty check PASS (6 of 6 views) and the abstract check PASS (6 of 6 items). The base revision's self-tests were not run on this build; they
-passed on run base-r15 (runs/base-r15.rst, section Own checks).
+with every item passed, the Liberty check PASS (6 of 6 views) and the abstract check PASS (6 of 6 items).
+
+``make self-tests REV=base THREADS=6 HEAVY_LOCK=build/heavy-base.lock`` ran later on the same build, in a
+clone checked out at commit c6bdf15 (section Release runs), and redid no flow stage: the floorplan check's
+self-test PASS (14 cases), the scan-shift check's self-test PASS (chains 3 and 9 broken and found), the
+four-state check's self-test PASS (2 of 2 mutants caught), the abstract check's self-test PASS (9 bad
+copies each fail on their item) and the Liberty check's self-test PASS (7 of 7 views judged as expected).
 
 Between the revisions
 ---------------------
@@ -200,8 +205,39 @@ now requires one count per revision across the corners and prints both counts wh
 needed the base revision's Liberty check, which ran with the base revision's own checks; it then wrote
 doc/handoff_figures.rst from this build.
 
+Release runs
+------------
+
+``signoff run --release`` ran on both revisions' databases of this build, each with its own ``--out``:
+
+.. code-block:: text
+
+   commit d364489:
+   signoff run signoff/ive_base.toml --release -j 7 --out build/signoff-release/base
+   SIGNOFF PASS ive_base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/ive_final.toml --release -j 7 --out build/signoff-release/final
+   FAIL  record       18 of 21 items passed, 0 s
+           fail exceptions: 9, recorded as 8 (within 0.02)
+           fail max_delays_ns: 7.383, recorded as 1.111 (within 0.0222)
+           fail wire_length_um: 7.8125e+05, recorded as 8.006e+05 (within 1.6e+04)
+   SIGNOFF FAIL ive_final (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   commit c6bdf15:
+   signoff run signoff/ive_final.toml --release -j 8 --out build/signoff-release/final
+   SIGNOFF PASS ive_final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: final took 2268.01 s, peak 12157276 kB
+   signoff run signoff/ive_base.toml --release -j 14 --out build/signoff-release/base
+   SIGNOFF PASS ive_base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: base took 1670.61 s, peak 13484356 kB
+
+At commit d364489, runs/signoff.csv still held run final-r6's rows for the final revision (release 1.0),
+so the record check compared the final revision's figures with release 1.0's and failed on the three that
+moved. Commit a907c1f wrote run final-r12's rows, and the final revision then passed. The base revision's
+rows are the same in both commits. Between d364489 and c6bdf15 only the run records, the documents and
+``scripts/handoff_figures.py`` changed, none of them a flow stage's input, so the same databases stand
+for both commits. Every figure that the release runs printed equals the sign-off runs' above.
+
 Not run
 -------
 
-The base revision's self-tests of the own checks (run on base-r15 and, for the final revision, on
-final-r12); ``signoff run --release``; ``make signoff`` as one call in its own order.
+``make signoff`` as one call in its own order.

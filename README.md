@@ -16,11 +16,13 @@ the freeze, so that each reset pin closes its ports from the first edge after it
 section Resets). Release 1.0 does not have that change: its ports take up to three quotes, send up to
 three result words and pass ring bytes after a reset pin falls.
 
-Release 1.1 is commit d364489. Runs base-r16 and final-r12 built both revisions from a fresh clone of it
-(runs/base-r16.rst): SIGNOFF PASS ive_base and SIGNOFF PASS ive_final, 28 checks each, and on the final
-revision the project's own checks and their self-tests, on the base revision the own checks. The two
-revisions' pins are equal on their routed databases and abstracts, and their routed netlists' results
-agree on every quote that the final revision does not supersede (section Release 1.1).
+Release 1.1 is commit c6bdf15, whose flow, RTL, constraints and sign-off configuration are those of commit
+d364489. Runs base-r16 and final-r12 built both revisions from a fresh clone of d364489
+(runs/base-r16.rst): SIGNOFF PASS ive_base and SIGNOFF PASS ive_final, 28 checks each, and
+`signoff run --release` on the same databases at c6bdf15, SIGNOFF PASS with 29 checks each. The project's
+own checks and their self-tests pass on both revisions. The two revisions' pins are equal on their routed
+databases and abstracts, and their routed netlists' results agree on every quote that the final revision
+does not supersede (section Release 1.1).
 
 The RTL was frozen at commit 107c782 and changed once since, in both revisions, for the reset pins (commit
 cebd43d). The outline is fixed (236.088 x 198.450 um core). The final revision adds superseded-quote
@@ -125,7 +127,7 @@ from a fresh clone.
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 98581d7 | base-r10, final-r6 (runs/base-r10.rst) | SIGNOFF PASS ive_base and ive_final, 27 checks each; `--release` 28 each |
-| 1.1 | d364489 | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst); base-r14, final-r10 (runs/base-r14.rst); base-r15, final-r11 (runs/base-r15.rst); base-r16, final-r12 (runs/base-r16.rst) | base-r16 and final-r12 (commit d364489): SIGNOFF PASS ive_base and ive_final, 28 passed each; final revision's own checks and self-tests pass; pins equal on the routed databases and abstracts; routed netlists' results compared (COMPARE PASS, 0 mismatches). own checks of both revisions pass; base revision's self-tests: base-r15 (commits b7aa14f to 84e05ed, the same flow inputs) |
+| 1.1 | c6bdf15 | base-r11, final-r7, base-r12, final-r8 (runs/base-r11.rst); base-r13, final-r9 (runs/base-r13.rst); base-r14, final-r10 (runs/base-r14.rst); base-r15, final-r11 (runs/base-r15.rst); base-r16, final-r12 (runs/base-r16.rst) | base-r16 and final-r12 (built at commit d364489): SIGNOFF PASS ive_base and ive_final, 28 passed each; `--release` at c6bdf15, 29 passed each; own checks and self-tests of both revisions pass; pins equal on the routed databases and abstracts; routed netlists' results compared (COMPARE PASS, 0 mismatches) |
 
 ## Release 1.0
 
@@ -256,14 +258,20 @@ scan shift through all 16 chains, the four-state check on the RTL and the routed
 floorplan check placed (utilization 50.5%) and routed, the Liberty check (6 of 6 views) and the abstract
 check. The routed DEFs and abstracts of the two revisions give the same 253 pins, and
 `make compare-netlists` ran every bench test on both routed netlists: 13,246 of 14,561 results equal,
-1,315 superseded within the window, no mismatch (COMPARE PASS). The base revision's own checks passed on this
-build too (scan shift, four-state check, floorplan check placed and routed, Liberty check, abstract check);
-its self-tests ran on run base-r15 only.
+1,315 superseded within the window, no mismatch (COMPARE PASS). The base revision's own checks and their self-tests passed on this
+build too (scan shift, four-state check, floorplan check placed and routed, Liberty check, abstract check).
+
+Release 1.1 is commit c6bdf15. Its flow, RTL, constraints and sign-off configuration are those of commit
+d364489, at which runs base-r16 and final-r12 were made; the later commits add the run records, let the
+hand-off figures generator print each revision's port-register count, and correct the specification
+(sections Tables and Retire arithmetic) and the interface (section Table words). `signoff run --release`
+on the databases of runs base-r16 and final-r12 gave SIGNOFF PASS ive_base and SIGNOFF PASS ive_final
+with 29 checks passed each at c6bdf15, every figure equal to the sign-off runs'. At d364489 the final
+revision's release run failed only on the record check, since that commit's records still held release
+1.0's final-revision figures (runs/base-r16.rst, section Release runs).
 
 ## Open points
 
-- The base revision's self-tests of the own checks ran on run base-r15, not on run base-r16; the final
-  revision's ran on final-r12. `signoff run --release` has not run on release 1.1.
 - rst_n must fall within 50 ps of a rising edge of clk, counted from the mean clock arrival at the port
   registers, for q_ready and r_valid to close at the next edge; a later fall closes them an edge later.
   The budget is set by the path from rst_n on the south edge to r_valid on the east edge, which the fixed
